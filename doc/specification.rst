@@ -1,0 +1,509 @@
+Tideway-HOG specification
+=========================
+
+Tideway-HOG computes histograms of oriented gradients over a luma stream for
+the object classifier of a camera SoC. Pixels arrive four to a beat on an
+AXI4-Stream port at 100 MHz. For every 8x8 cell the engine accumulates nine
+16-bit orientation bins with trilinear interpolation, and each finished cell
+leaves as one 144-bit beat on a second AXI4-Stream port. A configuration ring
+on its own 25 MHz clock sets the frame geometry and the enable and reads the
+status. The block is one flat level in sky130_fd_sc_hd, restricted to the
+approved cell list, with twelve OpenRAM macros.
+
+The ports and registers, with every case in which requests meet on one
+resource, are specified in the interface manual (Tideway-HOG interface,
+all sections). The review findings and the tests that cover them are in the
+design review table (Tideway-HOG design review).
+
+Level, clocks, modes and resets
+-------------------------------
+
+=================  ==============  ===================================================
+Item               Name            Value
+=================  ==============  ===================================================
+level              ``tideway_hog`` one flat level, four ``hog_lane`` modules
+                                   (``u_lane0`` to ``u_lane3``) in placement regions
+core clock         ``clk``         10.0 ns in mode ``func``, 40.0 ns in mode ``shift``
+ring clock         ``ring_clk``    40.0 ns in both modes, asynchronous to ``clk`` in
+                                   ``func``
+modes              ``func``,       ``shift`` holds ``scan_en`` at 1
+                   ``shift``
+core reset         ``rst_n``       active low, asynchronous at the pin, synchronized
+                                   into ``clk``
+ring reset         ``ring_rst_n``  active low, asynchronous at the pin, synchronized
+                                   into ``ring_clk``
+sizing parameter   ``LANES``       4. The value 2 is accepted by the plan but not
+                                   implemented by this RTL (see Open items)
+node identity      ``NODE_ID``     parameter of the top, 6 bits, default 1
+=================  ==============  ===================================================
+
+Every flop is a plain D flop that becomes ``sdfxtp`` at scan insertion. A
+register that needs a reset takes it synchronously from its domain's reset
+synchronizer, which is two plain flops on the raw pin followed by one
+distribution flop. Clock gates are ``sdlclkp`` with the test enable tied to
+``scan_en``, behind the wrapper ``hog_clock_gate``. Synchronizers are two
+flops behind the wrapper ``hog_sync``.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset clears its own domain in one cycle of the synchronized reset, because
+every state register takes a synchronous reset and the clearing of the slots
+is done after the reset by sweeps. The pin must stay low long enough for the
+two-flop synchronizer to see it in every case, including a first stage that
+goes metastable.
+
+=============== ============================
+Reset            Minimum time low at the pin
+=============== ============================
+``rst_n``        4 cycles of ``clk`` (40 ns)
+``ring_rst_n``   4 cycles of ``ring_clk`` (160 ns)
+=============== ============================
+
+Neither reset needs the other clock to run. The crossing loops restart from
+idle on each side after that side's own reset (see Ring node and crossings).
+
+Data path
+---------
+
+The pixel input accepts a beat, the line buffer supplies the two lines above
+it, the gradient unit forms centred differences for the middle line, the four
+lanes turn each pixel into eight votes, the crossbar sums the votes of a
+group of pixels into cell updates, and the two histogram slots apply the
+updates. Finished cells are emitted through the readout FIFO. Every stage
+takes one new item per cycle and carries a valid bit. Work waits only at the
+input, so the pipeline never stalls as a whole.
+
+Pixel numbering
+~~~~~~~~~~~~~~~
+
+A frame is W pixels wide and H lines high, with W = 8 x ``width`` and
+H = 8 x ``height`` from the geometry register (W from 64 to 1,920, H from 16
+to 2,040). A line is W/4 beats. Byte k of beat n holds pixel x = 4n + k. Cell
+column c holds pixels 8c to 8c+7, cell row r holds lines 8r to 8r+7, so a
+frame has C = W/8 cell columns and R = H/8 cell rows.
+
+Line buffer
+~~~~~~~~~~~
+
+``u_lb0`` and ``u_lb1`` hold one line each, 480 words for 1,920 pixels. Input
+line y is written into ``u_lb0`` when y is even and into ``u_lb1`` when y is
+odd, so while line y arrives the buffer of parity y still holds line y-2 and
+the other holds line y-1. Port 1 reads and port 0 writes. Beat n of line y
+reads word n of both buffers in the cycle it is taken, and its own word is
+written into the buffer of parity y one cycle later, so a read and a write
+never meet on one address in one cycle.
+
+Input line y (y of 1 or more) produces gradient row y-1. Line 0 only writes.
+After the last beat of a frame the engine runs the end-of-frame line at once:
+W/4 steps that read both buffers and produce gradient row H-1 with the line
+below replicated. The next frame's line 0 writes the buffer that held line
+H-2 while the end-of-frame line reads it. The end-of-frame line runs one word
+per cycle without stalls and starts no later than the next frame's beat 0, so
+its read of each word comes first.
+
+Gradients
+~~~~~~~~~
+
+For pixel (x, y) of an 8-bit luma frame p::
+
+    gx = p(x+1, y) - p(x-1, y)
+    gy = p(x, y+1) - p(x, y-1)
+
+with the frame border replicated: p(-1, y) = p(0, y), p(W, y) = p(W-1, y),
+p(x, -1) = p(x, 0) and p(x, H) = p(x, H-1). Both are 9-bit signed, from -255
+to 255. The gradient unit holds one word of the middle line on each side of
+the current one, so beat n of a gradient row is formed once word n+1 has been
+read, or at once for the last beat of a line.
+
+Orientation and magnitude
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane runs the following steps on one pixel. All shifts of signed values
+are arithmetic (floor).
+
+1. Fold. If gy < 0, or gy = 0 and gx < 0, both are negated. Afterwards gy is
+   0 or more, and gx is 0 or more when gy is 0. The flag ``flat`` is set when
+   the folded gy is 0.
+2. Quadrant. If the folded gx is negative, x0 = gy, y0 = -gx and z0 = 4,608
+   (90 degrees). Otherwise x0 = gx, y0 = gy and z0 = 0. Now x0 and y0 lie in
+   0 to 255.
+3. Scale. X = 8 x0 and Y = 8 y0, 14-bit signed. Z is 15-bit signed. Angles
+   are counted in units of 20/1,024 degrees, so 180 degrees is 9,216.
+4. Ten vectoring iterations, i = 0 to 9::
+
+       if Y >= 0:  X' = X + (Y >>> i);  Y' = Y - (X >>> i);  Z' = Z + A[i]
+       else:       X' = X - (Y >>> i);  Y' = Y + (X >>> i);  Z' = Z - A[i]
+
+   with A = 2304, 1360, 719, 365, 183, 92, 46, 23, 11, 6, each
+   round(atan(2^-i) x 1,024 / 20 degrees).
+5. Angle. theta = Z after the last iteration, or 0 when ``flat`` is set.
+6. Magnitude. M = (X x 4,975 + 8,192) >> 14, an 11-bit value from 0 to 1,443
+   in quarters of the gradient's L2 norm. 4,975 is round(K x 2^13) for the
+   ten-iteration gain K = 0.607253.
+7. Bins. t = theta - 512 (half a bin), and t = t + 9,216 when t is negative.
+   The bin index is ``idx = t >> 10`` (0 to 8) and the fraction is
+   ``frac = (t >> 4) & 63``. The lower bin is idx with weight 64 - frac, and
+   the upper bin is idx + 1, or 0 when idx is 8, with weight frac.
+
+Bin b therefore covers 20b to 20b+20 degrees and its centre is 20b+10. A
+gradient with gy = 0 in either direction has theta = 0 and splits its vote
+equally between bins 8 and 0.
+
+Votes
+~~~~~
+
+Cell centres lie at 8i+3.5 in both directions. For pixel (x, y)::
+
+    c  = (x - 4) >>> 3        dx = (x - 4) & 7
+    r  = (y - 4) >>> 3        dy = (y - 4) & 7
+
+The pixel votes into cell columns c (weight a0 = 15 - 2dx) and c+1
+(a1 = 2dx + 1), and cell rows r (b0 = 15 - 2dy) and r+1 (b1 = 2dy + 1), all in
+sixteenths. Column -1 and column C, row -1 and row R are discarded. With
+h = 0 for the lower bin (weight w0 = 64 - frac) and h = 1 for the upper bin
+(w1 = frac), the eight votes are::
+
+    V[s][t][h] = (M x a_s x b_t x w_h + 8,192) >> 14
+
+each an 11-bit value of at most 1,268, in quarters of a magnitude unit.
+
+Groups and cell updates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixels 8g-4 to 8g+3 of one gradient row vote into the same two cell columns
+(g-1 and g) and the same two cell rows. These eight pixels form group g. At
+four lanes a group is beats 2g-1 and 2g, group 0 is beat 0 alone and group C
+is beat W/4-1 alone. The crossbar sums, for each of the four cells and each
+bin, the votes of the group's pixels into one delta of at most 8 x 1,268 =
+10,144, carried as 16 bits.
+
+A group gives each slot two operations in consecutive cycles: first the left
+cell (column g-1), then the right cell (column g). An operation on a
+discarded column is not issued. The operations that a slot receives for one
+gradient row are therefore on columns 0, 0, 1, 1, ..., C-1, C-1 in that
+order. The first operation of a cell row on a cell is its first touch. It
+comes from the right-cell operation of group c in the first gradient row of
+the cell row, which is row 8r-4 (row 0 for cell row 0).
+
+Bin arithmetic
+~~~~~~~~~~~~~~
+
+A bin is 16 bits. An update adds its delta with saturation at 65,535. A first
+touch adds the delta to zero. Because every delta is non-negative, a finished
+bin equals the minimum of 65,535 and the sum of its votes. A high-contrast
+diagonal stripe pattern, p = 255 when ((x + y) >> 1) is odd and 0 otherwise,
+saturates bin 2 of every inner cell.
+
+Histogram slots and the update loop
+-----------------------------------
+
+Cell row r is kept in slot ``r0 XOR (r & 1)``, where r0 is the frame's row-0
+slot (0 for ``u_slot_a``, 1 for ``u_slot_b``). A frame's r0 is the slot that
+the previous frame's last cell row did not use, and slot A after a core reset
+or an abandoned frame.
+
+A cell's word is 160 bits over the five banks of its slot. Bank k (0 to 3)
+holds bin 2k in bits 15:0 and bin 2k+1 in bits 31:16. Bank 4 holds bin 8 in
+bits 15:0 and the tag in bits 31:16. The tag of a written word is
+``0x8000 | r``, where r is the cell row. A swept word is all zeros.
+
+Operations
+~~~~~~~~~~
+
+Every access to a slot is an operation with a column, two 16-bit deltas for
+each bank and three flags.
+
+============= ======= ===================================================
+Operation     Flags   Effect on the word
+============= ======= ===================================================
+update        none    each bin += delta (saturating), tag kept
+first touch   first   old word emitted if ``emit``; bins = delta, tag = row
+sweep         first,  old word emitted if ``emit``; word cleared
+              sweep
+============= ======= ===================================================
+
+Bank 4 treats the tag as its upper 16-bit lane. Its delta there is
+``0x8000 | row`` for a first touch and 0 for an update or a sweep, so all five
+banks have the same datapath.
+
+The bank loop
+~~~~~~~~~~~~~
+
+Each bank has its own copy of the operation and its own adders, placed beside
+its macro. Counting from the rising edge at which the operation's column
+leaves the issue register:
+
+===== ==========================================================================
+Edge  Event
+===== ==========================================================================
+0     column to ``addr1``, ``csb1`` low unless the operation matched
+1     macro latches the read. Data leave ``dout1`` after the falling edge
+2     data register takes ``dout1``, or the forwarded sum when an operation two
+      to four cycles older matched
+2-3   select the sum of the operation one cycle older if it matched, else the
+      data register. Add the deltas with saturation, or take the deltas alone
+      for a first touch
+3     sum register, forwarded to the next operation. The selected old word is
+      registered for emission
+4     write register, which drives ``din0``, ``addr0``, ``csb0`` and ``web0``
+5     macro latches the write
+===== ==========================================================================
+
+An operation's read misses the writes of the operations issued in the four
+cycles before it. One cycle before issue the bank compares the column with
+those of the four operations in its pipeline and registers the matches. A
+match one cycle back selects the sum register inside the loop. A match two,
+three or four cycles back (the youngest wins) selects the sum register, the
+write register or the history register at the data register's input, so the
+loop itself holds only a 2:1 select, the 16-bit add and the saturation. An
+operation with any match keeps ``csb1`` high. The operation four cycles back
+writes on the same edge at which this read would be latched, so a read and a
+write never meet on one address in one cycle, at any width or source gap.
+
+Emission
+~~~~~~~~
+
+The first touches of cell rows 0 and 1 find a swept slot: they emit nothing
+and check no tag. Every other first touch of cell row r emits the finished
+cell (r-2, c). Two cell rows are emitted by sweeps:
+
+* Row R-2 is swept, with emission, once gradient row H-5 has issued its last
+  operation. Only row R-1 receives votes during gradient rows H-4 to H-1, so
+  the slot of row R-2 is idle.
+* Row R-1 is swept, with emission, once gradient row H-1 (the end-of-frame
+  line) has issued its last operation.
+
+A sweep issues at most one operation per cycle, over columns 0 to C-1 of the
+frame it belongs to. Each emitted word carries its cell row and column, and
+``hist_tlast`` is set on column C-1. The readout checks the tag of every
+emitted word against ``0x8000 | row`` and sets the sticky tag error on a
+mismatch. Cells therefore leave in raster order, frame after frame.
+
+After a core reset both slots are swept together over all 256 words without
+emission before the first beat is taken.
+
+Pixel input and its conditions
+------------------------------
+
+``pix_tready`` comes from the skid buffer, which holds two beats. A beat in the
+skid buffer is taken into the pipeline only when all of the following hold.
+
+1. Credit. The beat may cause a first-touch emission (see Readout), and a
+   FIFO entry is free to be reserved for it, or it causes none.
+2. End-of-frame line. For line 1 of a frame, the previous frame's
+   end-of-frame line has issued its last read. A frame narrower than the one
+   before therefore waits (W_old - W_new)/4 cycles before its line 1.
+3. Slot. For the first beat of line 1, the slot of cell row 0 is clean, and
+   for the first beat of line 5, the slot of cell row 1 is clean. A slot is
+   clean once the sweep of the row it last held has finished issuing, and
+   stops being clean when its first cell row of a new frame is claimed by
+   these lines.
+4. Start-up. After a core reset, the reset sweeps have finished and the
+   first configuration word has arrived from the ring.
+
+With frames of one size back to back and ``hist_tready`` high, none of these
+holds a beat, so the engine takes one beat per cycle.
+
+Frames
+~~~~~~
+
+A beat with ``pix_tuser`` starts a frame. Enable and geometry are sampled from
+the core's copy of the control and geometry registers on that beat. When
+enable is 0 the whole frame is taken and dropped. Outside a frame (after a
+reset, after the last beat of a frame, or in a dropped frame) beats without
+``pix_tuser`` are taken and dropped.
+
+A malformed frame sets the sticky frame error. ``pix_tlast`` is checked on
+every beat of an active frame: set on a beat other than the last of a line,
+or clear on the last beat of a line, it is an error and is otherwise ignored,
+because the geometry governs the line length. A ``pix_tuser`` beat in the
+middle of an active frame abandons that frame:
+
+1. The beat with ``pix_tuser`` waits in the skid buffer.
+2. All beats taken before it are processed normally, including the emissions
+   and sweeps that they cause. The previous frame's last row is therefore
+   emitted in full.
+3. A row whose emission has begun (by first touches or by a sweep) is then
+   emitted to its last column, with ``hist_tlast``.
+4. Both slots are swept without emission over the abandoned frame's width,
+   and the waiting beat starts a new frame.
+
+Readout
+-------
+
+The readout holds a FIFO of 32 entries of 161 bits (144 of bins, 16 of
+coordinates and ``hist_tlast``) in flops behind clock gates, one gate for
+each entry, and a skid buffer on ``hist_*``. Every emission has a FIFO entry
+reserved for it before its operation starts:
+
+* An input beat that completes a group in a first-touch gradient row of cell
+  row 2 or more reserves one entry when it is taken. These are beats 0, 2, 4,
+  ..., W/4-2 of input lines 8r-3 (r of 2 or more).
+* A sweep operation with emission reserves its entry when it is issued, and
+  pauses while no entry is free.
+
+An entry is released when its beat leaves on ``hist_*``. The FIFO can
+therefore never overflow, and no cell in flight is lost under back-pressure.
+
+Depth
+~~~~~
+
+At full rate a first-touch row reserves one entry every two cycles, and each
+entry is held from the taking of its beat until its FIFO entry drains, which
+is the pipeline latency L (under 50 cycles, see Latency). With
+``hist_tready`` high the number of reservations outstanding is at most
+L/2 + 2, under 32, so credit never holds a beat at full rate.
+
+Ring node and crossings
+-----------------------
+
+A flit is ``{op[1:0], node[5:0], address[7:0], data[15:0]}`` on
+``ring_in_data[31:0]``, with op 0 idle, 1 write, 2 read request and 3 read
+response. Every flit is registered once and leaves one ``ring_clk`` cycle
+later. A flit for another node, an idle flit and a read response pass
+unchanged. A read request for this node leaves as a read response with the
+register's value in the data field. A write for this node leaves as an idle
+flit with all other fields zero. While the ring domain is in reset,
+``ring_out_valid`` is low and arriving flits are dropped.
+
+======== ============================================ =========================
+Address  Register                                     Access
+======== ============================================ =========================
+0x00     identity: 0x48 in bits 15:8, LANES in 3:0     read
+0x01     control, bit 0 enable                        read, write
+0x02     geometry: width/8 in bits 7:0 (8 to 240),     read, write
+         height/8 in bits 15:8 (2 to 255)
+0x03     status: bit 0 busy, bit 1 geometry error,     read, write 1 to clear
+         bit 2 tag error, bit 3 frame error
+0x04     frames completed, 16 bits, wrapping          read
+======== ============================================ =========================
+
+The reset values are 0 for control and 135/240 for geometry (1,920 x 1,080).
+A geometry write outside the range leaves the register unchanged and sets the
+geometry error. Other addresses read as 0 and ignore writes.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The control and geometry words (17 bits) cross to ``clk`` in a four-phase
+request and acknowledge loop that runs all the time. The ring side loads its
+held word only while both its request and the synchronized acknowledge are
+low, then raises the request. The core side takes the word when the
+synchronized request is high and its acknowledge is low, then raises the
+acknowledge. The held word has no reset. Each side restarts from idle after
+its own reset, and a held word that is loaded is never changed while its
+request is high, so the core always takes a whole word that the ring had at
+one time. The core's copy is marked valid at its first capture after a core
+reset.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+Busy, the frame count and two event bits (tag error, frame error) return the
+same way. The core's event bits are set by errors and cleared when they are
+loaded into a held word, so each event is carried once. The ring ORs them
+into its sticky status bits. A write of 1 to a status bit in the same cycle
+as a new event of that kind leaves the bit set. An event that the core
+records before a core reset ends and that was not yet loaded is lost with the
+reset.
+
+Busy is set while a frame is active at the input, an end-of-frame line or a
+sweep runs, or the FIFO or its skid buffer holds a beat. The frame count
+rises by one when the sweep of a frame's row R-1 finishes issuing. It
+restarts from 0 after a core reset.
+
+Latency
+-------
+
+Measured from the cycle in which a beat is taken, in cycles of ``clk``.
+These are the RTL's figures, and the pipeline latency L is their sum.
+
+=============================== ========
+Stage                           Cycles
+=============================== ========
+line buffer read and align      3
+gradient window                 2
+lane (``LANE_LATENCY``)         16
+crossbar and group merge        3
+control mux                     1
+transport to a bank             2
+bank to the sum register        4
+return transport                2
+readout to the FIFO             1
+=============================== ========
+
+Floorplan
+---------
+
+The outline is 4,800 x 1,372 um (aspect 3.50, 6.59 mm2). Cells of about
+1.12 mm2 and macros of 2.48 mm2 give 55% of the core. Utilization is cell
+area plus macro area over core area, measured by the project's own script.
+Signals use met1 to met4, met5 carries only the power straps, so no signal
+crosses a macro and every connection runs through channels.
+
+The macros stay unturned, because turned 90 degrees their met4 supply stripes
+would lie parallel to the horizontal met5 straps. They may be mirrored. Every
+macro has a channel on all four sides: at least 60 um between macros and
+about 40 um of standard-cell rows between a macro row and the outline.
+
+=============== ==============================================================
+Region          Contents
+=============== ==============================================================
+north row       slot A banks 0 to 4 and the two line-buffer macros, mirrored
+                about x so that ``dout1`` faces south into the band. The line
+                buffers sit in the middle under the pixel pins
+south row       slot B banks 0 to 4, unmirrored so that ``dout1`` faces north,
+                with a gap of about 1,700 um in the middle for the readout and
+                the histogram pins
+band            about 480 um between the rows across the whole width. Bank
+                slices line its edges beside each ``dout1``. The gradients,
+                the lanes (one placement region each), the crossbar and the
+                control sit in the middle. The ring node is at the west end
+edge channels   the write registers beside each bank's ``din0``, the pixel
+                input registers
+west and east   clock and reset entry, scan ports and ring input on the west,
+                ring output on the east
+=============== ==============================================================
+
+The crossbar sends each slot's operations outwards to both ends and the
+emitted words return to the readout in the middle. The farthest bank is
+about 2.2 mm from the crossbar, so these paths carry two register stages each
+way and a register at each bank, outside the loop. A bank's write path runs
+from its sum register around the macro's side to the write register beside
+``din0``, about 0.8 mm in one cycle. The final coordinates are derived from
+the macros' pin positions by the floorplan script and recorded in the run
+records.
+
+The grid has met1 rails, met4 straps and met5 straps over the whole block.
+met5 straps cross every macro's met4 supply stripes, so each macro joins the
+grid through via4 at the crossings. The clock enters on the west edge.
+
+Budgets
+-------
+
+=================================== ===============================================
+Item                                Figure
+=================================== ===============================================
+usable setup time at ss, 1.60 V,    10.0 ns less 0.3 ns uncertainty and 5% derate
+100 C                               on cells and wires, about 9.2 ns
+bank loop                           about 5 ns, local to one bank
+SRAM read to register               half a cycle less 0.5 ns of macro delay with its
+                                    10% derate, so about 4 ns of wire and no logic
+cells                               about 10,000 in each lane and 45,000 elsewhere
+flops                               about 14,000, in eight chains of about 1,750
+power at the typical corner         about 150 mW (85 mA at 1.8 V), of which macros
+                                    60 mW
+static IR drop                      3% per rail (54 mV)
+throughput                          one beat per cycle with frames of one size back
+                                    to back
+=================================== ===============================================
+
+The figures for the SRAM paths rest on the macros' typical-only Liberty views
+and are estimates.
+
+Open items
+----------
+
+* ``LANES`` = 2 (one beat every other cycle) is not implemented. The top
+  stops at elaboration for any value other than 4.

@@ -1,0 +1,20 @@
+module hog_reset_sync (
+  input  logic clk,
+  input  logic rst_n_pin,
+  output logic rst
+);
+
+  logic rst_n_sync;
+
+  hog_sync u_sync (
+    .clk (clk),
+    .d   (rst_n_pin),
+    .q   (rst_n_sync)
+  );
+
+  // distribution flop
+  always_ff @(posedge clk) begin
+    rst <= ~rst_n_sync;
+  end
+
+endmodule
