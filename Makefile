@@ -1,0 +1,10 @@
+SHELL := /bin/bash
+BUILD := build
+
+.PHONY: all
+all: place
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk

@@ -1,0 +1,44 @@
+{
+  "top": "tideway_hog",
+  "files": [
+    "rtl/hog_pkg.sv",
+    "rtl/hog_sync.sv",
+    "rtl/hog_reset_sync.sv",
+    "rtl/hog_clock_gate.sv",
+    "rtl/hog_sram_256x32.sv",
+    "rtl/hog_sram_512x32.sv",
+    "rtl/hog_ring.sv",
+    "rtl/hog_pix_in.sv",
+    "rtl/hog_linebuf.sv",
+    "rtl/hog_grad.sv",
+    "rtl/hog_lane.sv",
+    "rtl/hog_xbar.sv",
+    "rtl/hog_ctrl.sv",
+    "rtl/hog_bank.sv",
+    "rtl/hog_slot.sv",
+    "rtl/hog_readout.sv",
+    "rtl/tideway_hog.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tideway_hog_tb",
+    "files": ["tb/hog_model_pkg.sv", "tb/tideway_hog_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hog_model_pkg.sv",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_beats_per_kcycle", "claimed": 1000},
+  "lineage": {"kind": "own", "documents": []}
+}
