@@ -1,0 +1,221 @@
+Tideway-HOG interface
+=====================
+
+Tideway-HOG takes a luma stream of four pixels a beat and returns one
+144-bit histogram beat for every 8x8 cell of each frame. Frame geometry and
+enable are set, and status is read, over a configuration ring. This manual
+gives what is seen at the ports and in the registers, fully enough to verify
+the block from it. The arithmetic that produces the bins is in the
+specification (Tideway-HOG specification, Data path).
+
+Ports
+-----
+
+=================== ===== ===== ========== ==========================================
+Port                Dir   Bits  Clock      Function
+=================== ===== ===== ========== ==========================================
+``clk``             in    1                core clock, 100 MHz in function
+``rst_n``           in    1     async      core reset, active low
+``ring_clk``        in    1                ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``      in    1     async      ring reset, active low
+``pix_tdata``       in    32    ``clk``    four pixels, byte k is pixel 4n+k
+``pix_tvalid``      in    1     ``clk``    beat valid
+``pix_tready``      out   1     ``clk``    beat taken when high with ``pix_tvalid``
+``pix_tuser``       in    1     ``clk``    start of frame, on the first beat
+``pix_tlast``       in    1     ``clk``    end of line, on the last beat of a line
+``hist_tdata``      out   144   ``clk``    bin b of the cell in bits 16b+15 to 16b
+``hist_tuser``      out   16    ``clk``    cell row in bits 15:8, cell column in 7:0
+``hist_tlast``      out   1     ``clk``    last cell of a cell row
+``hist_tvalid``     out   1     ``clk``    beat valid
+``hist_tready``     in    1     ``clk``    beat taken when high with ``hist_tvalid``
+``ring_in_valid``   in    1     ``ring_clk`` flit valid
+``ring_in_data``    in    32    ``ring_clk`` flit
+``ring_out_valid``  out   1     ``ring_clk`` flit valid
+``ring_out_data``   out   32    ``ring_clk`` flit
+``scan_en``         in    1                scan shift enable, 0 in function
+``scan_in``         in    8                scan chain inputs
+``scan_out``        out   8                scan chain outputs
+=================== ===== ===== ========== ==========================================
+
+All outputs come straight from flops. All inputs but the clocks, the resets
+and ``scan_en`` go only to flops. The port timing budgets are in the
+specification (Budgets) and in the constraints.
+
+Pixel input
+-----------
+
+A frame is a sequence of H lines of W/4 beats each. The first beat carries
+``pix_tuser`` and the last beat of every line carries ``pix_tlast``. The
+block samples enable and geometry on the ``pix_tuser`` beat, so a frame is
+processed with the configuration that the core held at its first beat.
+
+================================= ===================================================
+Beat                              Outcome
+================================= ===================================================
+``pix_tuser`` while no frame is   starts a frame. With enable 0 the frame is taken
+active                            and dropped up to the next ``pix_tuser``
+no ``pix_tuser`` while no frame   taken and dropped
+is active
+``pix_tlast`` misplaced           frame error set, beat processed as the geometry
+                                  says
+``pix_tuser`` in an active frame  frame error set, frame abandoned (see below), the
+                                  beat then starts a new frame
+beat after the last beat of a     no frame is active: dropped unless it carries
+frame                             ``pix_tuser``
+================================= ===================================================
+
+``pix_tready`` is low while the core is in reset, until both slots have been
+cleared and the first configuration word has arrived after a core reset,
+and while one of the input conditions of the specification (Pixel input and
+its conditions) holds a beat. With frames of one size back to back and
+``hist_tready`` high the block takes one beat per cycle.
+
+Abandoned frame
+~~~~~~~~~~~~~~~
+
+Every beat taken before the mid-frame ``pix_tuser`` is processed. Every cell
+that those beats caused to be emitted leaves, the previous frame's last cell
+row included. A cell row whose emission had begun is emitted to its last
+column with ``hist_tlast``. No other cell of the abandoned frame leaves. The
+new frame starts once both slots are cleared, which takes about
+DRAIN_CYCLES (64) plus twice the abandoned frame's width in cells, in cycles
+of ``clk``.
+
+Histogram output
+----------------
+
+Each frame gives C x R beats in raster order of cells: row 0 column 0 to
+C-1, then row 1, and so on, with ``hist_tlast`` on column C-1. Frames follow
+in the order they arrived. ``hist_tready`` may stay low for any time. No beat
+is lost: the input stops taking beats that would need room in the output
+FIFO, and the sweeps that emit the last two cell rows of a frame pause.
+
+A bin saturates at 65,535.
+
+Ring
+----
+
+A flit is 32 bits with ``ring_in_valid`` high:
+
+======== ========= ====================================================
+Bits     Field     Meaning
+======== ========= ====================================================
+31:30    op        0 idle, 1 write, 2 read request, 3 read response
+29:24    node      node addressed (a write or read request), or the
+                   node that answers (a read response)
+23:16    address   register address
+15:0     data      write data, or read data in a response
+======== ========= ====================================================
+
+Every flit leaves on ``ring_out_*`` exactly one ``ring_clk`` cycle after it
+arrived. A flit is changed only when it is a write or a read request whose
+node equals the parameter ``NODE_ID`` (default 1):
+
+================================= ===================================================
+Flit for this node                Leaves as
+================================= ===================================================
+write                             idle flit, all fields zero, ``ring_out_valid`` high
+read request                      read response, same node and address, data the
+                                  register's value
+idle, read response               unchanged
+================================= ===================================================
+
+Registers
+~~~~~~~~~
+
+======== ========= ====== ============ ================================================
+Address  Name      Bits   Reset        Access and function
+======== ========= ====== ============ ================================================
+0x00     identity  15:8   0x48         read. Block code
+                   3:0    4            read. LANES
+0x01     control   0      0            read, write. Enable
+0x02     geometry  7:0    240          read, write. Width in cells, 8 to 240
+                   15:8   135          read, write. Height in cells, 2 to 255
+0x03     status    0      0            read. Busy
+                   1      0            read, write 1 to clear. Geometry error
+                   2      0            read, write 1 to clear. Tag error
+                   3      0            read, write 1 to clear. Frame error
+0x04     frames    15:0   0            read. Frames completed, wrapping
+======== ========= ====== ============ ================================================
+
+Unlisted bits read as 0. Other addresses read as 0 and ignore writes.
+
+A geometry write is taken whole, width and height together. A value outside
+the range leaves the register unchanged and sets the geometry error.
+
+Busy, the frame count and the error events come from the core. A read
+returns the last value that the status crossing carried, so it trails the
+core by one crossing round.
+
+Timing of configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The control and geometry registers reach the core in a four-phase handshake
+that repeats without pause. A write reaches the core's copy within two
+rounds, and a round takes at most 8 cycles of ``ring_clk`` plus 4 cycles of
+``clk``. The core uses its copy at the next ``pix_tuser`` beat, so a frame
+starts with either the old or the new word, never a mix.
+
+Requests that meet
+------------------
+
+=========================================== ===========================================
+Case                                        Outcome
+=========================================== ===========================================
+operations on one cell in consecutive       applied in issue order: each sees the sum
+cycles, or up to four cycles apart          of all earlier updates through forwarding,
+                                            and the macro is not read
+line-buffer read and write of one word      the read of a step comes first, the write
+                                            of the new word one cycle later
+a frame ending while the next one starts    the end-of-frame line reads each word
+                                            before the next frame's line 0 writes it
+write 1 to a status bit and a new event     the bit stays set
+of that kind in the same ``ring_clk`` cycle
+geometry written while a frame runs         the running frame keeps its geometry,
+                                            the next frame takes the new one
+enable cleared while a frame runs           the running frame completes, the next
+                                            frame is dropped
+read of status while the core is in reset   the last value carried before the reset
+                                            until the core's side resumes
+emissions of both slots                     never in the same cycle, by schedule
+=========================================== ===========================================
+
+Resets
+------
+
+======================= =========================== =====================================
+Reset                   Minimum time low at the pin What it clears
+======================= =========================== =====================================
+``rst_n``               4 cycles of ``clk``         the core: input, pipeline valid bits,
+                                                    slots (swept after the reset), FIFO,
+                                                    frame count, core side of both
+                                                    crossings
+``ring_rst_n``          4 cycles of ``ring_clk``    the ring node, its registers and its
+                                                    side of both crossings
+======================= =========================== =====================================
+
+A reset of one domain alone leaves the other running:
+
+* After a core reset alone the ring keeps its registers. The core takes the
+  next configuration word, sweeps both slots, then sets ``pix_tready``.
+  Frames and cells in flight are lost, and beats that arrive before the
+  next ``pix_tuser`` are dropped. The frame count restarts at 0.
+* After a ring reset alone the core keeps its copy of the configuration and
+  goes on with the frame in progress. The next round carries the reset
+  values (enable 0), so the next frame is dropped until software writes the
+  registers again. Status events that were in the crossing may be lost.
+
+No port takes a transfer while the logic behind it is in reset:
+``pix_tready`` and ``hist_tvalid`` are low during a core reset, and
+``ring_out_valid`` is low and arriving flits are dropped during a ring reset.
+The first cycle after each reset ends may carry a transfer: a ring flit in
+the first ``ring_clk`` cycle after the ring reset is handled, and a pixel
+beat offered in the first cycle after the core reset waits in the skid
+buffer until ``pix_tready`` rises.
+
+Scan
+----
+
+In mode ``shift`` ``scan_en`` is 1 and both clocks run at 40 ns as one tester
+clock. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In function
+``scan_en`` must be 0.
