@@ -433,6 +433,49 @@ return transport                2
 readout to the FIFO             1
 =============================== ========
 
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the slot protocol
+at the smallest sizes at which requests collide.
+
+The slot lifecycle model (three columns, four cell rows, three frames, a
+FIFO of two entries and a pipeline of three groups) sends one group for each
+band and column through an in-order pipeline. Band b carries the first touch
+of cell row b and the last update of cell row b-1, so each cell takes two
+votes. The control sweeps rows R-2 and R-1 and abandons a frame at any
+point, and the FIFO drains at any time. A second run uses three cell rows, so
+that the row-0 slot alternates between frames. The model checks that a cell
+takes each vote once, that no message reaches a cell in a state that does
+not expect it, that cells leave in raster order with no row cut short, that
+every frame that is not abandoned leaves whole, that no emission lacks a
+reserved FIFO entry, and that nothing deadlocks. It leaves out the pixel
+data, saturation, disabled frames, ``pix_tlast`` errors and resets, which
+the testbench covers.
+
+The bank pipeline model runs one bank cycle by cycle with the stages and
+tables of the bank loop, on three columns, with an operation or an idle
+cycle at every edge. Each operation adds 1 modulo 4 (a first touch sets 1),
+so a lost or doubled update shows. It checks that the old word of every
+operation includes every earlier operation on its column, and that a read
+and a write never meet on one address in one cycle. It explores 5.9 million
+states in about two minutes on two threads.
+
+The models settled four rules of this specification, and each model fails
+when its rule is removed:
+
+=============================================== ===========================================
+Rule removed                                    Failure
+=============================================== ===========================================
+comparator depth four (only three)              read and write on one address in one cycle
+reservation by emitting sweep operations        emission without a reserved entry
+input condition 3 (clean slot for lines 1, 5)   first touch of row 0 or 1 on an unswept cell
+finishing a row whose emission began            row left half emitted at abandonment
+=============================================== ===========================================
+
+The last three correspond to the testbench runs ``backpressure``, ``widths``
+and ``malformed``.
+
 Floorplan
 ---------
 
