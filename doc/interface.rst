@@ -138,7 +138,9 @@ Address  Name      Bits   Reset        Access and function
 0x04     frames    15:0   0            read. Frames completed, wrapping
 ======== ========= ====== ============ ================================================
 
-Unlisted bits read as 0. Other addresses read as 0 and ignore writes.
+Unlisted bits read as 0. Other addresses read as 0 and ignore writes. A
+write to a read-only register is ignored and still leaves as an idle flit. A
+write to status clears the error bits whose data bits 3:1 are 1.
 
 A geometry write is taken whole, width and height together. A value outside
 the range leaves the register unchanged and sets the geometry error.
@@ -151,9 +153,10 @@ Timing of configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The control and geometry registers reach the core in a four-phase handshake
-that repeats without pause. A write reaches the core's copy within two
-rounds, and a round takes at most 8 cycles of ``ring_clk`` plus 4 cycles of
-``clk``. The core uses its copy at the next ``pix_tuser`` beat, so a frame
+that repeats without pause. A round takes 6 cycles of ``ring_clk``, and a
+write reaches the core's copy within 6 cycles of ``ring_clk`` plus 3 cycles
+of ``clk`` (about 280 ns). After either reset the crossing waits about
+270 ns before its first round. The core uses its copy at the next ``pix_tuser`` beat, so a frame
 starts with either the old or the new word, never a mix.
 
 Requests that meet

@@ -397,6 +397,21 @@ request is high, so the core always takes a whole word that the ring had at
 one time. The core's copy is marked valid at its first capture after a core
 reset.
 
+Restarting from idle is not enough by itself. After its own reset a side
+waits before it loads or takes a word: 4 cycles of ``ring_clk`` on the ring
+side and 24 cycles of ``clk`` on the core side. Without the wait, a sender
+reset alone can change the held word while the other side's synchronizer
+still shows the old request, and a receiver reset right after a capture
+takes the same request twice, which the sender reads as the acknowledge of
+its next word. Behind a minimum reset the wait lasts at least 270 ns on
+either side, which covers the four cycles of each clock that a cut-short
+handshake needs to cross both ways.
+
+A round takes 6 cycles of ``ring_clk`` (240 ns). A ring write reaches the
+core's copy within 6 cycles of ``ring_clk`` plus 3 of ``clk``, and a core
+event reaches the ring's sticky bit within about 10 cycles of ``ring_clk``.
+After a reset the wait adds to these.
+
 Status crossing
 ~~~~~~~~~~~~~~~
 
@@ -405,8 +420,9 @@ same way. The core's event bits are set by errors and cleared when they are
 loaded into a held word, so each event is carried once. The ring ORs them
 into its sticky status bits. A write of 1 to a status bit in the same cycle
 as a new event of that kind leaves the bit set. An event that the core
-records before a core reset ends and that was not yet loaded is lost with the
-reset.
+records before a core reset and that the ring has not yet taken is lost with
+the reset. Busy and the frame count read 0 after a ring reset until the
+first status word arrives.
 
 Busy is set while a frame is active at the input, an end-of-frame line or a
 sweep runs, or the FIFO or its skid buffer holds a beat. The frame count
