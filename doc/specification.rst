@@ -292,7 +292,8 @@ skid buffer is taken into the pipeline only when all of the following hold.
 1. Credit. The beat may cause a first-touch emission (see Readout), and a
    FIFO entry is free to be reserved for it, or it causes none.
 2. End-of-frame line. For line 1 of a frame, the previous frame's
-   end-of-frame line has issued its last read. A frame narrower than the one
+   end-of-frame line has issued its last read, including the cycle of its
+   last step. A frame narrower than the one
    before therefore waits (W_old - W_new)/4 cycles before its line 1.
 3. Slot. For the first beat of line 1, the slot of cell row 0 is clean, and
    for the first beat of line 5, the slot of cell row 1 is clean. A slot is
@@ -312,7 +313,13 @@ A beat with ``pix_tuser`` starts a frame. Enable and geometry are sampled from
 the core's copy of the control and geometry registers on that beat. When
 enable is 0 the whole frame is taken and dropped. Outside a frame (after a
 reset, after the last beat of a frame, or in a dropped frame) beats without
-``pix_tuser`` are taken and dropped.
+``pix_tuser`` are taken and dropped. A dropped frame leaves the row-0 slot
+choice unchanged, and a ``pix_tuser`` beat inside it starts a new frame
+without an error.
+
+Of an abandoned frame's last, incomplete gradient row, the words whose right
+neighbour arrived are processed. The last word taken has none and is
+dropped.
 
 A malformed frame sets the sticky frame error. ``pix_tlast`` is checked on
 every beat of an active frame: set on a beat other than the last of a line,
@@ -320,7 +327,9 @@ or clear on the last beat of a line, it is an error and is otherwise ignored,
 because the geometry governs the line length. A ``pix_tuser`` beat in the
 middle of an active frame abandons that frame:
 
-1. The beat with ``pix_tuser`` waits in the skid buffer.
+1. The beat with ``pix_tuser`` waits in the skid buffer. When the previous
+   frame's end-of-frame line is still running, the abandonment starts after
+   its last step.
 2. All beats taken before it are processed normally, including the emissions
    and sweeps that they cause. The previous frame's last row is therefore
    emitted in full.
@@ -338,8 +347,10 @@ each entry, and a skid buffer on ``hist_*``. Every emission has a FIFO entry
 reserved for it before its operation starts:
 
 * An input beat that completes a group in a first-touch gradient row of cell
-  row 2 or more reserves one entry when it is taken. These are beats 0, 2, 4,
-  ..., W/4-2 of input lines 8r-3 (r of 2 or more).
+  rows 2 to R-1 reserves one entry when it is taken. These are beats 0, 2,
+  4, ..., W/4-2 of input lines 8r-3 for r from 2 to R-1. Line H-3 reserves
+  nothing, because cell row R is discarded and row R-2 leaves through a
+  sweep that reserves its own entries.
 * A sweep operation with emission reserves its entry when it is issued, and
   pauses while no entry is free.
 
