@@ -1,0 +1,91 @@
+-include tools/flow_pnr.mk
+
+PNR ?= openroad -exit -no_init
+PNR_HOOKS ?=
+IMAGE_TOOL ?= openroad -exit -no_init
+
+# inputs
+FLOW_NETLIST ?= $(BUILD)/synth/tideway_hog.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_VIEWS ?= $(BUILD)/views
+FLOW_TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+FLOW_RC_TCL ?= $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+FLOW_CELL_LEF ?= $(FLOW_VIEWS)/sky130_fd_sc_hd_restricted.lef
+FLOW_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+FLOW_MACRO_LEFS ?= $(FLOW_MACROS:%=$(FLOW_VIEWS)/%.lef)
+FLOW_SLOW_LIBS ?= $(FLOW_VIEWS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_MACROS:%=$(FLOW_VIEWS)/%_TT_1p8V_25C.lib)
+FLOW_THREADS := 8
+
+# floorplan
+CORE_UTILIZATION ?= 55
+CORE_ASPECT ?= 3.5
+CORE_MARGIN ?= 4
+EDGE_CHANNEL ?= 40
+MACRO_CHANNEL ?= 60
+SOUTH_GAP ?= 1700
+MACRO_HALO ?= 6
+GCELL_PITCH ?= 6.9
+GCELL_OFFSET ?= 1.0
+LANE_DENSITY ?= 0.55
+TAP_CELL ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE ?= 14
+SIGNAL_LAYERS ?= met1-met4
+CLOCK_LAYERS ?= met3-met4
+PIN_HOR_LAYER ?= met3
+PIN_VER_LAYER ?= met2
+
+# scan
+SCAN_ENABLE_PORT ?= scan_en
+
+# placement
+PLACE_DENSITY ?= 0.62
+PLACE_ROUTABILITY ?= 0
+PLACE_PADDING ?= 1
+
+export FLOW_NETLIST FLOW_SDC FLOW_TECH_LEF FLOW_RC_TCL FLOW_CELL_LEF FLOW_MACRO_LEFS FLOW_SLOW_LIBS
+export FLOW_THREADS PNR_HOOKS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN EDGE_CHANNEL MACRO_CHANNEL SOUTH_GAP MACRO_HALO GCELL_PITCH GCELL_OFFSET
+export LANE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS PIN_HOR_LAYER PIN_VER_LAYER
+export SCAN_ENABLE_PORT PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING
+
+FLOORPLAN_DIR := $(BUILD)/floorplan
+SCAN_DIR := $(BUILD)/scan
+PLACE_DIR := $(BUILD)/place
+
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/grid.tcl
+
+.PHONY: floorplan scan place check-floorplan check-floorplan-bad
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+scan: $(SCAN_DIR)/scan.odb
+place: $(PLACE_DIR)/place.odb $(PLACE_DIR)/layout.png
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOW_NETLIST) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(FLOW_SLOW_LIBS) \
+  $(FLOORPLAN_SCRIPTS) $(PNR_HOOKS) flow/flow.mk
+	mkdir -p $(FLOORPLAN_DIR)
+	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SCAN_DIR)/scan.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/scan.tcl
+	mkdir -p $(SCAN_DIR)
+	STAGE_DIR=$(SCAN_DIR) INPUT_DB=$< $(PNR) flow/scan.tcl 2>&1 | tee $(SCAN_DIR)/scan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PLACE_DIR)/place.odb: $(SCAN_DIR)/scan.odb flow/place.tcl flow/pins.tcl $(FLOW_SDC)
+	mkdir -p $(PLACE_DIR)
+	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$< $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/place.odb flow/image.tcl
+	IMAGE_DEF=$(PLACE_DIR)/place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl 2>&1 | tail -5
+	test -s $@
+
+# floorplan check
+check-floorplan: $(PLACE_DIR)/place.odb
+	CHECK_DEF=$(PLACE_DIR)/place.def $(PNR) scripts/check_floorplan.tcl
+
+# The bad case must fail, and on each fault that it holds.
+BAD_FLOORPLAN_FAULTS := outline:aspect utilization macros keepouts:channels keepouts:halo pins scan:flops layers
+
+check-floorplan-bad:
+	mkdir -p $(BUILD)/check
+	! CHECK_DEF=tests/cases/floorplan_bad.def $(PNR) scripts/check_floorplan.tcl > $(BUILD)/check/floorplan_bad.log 2>&1
+	grep -E '^(PASS|FAIL|floorplan check)' $(BUILD)/check/floorplan_bad.log
+	for fault in $(BAD_FLOORPLAN_FAULTS); do grep -q "^FAIL $$fault:" $(BUILD)/check/floorplan_bad.log || exit 1; done

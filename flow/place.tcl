@@ -1,0 +1,54 @@
+source flow/load.tcl
+
+# wire estimates
+# Signal estimates use met2 and met3, where most of the long band wires will
+# route, rather than the resistive met1 of the platform's default.
+source $::env(FLOW_RC_TCL)
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+read_sdc $::env(FLOW_SDC)
+run_hook place_timing
+
+# padding
+# A tie cell keeps one free site on each side whatever the global padding,
+# because conb_1 beside some cells breaks the rule npc.2.
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# placement with pins free, then pins by connection
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source flow/pins.tcl
+
+# timing-driven placement
+set options [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+write_stage global
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "$net has unconnected shapes"
+  }
+}
+write_stage place
+
+# reports
+set dir $::env(STAGE_DIR)
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
+  -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 > $dir/setup.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 > $dir/setup_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
+run_hook place_reports $dir
