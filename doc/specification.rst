@@ -180,7 +180,10 @@ bin, the votes of the group's pixels into one delta of at most 8 x 1,268 =
 
 A group gives each slot two operations in consecutive cycles: first the left
 cell (column g-1), then the right cell (column g). An operation on a
-discarded column is not issued. The operations that a slot receives for one
+discarded column is not issued. The single operation of a one-word group
+(group 0 or group C) takes the second position, so that at a line end each
+slot sees columns C-2, C-1, C-1 and then the next row's column 0 in four
+consecutive cycles. The operations that a slot receives for one
 gradient row are therefore on columns 0, 0, 1, 1, ..., C-1, C-1 in that
 order. The first operation of a cell row on a cell is its first touch. It
 comes from the right-cell operation of group c in the first gradient row of
@@ -337,6 +340,14 @@ middle of an active frame abandons that frame:
    emitted to its last column, with ``hist_tlast``.
 4. Both slots are swept without emission over the abandoned frame's width,
    and the waiting beat starts a new frame.
+
+A beat taken before the abandonment can hold a FIFO reservation whose first
+touch never happens, because the last word taken of the incomplete row is
+dropped. The control counts the reservations not yet used by first-touch
+emissions and releases them when the drain ends. The cell concerned leaves
+through step 3 instead, on the sweep's own reservation. The drain of
+DRAIN_CYCLES (64) covers the whole pipeline only because the abandonment
+waits for a running end-of-frame line.
 
 Readout
 -------

@@ -310,8 +310,8 @@ module hog_pix_in (
   assign st_height = eof_active ? eof_height : frame_height;
   assign st_row0_slot = eof_active ? eof_row0_slot : row0_slot;
 
-  no_step_collision: assert property (@(posedge clk) disable iff (rst) !(eof_active && frame_take && !line_first));
-  no_overfill: assert property (@(posedge clk) disable iff (rst) !(accept && spare_valid));
-  no_take_while_abandoning: assert property (@(posedge clk) disable iff (rst) !(abandon_wait && frame_active));
+  no_step_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(eof_active && frame_take && !line_first));
+  no_overfill: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && spare_valid));
+  no_take_while_abandoning: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(abandon_wait && frame_active));
 
 endmodule

@@ -27,4 +27,129 @@ module hog_readout (
   input  logic         hist_tready
 );
 
+  localparam int DEPTH = hog_pkg::FIFO_DEPTH;
+  localparam int INDEX_BITS = 5;
+
+  // emission select
+  logic         write;
+  logic [7:0]   write_row;
+  logic [15:0]  write_tag;
+  logic [160:0] write_entry;
+
+  assign write = emit_a_valid || emit_b_valid;
+  assign write_row = emit_b_valid ? emit_b_row : emit_a_row;
+  assign write_tag = emit_b_valid ? emit_b_tag : emit_a_tag;
+  assign write_entry = emit_b_valid ? {emit_b_last, emit_b_row, emit_b_col, emit_b_bins}
+                                    : {emit_a_last, emit_a_row, emit_a_col, emit_a_bins};
+
+  one_slot_emits: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(emit_a_valid && emit_b_valid));
+
+  // tag check
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_error <= 1'b0;
+    end else begin
+      tag_error <= write && (write_tag != {8'h80, write_row});
+    end
+  end
+
+  // storage
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS:0]   fill;
+  logic [160:0]          entry [DEPTH];
+  logic                  fifo_read;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         entry_clock;
+    logic [160:0] entry_data;
+
+    hog_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write && (write_index == INDEX_BITS'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data <= write_entry;
+    end
+
+    assign entry[e] = entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index <= '0;
+      read_index <= '0;
+      fill <= '0;
+    end else begin
+      if (write) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (fifo_read) begin
+        read_index <= read_index + 1'b1;
+      end
+      fill <= fill + {{INDEX_BITS{1'b0}}, write} - {{INDEX_BITS{1'b0}}, fifo_read};
+    end
+  end
+
+  fifo_size: assert property (@(posedge clk) DEPTH == (1 << INDEX_BITS));
+  fifo_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && (fill == (INDEX_BITS+1)'(DEPTH))));
+
+  // output skid buffer
+  // the spare register loads the FIFO head whenever it is empty, so hist_tready only
+  // enables the main register and the two valid bits
+  logic         main_valid;
+  logic         main_load;
+  logic         spare_valid;
+  logic [160:0] main_entry;
+  logic [160:0] spare_entry;
+  logic [160:0] head;
+
+  assign head = entry[read_index];
+  assign fifo_read = (fill != '0) && !spare_valid;
+  assign main_load = !main_valid || hist_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (main_load) begin
+      main_valid <= spare_valid || fifo_read;
+      spare_valid <= 1'b0;
+    end else if (fifo_read) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_entry <= spare_valid ? spare_entry : head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_entry <= head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_pop <= 1'b0;
+    end else begin
+      fifo_pop <= main_valid && hist_tready;
+    end
+  end
+
+  // outputs
+  // hist_tvalid is masked by the synchronized reset, so no beat leaves in the first
+  // cycle of a reset, before main_valid has cleared
+  assign hist_tvalid = main_valid && !rst;
+  assign hist_tdata = main_entry[143:0];
+  assign hist_tuser = main_entry[159:144];
+  assign hist_tlast = main_entry[160];
+  assign readout_busy = (fill != '0) || main_valid || spare_valid;
+
 endmodule

@@ -162,6 +162,6 @@ module hog_slot (
   assign emit_last = delay_last[EMIT_DELAY-1];
 
   // old words line up with the emission fields
-  emit_has_old_word: assert property (@(posedge clk) disable iff (rst) !delay_valid[TRANSPORT_STAGES+BANK_LATENCY-1] || (&old_valid));
+  emit_has_old_word: assert property (@(posedge clk) disable iff (rst !== 1'b0) !delay_valid[TRANSPORT_STAGES+BANK_LATENCY-1] || (&old_valid));
 
 endmodule

@@ -25,6 +25,6 @@ module hog_sram_512x32 (
   );
 
   // the macro latches both ports on the same edge
-  no_read_during_write: assert property (@(posedge clk) disable iff (rst) !(wr_en && rd_en && (wr_addr == rd_addr)));
+  no_read_during_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_en && rd_en && (wr_addr == rd_addr)));
 
 endmodule
