@@ -122,6 +122,6 @@ module hog_grad (
     end
   end
 
-  in_order: assert property (@(posedge clk) disable iff (rst) successor |-> (held_pending && !held_last && lb_word == held_word + 9'd1 && lb_y == held_y));
+  in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) successor |-> (held_pending && !held_last && lb_word == held_word + 9'd1 && lb_y == held_y));
 
 endmodule
