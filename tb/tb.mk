@@ -1,0 +1,57 @@
+TB_BUILD := $(BUILD)/tb
+TB_RTL := $(shell jq -r '.files[]' design.json) $(TB_RTL_EXTRA)
+TB_TESTS := workload widths backpressure gaps geometry orientation malformed reset_core reset_ring reset_both reset_min
+TB_PERIOD_NS := 10
+TB_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3 --timescale 1ns/1ps
+
+# kit SRAM models, with their per-access messages turned off
+TB_SRAM_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+TB_SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+TB_MODELS := $(TB_SRAMS:%=$(TB_BUILD)/%.v) tb/cells/sky130_fd_sc_hd__sdlclkp_1.v
+
+$(TB_BUILD)/%.v: $(TB_SRAM_SOURCE)/%.v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+TB_TOP_SOURCES := $(TB_RTL) $(TB_MODELS) tb/hog_model_pkg.sv tb/tideway_hog_tb.sv
+TB_TOP := $(TB_BUILD)/top/Vtideway_hog_tb
+
+$(TB_TOP): $(TB_TOP_SOURCES)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) --top-module tideway_hog_tb -Mdir $(@D) $(TB_TOP_SOURCES) > $(TB_BUILD)/top.build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/top.build.log; exit 1; }
+
+TB_LANE_SOURCES := rtl/hog_pkg.sv rtl/hog_lane.sv tb/hog_model_pkg.sv tb/hog_lane_tb.sv
+TB_LANE := $(TB_BUILD)/lane/Vhog_lane_tb
+
+$(TB_LANE): $(TB_LANE_SOURCES)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) --top-module hog_lane_tb -Mdir $(@D) $(TB_LANE_SOURCES) > $(TB_BUILD)/lane.build.log 2>&1 \
+	  || { tail -n 40 $(TB_BUILD)/lane.build.log; exit 1; }
+
+# a run passes when its last line of its own is BENCH PASS
+define tb_run
+	start=$$(date +%s.%N); \
+	$(1) $(2) > $(3) 2>&1; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	verdict=$$(grep -v -E '^- |^FIGURE |^$$' $(3) | tail -n 1); \
+	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $(3); then \
+	  printf 'PASS %-14s %6.1f s\n' $(4) $$seconds; \
+	else \
+	  printf 'FAIL %-14s %6.1f s  %s\n' $(4) $$seconds "$$(grep -m 1 'BENCH FAIL' $(3) || echo "$$verdict")"; \
+	  failed=1; \
+	fi
+endef
+
+.PHONY: bench lane-bench
+bench: $(TB_TOP)
+	@failed=0; \
+	for test in $(TB_TESTS); do \
+	  $(call tb_run,$(TB_TOP),+test=$$test +period_ns=$(TB_PERIOD_NS),$(TB_BUILD)/run.$$test.log,$$test); \
+	done; \
+	exit $$failed
+
+lane-bench: $(TB_LANE)
+	@failed=0; \
+	$(call tb_run,$(TB_LANE),,$(TB_BUILD)/run.lane.log,lane); \
+	exit $$failed

@@ -1,0 +1,1496 @@
+`timescale 1ns/1ps
+
+module tideway_hog_tb;
+
+  import hog_model_pkg::*;
+
+  localparam logic [5:0] NODE = 6'd1;
+  localparam real RING_HALF_PERIOD = 20.0;
+  localparam real RING_PERIOD = 40.0;
+  localparam real RING_OFFSET = 3.3;
+  localparam real SETTLE_NS = 2000.0;
+  localparam int RING_SLOTS = 4096;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTS = 3;
+
+  // clocks and resets
+  real   period_ns;
+  string test;
+  logic  clk;
+  logic  ring_clk;
+  logic  rst_n;
+  logic  ring_rst_n;
+
+  logic [31:0]  pix_tdata;
+  logic         pix_tvalid;
+  logic         pix_tready;
+  logic         pix_tuser;
+  logic         pix_tlast;
+  logic [143:0] hist_tdata;
+  logic [15:0]  hist_tuser;
+  logic         hist_tlast;
+  logic         hist_tvalid;
+  logic         hist_tready;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  tideway_hog dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .pix_tdata      (pix_tdata),
+    .pix_tvalid     (pix_tvalid),
+    .pix_tready     (pix_tready),
+    .pix_tuser      (pix_tuser),
+    .pix_tlast      (pix_tlast),
+    .hist_tdata     (hist_tdata),
+    .hist_tuser     (hist_tuser),
+    .hist_tlast     (hist_tlast),
+    .hist_tvalid    (hist_tvalid),
+    .hist_tready    (hist_tready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the ring clock is not phase-locked to clk
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_OFFSET);
+    forever #(RING_HALF_PERIOD) ring_clk = ~ring_clk;
+  end
+
+  // bench state
+  int errors;
+  int cycle;
+  int watchdog_cycles;
+  hog_stream_model model;
+  hog_register_model registers;
+
+  typedef struct packed {
+    logic        idle;
+    logic [31:0] data;
+    logic        user;
+    logic        last;
+    logic        enable;
+    logic [7:0]  width;
+    logic [7:0]  height;
+  } source_entry_t;
+
+  source_entry_t source_queue [$];
+  source_entry_t presented_entry;
+  bit            presented;
+  bit            source_hold;
+  bit            source_abort;
+  int            beats_accepted;
+  int            frames_started;
+  int            frame_beats_taken;
+  int            first_accept_cycle;
+  int            last_accept_cycle;
+  int            stall_count;
+  int            stall_cycle [8];
+  int            stall_beat [8];
+
+  hist_beat_t    received [$];
+  hist_beat_t    captured [$];
+  pix_beat_t     captured_pixels [$];
+  bit            capture;
+  int            matched;
+  int            hist_beats;
+  int            last_hist_cycle;
+  bit            hist_stalled;
+  logic [160:0]  hist_stalled_beat;
+
+  int            ready_mode;
+  int            ready_percent;
+  int            burst_left;
+  bit            burst_state;
+  int            burst_max;
+
+  bit            core_enable;
+
+  // ring agent
+  typedef struct packed {
+    logic [31:0] flit;
+    int          id;
+  } ring_request_t;
+
+  ring_request_t ring_queue [$];
+  bit            ring_sampled [RING_SLOTS];
+  bit            ring_done [RING_SLOTS];
+  logic [15:0]   ring_value [RING_SLOTS];
+  realtime       ring_time [RING_SLOTS];
+  int            ring_next_id;
+  int            ring_background;
+
+  bit            ring_drive_valid;
+  logic [31:0]   ring_drive_flit;
+  int            ring_drive_id;
+  bit            ring_pending;
+  bit            ring_pending_reset;
+  bit            ring_pending_valid;
+  logic [31:0]   ring_pending_expected;
+  logic [31:0]   ring_pending_mask;
+  logic [31:0]   ring_pending_flit;
+  int            ring_pending_id;
+
+  // reset synchronizer copies, two flops and a distribution flop
+  bit core_sync1;
+  bit core_sync2;
+  bit core_rst_q;
+  bit core_reset_now;
+  bit core_reset_previous;
+  int core_edges;
+  bit core_known;
+
+  bit ring_sync1;
+  bit ring_sync2;
+  bit ring_rst_q;
+  bit ring_reset_now;
+  int ring_edges;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %s (at %0t, cycle %0d)", message, $realtime, cycle);
+    $error("%s", message);
+  endfunction
+
+  task automatic initialize();
+    errors = 0;
+    cycle = 0;
+    watchdog_cycles = 600000;
+    model = new();
+    registers = new();
+    source_queue.delete();
+    presented_entry = '0;
+    presented = 1'b0;
+    source_hold = 1'b1;
+    source_abort = 1'b0;
+    beats_accepted = 0;
+    frames_started = 0;
+    frame_beats_taken = 0;
+    first_accept_cycle = -1;
+    last_accept_cycle = -1;
+    stall_count = 0;
+    received.delete();
+    captured.delete();
+    captured_pixels.delete();
+    capture = 1'b0;
+    matched = 0;
+    hist_beats = 0;
+    last_hist_cycle = 0;
+    hist_stalled = 1'b0;
+    hist_stalled_beat = '0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    burst_left = 0;
+    burst_state = 1'b1;
+    burst_max = 64;
+    core_enable = 1'b0;
+    core_sync1 = 1'b0;
+    core_sync2 = 1'b0;
+    core_rst_q = 1'b1;
+    core_reset_now = 1'b1;
+    core_reset_previous = 1'b1;
+    core_edges = 0;
+    core_known = 1'b0;
+    ring_sync1 = 1'b0;
+    ring_sync2 = 1'b0;
+    ring_rst_q = 1'b1;
+    ring_reset_now = 1'b1;
+    ring_edges = 0;
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    pix_tvalid = 1'b0;
+    pix_tdata = '0;
+    pix_tuser = 1'b0;
+    pix_tlast = 1'b0;
+    hist_tready = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    ring_queue.delete();
+    ring_next_id = 0;
+    ring_background = 0;
+    ring_drive_valid = 1'b0;
+    ring_drive_flit = '0;
+    ring_drive_id = -1;
+    ring_pending = 1'b0;
+    ring_pending_reset = 1'b0;
+    ring_pending_valid = 1'b0;
+    ring_pending_expected = '0;
+    ring_pending_mask = '0;
+    ring_pending_flit = '0;
+    ring_pending_id = -1;
+    foreach (ring_done[i]) begin
+      ring_done[i] = 1'b0;
+      ring_sampled[i] = 1'b0;
+      ring_value[i] = '0;
+      ring_time[i] = 0;
+    end
+  endtask
+
+  // scoreboard
+  function automatic string describe(hist_beat_t beat);
+    string text;
+
+    text = $sformatf("cell row %0d column %0d", beat.user[15:8], beat.user[7:0]);
+    if (beat.last)
+      text = {text, " with tlast"};
+    return text;
+  endfunction
+
+  function automatic void report_mismatch(hist_beat_t expected, hist_beat_t observed);
+    string text;
+
+    text = $sformatf("hist beat %0d: expected %s, observed %s", matched, describe(expected), describe(observed));
+    for (int b = 0; b < BINS; b++)
+      if (expected.data[16 * b +: 16] != observed.data[16 * b +: 16])
+        text = {text, $sformatf("; bin %0d expected %0d observed %0d", b,
+                                expected.data[16 * b +: 16], observed.data[16 * b +: 16])};
+    fail(text);
+  endfunction
+
+  function automatic void match();
+    hist_beat_t expected;
+    hist_beat_t observed;
+
+    while (model.expected.size() > 0 && received.size() > 0) begin
+      expected = model.expected.pop_front();
+      observed = received.pop_front();
+      if (expected != observed)
+        report_mismatch(expected, observed);
+      matched++;
+    end
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_LOW: return 1'b0;
+      READY_RANDOM: return $urandom_range(99, 0) < ready_percent;
+      READY_BURSTS: begin
+        if (burst_left == 0) begin
+          burst_state = !burst_state;
+          burst_left = $urandom_range(burst_max, 1);
+        end
+        burst_left--;
+        return burst_state;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void pixel_taken(source_entry_t entry);
+    pix_beat_t beat;
+
+    beat.data = entry.data;
+    beat.user = entry.user;
+    beat.last = entry.last;
+    beats_accepted++;
+    if (first_accept_cycle < 0)
+      first_accept_cycle = cycle;
+    last_accept_cycle = cycle;
+    if (entry.user) begin
+      frames_started++;
+      frame_beats_taken = 0;
+    end
+    frame_beats_taken++;
+    if (capture)
+      captured_pixels.push_back(beat);
+    else
+      model.push(beat, entry.enable, entry.width, entry.height);
+  endfunction
+
+  // clk side: reset copy, port checks, sink and source
+  always @(posedge clk) begin
+    hist_beat_t beat;
+    source_entry_t entry;
+
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles, %0d cells outstanding", cycle, model.expected.size()));
+      $finish;
+    end
+
+    core_reset_previous = core_reset_now;
+    core_reset_now = core_rst_q;
+    core_rst_q = ~core_sync2;
+    core_sync2 = core_sync1;
+    core_sync1 = rst_n;
+    if (core_edges < 8)
+      core_edges++;
+    core_known = core_edges >= 5;
+
+    if (core_known && core_reset_previous) begin
+      if (pix_tready !== 1'b0)
+        fail("pix_tready high while the core is in reset");
+      if (hist_tvalid !== 1'b0)
+        fail("hist_tvalid high while the core is in reset");
+    end
+
+    if (core_known && hist_stalled && !core_reset_previous && !core_reset_now) begin
+      if (hist_tvalid !== 1'b1 || {hist_tdata, hist_tuser, hist_tlast} !== hist_stalled_beat)
+        fail("hist beat withdrawn or changed while hist_tready was low");
+    end
+    hist_stalled = hist_tvalid && !hist_tready;
+    hist_stalled_beat = {hist_tdata, hist_tuser, hist_tlast};
+
+    if (core_known && hist_tvalid && hist_tready) begin
+      beat = {hist_tdata, hist_tuser, hist_tlast};
+      hist_beats++;
+      last_hist_cycle = cycle;
+      if (capture)
+        captured.push_back(beat);
+      else
+        received.push_back(beat);
+    end
+
+    if (presented && !pix_tready && first_accept_cycle >= 0) begin
+      if (stall_count < 8) begin
+        stall_cycle[stall_count] = cycle;
+        stall_beat[stall_count] = beats_accepted;
+      end
+      stall_count++;
+    end
+    if (presented && pix_tready) begin
+      pixel_taken(presented_entry);
+      presented = 1'b0;
+    end
+
+    // a core reset loses the frame in progress and the cells in flight
+    if (core_known && core_reset_now) begin
+      match();
+      if (received.size() > 0)
+        fail($sformatf("hist beat with no expected cell before the reset: %s", describe(received[0])));
+      received.delete();
+      model.core_reset();
+    end
+
+    if (source_abort) begin
+      source_queue.delete();
+      presented = 1'b0;
+      source_abort = 1'b0;
+    end
+    if (!presented) begin
+      if (source_queue.size() > 0 && !(source_hold && (core_rst_q || !rst_n))) begin
+        entry = source_queue.pop_front();
+        if (entry.idle) begin
+          pix_tvalid <= 1'b0;
+        end else begin
+          presented = 1'b1;
+          presented_entry = entry;
+          pix_tvalid <= 1'b1;
+          pix_tdata <= entry.data;
+          pix_tuser <= entry.user;
+          pix_tlast <= entry.last;
+        end
+      end else begin
+        pix_tvalid <= 1'b0;
+      end
+    end
+
+    hist_tready <= next_ready();
+    match();
+  end
+
+  // ring agent, one flit per ring_clk
+  function automatic logic [31:0] background_flit();
+    logic [1:0]  op;
+    logic [5:0]  node;
+
+    op = 2'($urandom_range(3, 0));
+    node = 6'($urandom_range(63, 0));
+    if (node == NODE && (op == 2'd1 || op == 2'd2))
+      node = NODE + 6'd1;
+    return {op, node, 8'($urandom_range(255, 0)), 16'($urandom_range(65535, 0))};
+  endfunction
+
+  always @(posedge ring_clk) begin
+    logic [1:0]  op;
+    logic [5:0]  node;
+    logic [7:0]  address;
+    logic [15:0] data;
+    ring_request_t request;
+    int slot;
+
+    ring_reset_now = ring_rst_q;
+    ring_rst_q = ~ring_sync2;
+    ring_sync2 = ring_sync1;
+    ring_sync1 = ring_rst_n;
+    if (ring_edges < 8)
+      ring_edges++;
+
+    // output of the flit taken at the previous edge
+    if (ring_pending) begin
+      if (ring_pending_reset || !ring_pending_valid) begin
+        if (ring_out_valid !== 1'b0)
+          fail($sformatf("ring_out_valid high after %s", ring_pending_reset ? "a flit taken in reset" : "an empty cycle"));
+      end else if (ring_out_valid !== 1'b1) begin
+        fail($sformatf("flit %h was not passed on", ring_pending_flit));
+      end else if ((ring_out_data & ring_pending_mask) !== (ring_pending_expected & ring_pending_mask)) begin
+        fail($sformatf("flit %h left as %h, expected %h", ring_pending_flit, ring_out_data, ring_pending_expected));
+      end
+      if (ring_pending_id >= 0) begin
+        slot = ring_pending_id % RING_SLOTS;
+        ring_value[slot] = ring_out_data[15:0];
+        ring_done[slot] = 1'b1;
+      end
+    end
+
+    // flit taken at this edge
+    ring_pending = ring_edges >= 4;
+    ring_pending_reset = ring_reset_now;
+    ring_pending_valid = ring_drive_valid;
+    ring_pending_flit = ring_drive_flit;
+    ring_pending_id = ring_drive_id;
+    ring_pending_mask = '1;
+    ring_pending_expected = ring_drive_flit;
+    if (ring_drive_id >= 0) begin
+      slot = ring_drive_id % RING_SLOTS;
+      ring_sampled[slot] = 1'b1;
+      ring_time[slot] = $realtime;
+    end
+    {op, node, address, data} = ring_drive_flit;
+    if (ring_reset_now) begin
+      registers.reset();
+    end else if (ring_drive_valid && node == NODE && op == 2'd2) begin
+      ring_pending_expected = {2'd3, node, address, registers.read(address)};
+      if (address == 8'd3)
+        ring_pending_mask = 32'hffff_0002;
+      else if (!registers.predicted(address))
+        ring_pending_mask = 32'hffff_0000;
+    end else if (ring_drive_valid && node == NODE && op == 2'd1) begin
+      ring_pending_expected = '0;
+      registers.write(address, data);
+    end
+
+    // next flit; requests wait until the node is out of reset
+    if (ring_queue.size() > 0 && !ring_rst_q && ring_edges >= 3) begin
+      request = ring_queue.pop_front();
+      ring_drive_valid = 1'b1;
+      ring_drive_flit = request.flit;
+      ring_drive_id = request.id;
+    end else if ($urandom_range(99, 0) < ring_background) begin
+      ring_drive_valid = 1'b1;
+      ring_drive_flit = background_flit();
+      ring_drive_id = -1;
+    end else begin
+      ring_drive_valid = 1'b0;
+      ring_drive_flit = background_flit();
+      ring_drive_id = -1;
+    end
+    ring_in_valid <= ring_drive_valid;
+    ring_in_data <= ring_drive_flit;
+  end
+
+  function automatic int ring_post(logic [1:0] op, logic [7:0] address, logic [15:0] data);
+    int id;
+    int slot;
+
+    id = ring_next_id;
+    ring_next_id++;
+    slot = id % RING_SLOTS;
+    ring_sampled[slot] = 1'b0;
+    ring_done[slot] = 1'b0;
+    ring_queue.push_back({{op, NODE, address, data}, id});
+    return id;
+  endfunction
+
+  task automatic ring_wait(int id);
+    while (!ring_done[id % RING_SLOTS])
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_wait_sampled(int id);
+    while (!ring_sampled[id % RING_SLOTS])
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] data);
+    int id;
+
+    id = ring_post(2'd1, address, data);
+    ring_wait(id);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    int id;
+
+    id = ring_post(2'd2, address, 16'h0000);
+    ring_wait(id);
+    value = ring_value[id % RING_SLOTS];
+  endtask
+
+  // stimulus
+  function automatic void push_frame(hog_frame frame, int gap = 0, int gap_random = 0, int truncate = -1,
+                                     int early_line = -1, int late_line = -1);
+    source_entry_t entry;
+    int beats_per_line;
+    int total;
+    int gaps;
+    int word;
+
+    beats_per_line = frame.width / 4;
+    total = beats_per_line * frame.height;
+    if (truncate >= 0)
+      total = truncate;
+    for (int i = 0; i < total; i++) begin
+      gaps = (gap_random > 0) ? $urandom_range(gap_random, 0) : gap;
+      entry = '0;
+      entry.idle = 1'b1;
+      repeat (gaps)
+        source_queue.push_back(entry);
+      word = i % beats_per_line;
+      entry.idle = 1'b0;
+      entry.data = frame.word(word, i / beats_per_line);
+      entry.user = (i == 0);
+      entry.last = (word == beats_per_line - 1);
+      if (i / beats_per_line == early_line && word == 5)
+        entry.last = 1'b1;
+      if (i / beats_per_line == late_line && word == beats_per_line - 1)
+        entry.last = 1'b0;
+      entry.enable = core_enable;
+      entry.width = 8'(frame.width / 8);
+      entry.height = 8'(frame.height / 8);
+      source_queue.push_back(entry);
+    end
+  endfunction
+
+  function automatic void push_stray(int count);
+    source_entry_t entry;
+
+    for (int i = 0; i < count; i++) begin
+      entry = '0;
+      entry.data = $urandom();
+      entry.last = $urandom_range(1, 0);
+      source_queue.push_back(entry);
+    end
+  endfunction
+
+  function automatic hog_frame image_random(int width, int height);
+    hog_frame frame;
+
+    frame = new(width, height);
+    foreach (frame.pixel[i])
+      frame.pixel[i] = 8'($urandom_range(255, 0));
+    return frame;
+  endfunction
+
+  function automatic int clamp(int value);
+    return (value < 0) ? 0 : (value > 255) ? 255 : value;
+  endfunction
+
+  function automatic hog_frame image_scene(int width, int height, int phase);
+    hog_frame frame;
+    real value;
+
+    frame = new(width, height);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++) begin
+        value = 128.0 + 70.0 * $sin(0.13 * x + 0.7 * phase) + 45.0 * $cos(0.29 * y - 0.05 * x + phase);
+        frame.put(x, y, clamp(int'(value) + $urandom_range(30, 0) - 15));
+      end
+    return frame;
+  endfunction
+
+  function automatic hog_frame image_stripes(int width, int height);
+    hog_frame frame;
+
+    frame = new(width, height);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        frame.put(x, y, (((x + y) >> 1) & 1) ? 255 : 0);
+    return frame;
+  endfunction
+
+  // bars of 0 and 255, so that every gradient is 0 or +-255 along one axis
+  function automatic hog_frame image_bars(int width, int height, bit vertical, int bar);
+    hog_frame frame;
+    int position;
+
+    frame = new(width, height);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++) begin
+        position = vertical ? x : y;
+        frame.put(x, y, ((position / bar) & 1) ? 255 : 0);
+      end
+    return frame;
+  endfunction
+
+  // a ramp in each cell, the angle stepping through the full circle
+  function automatic hog_frame image_ramps(int width, int height);
+    hog_frame frame;
+    real angle;
+    real slope;
+    int patch;
+
+    frame = new(width, height);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++) begin
+        patch = (y / 8) * (width / 8) + x / 8;
+        angle = 6.283185307 * patch / ((width / 8) * (height / 8));
+        slope = 4.0 + (patch % 5) * 3.0;
+        frame.put(x, y, clamp(int'(128.0 + slope * ((x % 8 - 3.5) * $cos(angle) + (y % 8 - 3.5) * $sin(angle)))));
+      end
+    return frame;
+  endfunction
+
+  function automatic hog_frame image_flat(int width, int height, int value);
+    hog_frame frame;
+
+    frame = new(width, height);
+    foreach (frame.pixel[i])
+      frame.pixel[i] = 8'(value);
+    return frame;
+  endfunction
+
+  function automatic hog_frame image_binary(int width, int height);
+    hog_frame frame;
+
+    frame = new(width, height);
+    foreach (frame.pixel[i])
+      frame.pixel[i] = $urandom_range(1, 0) ? 8'd255 : 8'd0;
+    return frame;
+  endfunction
+
+  // sequencing
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_frames_started(int count);
+    while (frames_started < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_frame_beats(int frame, int beats);
+    while (frames_started < frame || (frames_started == frame && frame_beats_taken < beats))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_source(int timeout);
+    int start;
+
+    start = cycle;
+    while (source_queue.size() > 0 || presented) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("pixel source stuck for %0d cycles at beat %0d of frame %0d, %0d entries queued, pix_tready %b",
+                       timeout, frame_beats_taken, frames_started, source_queue.size(), pix_tready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drain(int timeout = 20000);
+    int start;
+
+    wait_source(timeout);
+    start = cycle;
+    while (model.expected.size() > 0 || received.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        if (model.expected.size() > 0)
+          fail($sformatf("%0d cells missing after %0d cycles, next expected beat %0d is %s (hist_tvalid %b hist_tready %b)",
+                         model.expected.size(), timeout, matched, describe(model.expected[0]), hist_tvalid, hist_tready));
+        else
+          fail($sformatf("hist beat %0d with no expected cell: %s", matched, describe(received[0])));
+        return;
+      end
+    end
+    wait_cycles(64);
+    if (received.size() > 0)
+      fail($sformatf("hist beat %0d with no expected cell: %s", matched, describe(received[0])));
+  endtask
+
+  task automatic core_reset_pulse(real cycles, bit abort = 1'b1);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    if (abort)
+      source_abort = 1'b1;
+    rst_n = 1'b0;
+    #(cycles * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(real cycles);
+    @(posedge ring_clk);
+    #(13.0);
+    ring_rst_n = 1'b0;
+    #(cycles * RING_PERIOD);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // both pins fall together, away from the edges of either clock
+  task automatic both_reset_pulse(real core_cycles, real ring_cycles);
+    @(posedge ring_clk);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    source_abort = 1'b1;
+    fork
+      begin
+        rst_n = 1'b0;
+        #(core_cycles * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        ring_rst_n = 1'b0;
+        #(ring_cycles * RING_PERIOD);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic set_config(bit enable, int width_cells, int height_cells);
+    logic [15:0] value;
+
+    ring_write(8'd2, {8'(height_cells), 8'(width_cells)});
+    ring_write(8'd1, {15'd0, enable});
+    ring_read(8'd2, value);
+    #(SETTLE_NS);
+    core_enable = enable;
+  endtask
+
+  task automatic clear_status();
+    ring_write(8'd3, 16'h000e);
+    model.frame_error = 1'b0;
+  endtask
+
+  task automatic check_status(bit idle, string where);
+    logic [15:0] status;
+
+    #(SETTLE_NS);
+    ring_read(8'd3, status);
+    if (status[2])
+      fail($sformatf("tag error set %s (status %h)", where, status));
+    if (status[3] != model.frame_error)
+      fail($sformatf("frame error %0d %s, expected %0d (status %h)", status[3], where, model.frame_error, status));
+    if (idle && status[0])
+      fail($sformatf("busy set %s with nothing in flight (status %h)", where, status));
+  endtask
+
+  task automatic start_up(int width_cells, int height_cells);
+    logic [15:0] value;
+
+    if (self_test() != 0)
+      fail("reference model disagrees with the specification's known answers");
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6)
+      @(posedge ring_clk);
+    #(13.0);
+    ring_rst_n = 1'b1;
+    wait_cycles(5);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+
+    ring_read(8'd0, value);
+    ring_read(8'd1, value);
+    ring_read(8'd2, value);
+    set_config(1'b1, width_cells, height_cells);
+  endtask
+
+  task automatic finish_run(int frames_expected);
+    logic [15:0] value;
+
+    wait_drain();
+    ready_mode = READY_HIGH;
+    check_status(1'b1, "at the end of the run");
+    if (frames_expected >= 0) begin
+      ring_read(8'd4, value);
+      if (value != 16'(frames_expected))
+        fail($sformatf("frame count %0d, expected %0d", value, frames_expected));
+    end
+    ring_read(8'd0, value);
+    $display("%0d beats taken, %0d cells compared, %0d frames completed, %0d abandoned, %0d dropped",
+             beats_accepted, matched, model.frames_completed, model.frames_abandoned, model.frames_dropped);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // either of two whole words may govern a frame
+  function automatic bit same_beats(hist_beat_t a [$], hist_beat_t b [$]);
+    if (a.size() != b.size())
+      return 1'b0;
+    foreach (a[i])
+      if (a[i] != b[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic either_trial(string label, int address, logic [15:0] value, real delay_ns, hog_frame frame,
+                              bit old_enable, int old_width, int old_height,
+                              bit new_enable, int new_width, int new_height, output bit took_new);
+    hog_stream_model old_model;
+    hog_stream_model new_model;
+    int id;
+    int longest;
+    int start;
+    logic [15:0] status;
+
+    wait_drain();
+    captured.delete();
+    captured_pixels.delete();
+    capture = 1'b1;
+    id = ring_post(2'd1, 8'(address), value);
+    ring_wait_sampled(id);
+    #(delay_ns);
+    push_frame(frame);
+    wait_source(20000);
+    start = cycle;
+    while (cycle - last_hist_cycle < 400 || cycle - start < 400)
+      @(posedge clk);
+    capture = 1'b0;
+
+    old_model = new();
+    new_model = new();
+    foreach (captured_pixels[i]) begin
+      old_model.push(captured_pixels[i], old_enable, old_width, old_height);
+      new_model.push(captured_pixels[i], new_enable, new_width, new_height);
+    end
+    took_new = same_beats(captured, new_model.expected);
+    if (!took_new && !same_beats(captured, old_model.expected)) begin
+      fail($sformatf("%s, write %0.1f ns before the frame: %0d beats match neither the old word (%0d beats) nor the new one (%0d beats)%s",
+                     label, delay_ns, captured.size(), old_model.expected.size(), new_model.expected.size(),
+                     captured.size() > 0 ? {", first ", describe(captured[0])} : ""));
+      return;
+    end
+    model.frame_error = took_new ? new_model.frame_error : old_model.frame_error;
+    check_status(1'b1, $sformatf("after %s with the %s word", label, took_new ? "new" : "old"));
+    clear_status();
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [15:0] value;
+    int frames;
+    longint span;
+    longint figure;
+    string text;
+
+    frames = 8;
+    start_up(16, 4);
+    first_accept_cycle = -1;
+    stall_count = 0;
+    for (int f = 0; f < frames; f++)
+      push_frame(image_scene(128, 32, f));
+    wait_frames_started(3);
+    ring_read(8'd3, value);
+    if (!value[0])
+      fail($sformatf("busy clear in the middle of a frame (status %h)", value));
+    wait_source(100000);
+    span = last_accept_cycle - first_accept_cycle + 1;
+    figure = (longint'(beats_accepted) * 1000) / span;
+    $display("FIGURE beats_per_kcycle %0d", figure);
+    if (figure < 1000) begin
+      text = $sformatf("%0d beats took %0d cycles, %0d stall cycles", beats_accepted, span, stall_count);
+      for (int i = 0; i < 8 && i < stall_count; i++)
+        text = {text, $sformatf("; stall at cycle %0d on beat %0d (frame %0d line %0d word %0d)", stall_cycle[i],
+                                stall_beat[i], stall_beat[i] / 1024, (stall_beat[i] % 1024) / 32, stall_beat[i] % 32)};
+      fail(text);
+    end
+    finish_run(frames);
+  endtask
+
+  task automatic run_widths();
+    start_up(8, 2);
+    push_frame(image_random(64, 16));
+    wait_drain();
+
+    // back to back, each geometry written once the frame before has started
+    set_config(1'b1, 240, 2);
+    push_frame(image_random(1920, 16));
+    push_frame(image_scene(1920, 24, 2));
+    push_frame(image_random(960, 16));
+    push_frame(image_scene(64, 16, 3));
+    push_frame(image_random(136, 24));
+    wait_frames_started(2);
+    ring_write(8'd2, {8'd3, 8'd240});
+    wait_frames_started(3);
+    ring_write(8'd2, {8'd2, 8'd120});
+    wait_frames_started(4);
+    ring_write(8'd2, {8'd2, 8'd8});
+    wait_frames_started(5);
+    ring_write(8'd2, {8'd3, 8'd17});
+    wait_frames_started(6);
+    wait_drain(30000);
+
+    // the largest height, where cell rows reach 254
+    set_config(1'b1, 8, 255);
+    push_frame(image_scene(64, 2040, 4));
+    wait_drain(40000);
+    finish_run(7);
+  endtask
+
+  task automatic run_backpressure();
+    int frames;
+    int start;
+
+    frames = 0;
+    start_up(240, 2);
+
+    // no output from gradient row H-4 of the first frame until well into the next
+    push_frame(image_scene(1920, 16, 4));
+    push_frame(image_random(1920, 16));
+    push_frame(image_random(64, 16));
+    wait_frame_beats(1, 13 * 480);
+    ready_mode = READY_LOW;
+    start = cycle;
+    wait_frames_started(2);
+    ring_write(8'd2, {8'd2, 8'd8});
+    while (cycle - start < 2500)
+      @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_drain(40000);
+    frames += 3;
+
+    set_config(1'b1, 16, 4);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    push_frame(image_random(128, 32));
+    push_frame(image_scene(128, 32, 5));
+    wait_drain(40000);
+    ready_mode = READY_BURSTS;
+    burst_max = 300;
+    push_frame(image_scene(128, 32, 6));
+    push_frame(image_random(128, 32));
+    wait_drain(40000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    push_frame(image_binary(128, 32));
+    push_frame(image_random(128, 32));
+    wait_drain(40000);
+    frames += 6;
+    ready_mode = READY_HIGH;
+    finish_run(frames);
+  endtask
+
+  task automatic run_gaps();
+    int frames;
+
+    frames = 0;
+    start_up(8, 3);
+    for (int gap = 1; gap <= 5; gap++)
+      push_frame(image_random(64, 24), gap);
+    push_frame(image_scene(64, 24, 1), 0, 5);
+    wait_drain();
+    frames += 6;
+
+    set_config(1'b1, 16, 4);
+    push_frame(image_random(128, 32), 0, 5);
+    push_frame(image_random(128, 32), 3);
+    wait_drain();
+    frames += 2;
+    finish_run(frames);
+  endtask
+
+  task automatic run_geometry();
+    logic [15:0] value;
+    logic [15:0] frames_before;
+    logic [15:0] invalid [6];
+    bit took_new;
+    int old_count;
+    int new_count;
+    int width_cells;
+    int height_cells;
+    int base;
+    bit enable;
+
+    start_up(8, 4);
+    ring_background = 40;
+
+    // beats outside frames are dropped
+    push_stray(40);
+    push_frame(image_random(64, 32));
+    push_stray(25);
+    push_frame(image_scene(64, 32, 1));
+    push_stray(3);
+    wait_drain();
+    check_status(1'b1, "after beats outside frames");
+
+    // register file
+    ring_read(8'd0, value);
+    ring_write(8'd0, 16'h1234);
+    ring_read(8'd0, value);
+    ring_write(8'd5, 16'hbeef);
+    ring_read(8'd5, value);
+    ring_read(8'd255, value);
+    ring_read(8'd4, frames_before);
+    ring_write(8'd4, 16'h0055);
+    ring_read(8'd4, value);
+    if (value != frames_before)
+      fail($sformatf("a write changed the frame count from %0d to %0d", frames_before, value));
+    ring_write(8'd2, {8'd2, 8'd8});
+    ring_read(8'd2, value);
+    ring_write(8'd2, {8'd255, 8'd240});
+    ring_read(8'd2, value);
+    ring_write(8'd2, {8'd4, 8'd8});
+
+    // out-of-range geometry is refused and flagged
+    invalid = '{{8'd4, 8'd7}, {8'd4, 8'd241}, {8'd1, 8'd8}, {8'd0, 8'd8}, {8'd0, 8'd0}, {8'd255, 8'd255}};
+    foreach (invalid[i]) begin
+      ring_write(8'd2, invalid[i]);
+      ring_read(8'd2, value);
+      ring_read(8'd3, value);
+      if (!value[1])
+        fail($sformatf("geometry %h accepted without the geometry error", invalid[i]));
+      ring_write(8'd3, 16'h0002);
+      ring_read(8'd3, value);
+    end
+    #(SETTLE_NS);
+    push_frame(image_random(64, 32));
+    wait_drain();
+
+    // frames with enable 0 are dropped
+    set_config(1'b0, 8, 4);
+    push_frame(image_random(64, 32));
+    push_frame(image_scene(64, 32, 2));
+    wait_drain();
+    set_config(1'b1, 8, 4);
+    push_frame(image_random(64, 32));
+    wait_drain();
+
+    // enable cleared while a frame runs: that frame completes and the next is dropped
+    base = frames_started;
+    push_frame(image_scene(64, 32, 4));
+    core_enable = 1'b0;
+    push_frame(image_random(64, 32));
+    wait_frames_started(base + 1);
+    ring_write(8'd1, 16'h0000);
+    wait_drain();
+    set_config(1'b1, 8, 4);
+
+    // geometry written just before a start of frame: 64 x 32 and 128 x 16 take the same beats
+    old_count = 0;
+    new_count = 0;
+    width_cells = 8;
+    height_cells = 4;
+    for (int i = 0; i < 14; i++) begin
+      int next_width;
+      int next_height;
+
+      next_width = (width_cells == 8) ? 16 : 8;
+      next_height = (width_cells == 8) ? 2 : 4;
+      either_trial("geometry trial", 2, {8'(next_height), 8'(next_width)}, 5.0 + 70.0 * i,
+                   image_random(8 * next_width, 8 * next_height),
+                   1'b1, width_cells, height_cells, 1'b1, next_width, next_height, took_new);
+      if (took_new)
+        new_count++;
+      else
+        old_count++;
+      width_cells = next_width;
+      height_cells = next_height;
+    end
+    $display("geometry trials: %0d frames took the old word, %0d the new one", old_count, new_count);
+
+    // enable written just before a start of frame
+    old_count = 0;
+    new_count = 0;
+    enable = 1'b1;
+    ring_write(8'd2, {8'd4, 8'd8});
+    #(SETTLE_NS);
+    for (int i = 0; i < 8; i++) begin
+      either_trial("enable trial", 1, {15'd0, !enable}, 5.0 + 110.0 * i, image_random(64, 32),
+                   enable, 8, 4, !enable, 8, 4, took_new);
+      if (took_new)
+        new_count++;
+      else
+        old_count++;
+      enable = !enable;
+    end
+    $display("enable trials: %0d frames took the old word, %0d the new one", old_count, new_count);
+
+    set_config(1'b1, 8, 4);
+    push_frame(image_scene(64, 32, 3));
+    finish_run(-1);
+  endtask
+
+  task automatic run_orientation();
+    int seen [BINS];
+    int flat_right;
+    int flat_left;
+    int folded;
+    int rotated;
+    int frames;
+    int saturated_before;
+    hog_frame images [$];
+    lane_angle_t angle;
+    string missing;
+
+    start_up(8, 4);
+    frames = 0;
+    images.push_back(image_bars(64, 32, 1'b1, 6));
+    images.push_back(image_bars(64, 32, 1'b0, 5));
+    images.push_back(image_stripes(64, 32));
+    images.push_back(image_flat(64, 32, 0));
+    images.push_back(image_binary(64, 32));
+    images.push_back(image_random(64, 32));
+    foreach (images[i])
+      push_frame(images[i]);
+    frames += images.size();
+    saturated_before = model.saturated_bins;
+    wait_drain();
+    if (model.saturated_bins == saturated_before)
+      fail("no bin saturated, the stripe frame does not reach the limit");
+
+    set_config(1'b1, 16, 4);
+    images.push_back(image_ramps(128, 32));
+    images.push_back(image_scene(128, 32, 7));
+    push_frame(images[images.size() - 2]);
+    push_frame(images[images.size() - 1]);
+    frames += 2;
+    wait_drain();
+
+    // the stimulus must reach every orientation
+    foreach (seen[i])
+      seen[i] = 0;
+    flat_right = 0;
+    flat_left = 0;
+    folded = 0;
+    rotated = 0;
+    foreach (images[k])
+      for (int y = 0; y < images[k].height; y++)
+        for (int x = 0; x < images[k].width; x++) begin
+          angle = lane_angle(images[k].gx(x, y), images[k].gy(x, y));
+          if (angle.magnitude == 0)
+            continue;
+          seen[angle.index]++;
+          if (images[k].gy(x, y) == 0 && images[k].gx(x, y) > 0)
+            flat_right++;
+          if (images[k].gy(x, y) == 0 && images[k].gx(x, y) < 0)
+            flat_left++;
+          folded += angle.folded;
+          rotated += angle.rotated;
+        end
+    missing = "";
+    foreach (seen[i])
+      if (seen[i] == 0)
+        missing = {missing, $sformatf(" bin %0d", i)};
+    if (flat_right == 0 || flat_left == 0 || folded == 0 || rotated == 0 || missing != "")
+      fail($sformatf("orientation stimulus incomplete:%s flat %0d/%0d folded %0d rotated %0d",
+                     missing, flat_right, flat_left, folded, rotated));
+    finish_run(frames);
+  endtask
+
+  task automatic run_malformed();
+    int base;
+
+    start_up(8, 4);
+
+    // early and late tlast change nothing but the frame error
+    push_frame(image_random(64, 32), 0, 0, -1, 3, -1);
+    wait_drain();
+    check_status(1'b1, "after an early tlast");
+    clear_status();
+    check_status(1'b1, "after clearing the frame error");
+    push_frame(image_scene(64, 32, 1), 0, 0, -1, -1, 6);
+    wait_drain();
+    check_status(1'b1, "after a late tlast");
+    clear_status();
+
+    // start of frame in line 2, while the previous frame's last row is swept
+    push_frame(image_random(64, 32));
+    push_frame(image_random(64, 32), 0, 0, 2 * 16 + 7);
+    push_frame(image_scene(64, 32, 2));
+    wait_drain();
+    check_status(1'b1, "after a start of frame in line 2");
+    clear_status();
+
+    // start of frame in line 13, after the first touches of cell row 2 began to emit row 0
+    push_frame(image_random(64, 32), 0, 0, 13 * 16 + 8);
+    push_frame(image_random(64, 32));
+    wait_drain();
+    check_status(1'b1, "after a start of frame in line 13");
+    clear_status();
+
+    // start of frame once the sweep of row R-2 has begun
+    set_config(1'b1, 8, 2);
+    push_frame(image_random(64, 16), 0, 0, 14 * 16 + 5);
+    push_frame(image_random(64, 16));
+    wait_drain();
+    check_status(1'b1, "after a start of frame in line 14 of 16");
+    clear_status();
+
+    // row 1 is completed under back-pressure
+    set_config(1'b1, 16, 4);
+    base = frames_started;
+    push_frame(image_scene(128, 32, 3), 0, 0, 21 * 32 + 16);
+    push_frame(image_random(128, 32));
+    wait_frame_beats(base + 1, 21 * 32);
+    ready_mode = READY_LOW;
+    wait_cycles(400);
+    ready_mode = READY_BURSTS;
+    burst_max = 40;
+    wait_drain();
+    ready_mode = READY_HIGH;
+    check_status(1'b1, "after a start of frame in line 21 under back-pressure");
+    finish_run(-1);
+  endtask
+
+  task automatic run_reset_core();
+    logic [15:0] value;
+    int id;
+    int base;
+
+    start_up(16, 4);
+    ring_background = 30;
+
+    // mid-frame, with a ring read while the core is in reset
+    push_frame(image_scene(128, 32, 1));
+    push_frame(image_random(128, 32));
+    wait_frame_beats(2, 300);
+    fork
+      core_reset_pulse(8);
+      begin
+        wait_cycles(4);
+        ring_read(8'd1, value);
+      end
+    join
+    push_frame(image_random(128, 32));
+    wait_drain();
+
+    // FIFO full under back-pressure, the input held by credit
+    ready_mode = READY_LOW;
+    base = frames_started;
+    push_frame(image_scene(128, 32, 2));
+    wait_frame_beats(base + 1, 600);
+    wait_cycles(300);
+    core_reset_pulse(6);
+    ready_mode = READY_HIGH;
+    push_frame(image_random(128, 32));
+    wait_drain();
+
+    // the source goes on offering the rest of its frame through the reset
+    source_hold = 1'b0;
+    base = frames_started;
+    push_frame(image_random(128, 32));
+    push_frame(image_scene(128, 32, 3));
+    wait_frame_beats(base + 1, 500);
+    core_reset_pulse(5, 1'b0);
+    wait_drain();
+    source_hold = 1'b1;
+
+    // idle core, a frame ready in the first cycle after the reset
+    core_reset_pulse(4);
+    push_frame(image_random(128, 32));
+    wait_drain();
+    id = ring_post(2'd2, 8'd2, 16'h0000);
+    ring_wait(id);
+    finish_run(1);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [15:0] value;
+    int id;
+    int base;
+
+    start_up(16, 4);
+    ring_background = 50;
+
+    // mid-frame: the core carries on and the ring restarts from its reset values
+    push_frame(image_scene(128, 32, 1));
+    push_frame(image_random(128, 32));
+    wait_frame_beats(2, 200);
+    fork
+      ring_reset_pulse(6);
+      begin
+        repeat (2)
+          @(posedge ring_clk);
+        ring_read(8'd1, value);
+        ring_read(8'd2, value);
+        ring_read(8'd0, value);
+      end
+    join
+    wait_drain();
+    set_config(1'b1, 16, 4);
+    push_frame(image_random(128, 32));
+    wait_drain();
+
+    // just after a geometry write, with a frame running
+    base = frames_started;
+    push_frame(image_random(128, 32));
+    wait_frame_beats(base + 1, 100);
+    ring_write(8'd2, {8'd2, 8'd8});
+    ring_reset_pulse(4);
+    id = ring_post(2'd2, 8'd0, 16'h0000);
+    ring_wait(id);
+    wait_drain();
+    set_config(1'b1, 16, 4);
+    push_frame(image_scene(128, 32, 2));
+    finish_run(5);
+  endtask
+
+  task automatic run_reset_both();
+    logic [15:0] value;
+    int base;
+
+    start_up(16, 4);
+    ring_background = 30;
+
+    // together mid-frame, the core released first
+    push_frame(image_scene(128, 32, 1));
+    push_frame(image_random(128, 32));
+    wait_frame_beats(2, 400);
+    fork
+      both_reset_pulse(10, 5);
+      begin
+        ring_read(8'd0, value);
+        ring_write(8'd2, {8'd4, 8'd16});
+        ring_write(8'd1, 16'h0001);
+      end
+      begin
+        wait (rst_n == 1'b0);
+        wait_cycles(2);
+        push_frame(image_random(128, 32));
+      end
+    join
+    wait_drain();
+
+    // together, the ring released first
+    base = frames_started;
+    push_frame(image_random(128, 32));
+    wait_frame_beats(base + 1, 700);
+    fork
+      both_reset_pulse(30, 4);
+      begin
+        ring_read(8'd1, value);
+        ring_write(8'd2, {8'd4, 8'd16});
+        ring_write(8'd1, 16'h0001);
+      end
+      begin
+        wait (rst_n == 1'b0);
+        wait_cycles(2);
+        push_frame(image_scene(128, 32, 2));
+      end
+    join
+    wait_drain();
+    push_frame(image_random(128, 32));
+    finish_run(2);
+  endtask
+
+  task automatic run_reset_min();
+    int width_cells;
+    int height_cells;
+    int next_width;
+    int next_height;
+    int id;
+    int frames;
+    int base;
+
+    start_up(8, 2);
+    width_cells = 8;
+    height_cells = 2;
+
+    // core reset in every cycle of a crossing round after a geometry write
+    for (int i = 0; i < 48; i++) begin
+      next_width = (width_cells == 8) ? 9 : 8;
+      next_height = (width_cells == 8) ? 3 : 2;
+      ready_mode = (i % 3 == 0) ? READY_RANDOM : READY_HIGH;
+      ready_percent = 60;
+      base = frames_started;
+      push_frame(image_random(8 * width_cells, 8 * height_cells));
+      wait_frame_beats(base + 1, $urandom_range(150, 16));
+      id = ring_post(2'd1, 8'd2, {8'(next_height), 8'(next_width)});
+      ring_wait_sampled(id);
+      wait_cycles(i);
+      core_reset_pulse(4);
+      width_cells = next_width;
+      height_cells = next_height;
+      push_frame(image_random(8 * width_cells, 8 * height_cells));
+      wait_drain();
+    end
+    ready_mode = READY_HIGH;
+    frames = 1;
+
+    // ring reset alone, and both together, in every ring cycle of a round
+    for (int both = 0; both < 2; both++)
+      for (int j = 0; j < 12; j++) begin
+        next_width = (width_cells == 8) ? 9 : 8;
+        next_height = (width_cells == 8) ? 3 : 2;
+        base = frames_started;
+        push_frame(image_random(8 * width_cells, 8 * height_cells));
+        wait_frame_beats(base + 1, $urandom_range(100, 16));
+        id = ring_post(2'd1, 8'd2, {8'(next_height), 8'(next_width)});
+        ring_wait_sampled(id);
+        repeat (j)
+          @(posedge ring_clk);
+        if (both)
+          both_reset_pulse(4, 4);
+        else
+          ring_reset_pulse(4);
+        id = ring_post(2'd2, 8'd1, 16'h0000);
+        ring_wait(id);
+        wait_drain();
+        if (both)
+          frames = 0;
+        else
+          frames++;
+
+        // the core must follow the ring's words again, first with enable 0
+        width_cells = next_width;
+        height_cells = next_height;
+        set_config(1'b0, width_cells, height_cells);
+        push_frame(image_random(8 * width_cells, 8 * height_cells));
+        wait_drain();
+        set_config(1'b1, width_cells, height_cells);
+        push_frame(image_random(8 * width_cells, 8 * height_cells));
+        wait_drain();
+        frames++;
+      end
+    finish_run(frames);
+  endtask
+
+  initial begin
+    initialize();
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s, clk period %0.2f ns", test, period_ns);
+    case (test)
+      "workload": run_workload();
+      "widths": run_widths();
+      "backpressure": run_backpressure();
+      "gaps": run_gaps();
+      "geometry": run_geometry();
+      "orientation": run_orientation();
+      "malformed": run_malformed();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "reset_min": run_reset_min();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
