@@ -56,7 +56,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=widths",
+      "+test=backpressure",
+      "+test=gaps",
+      "+test=geometry",
+      "+test=orientation",
+      "+test=malformed",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",
