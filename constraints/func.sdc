@@ -1,0 +1,85 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+set core_period 10.0
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ring clock
+set ring_period 40.0
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# scan enable
+# scan_en is held low in function, so the clock gates follow their enables and every flop loads D.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.010 [get_ports {pix_tready hist_tdata* hist_tuser* hist_tlast hist_tvalid scan_out*}]
+set_load 0.020 [get_ports {ring_out_valid ring_out_data*}]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are characterized at the typical corner only, so their delays get a 10% derate each way.
+foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# pixel stream, 4.0 ns inside the block each way
+set core [at_mean_arrival clk]
+set pixel_inputs [get_ports {pix_tdata* pix_tvalid pix_tuser pix_tlast}]
+set_input_delay {*}$core -max [expr {$core_period - 4.0}] $pixel_inputs
+set_input_delay {*}$core -min 0.0 $pixel_inputs
+set_output_delay {*}$core -max [expr {$core_period - 4.0}] [get_ports pix_tready]
+set_output_delay {*}$core -min 0.0 [get_ports pix_tready]
+
+# histogram stream, 4.5 ns inside the block each way
+set histogram_outputs [get_ports {hist_tdata* hist_tuser* hist_tlast hist_tvalid}]
+set_output_delay {*}$core -max [expr {$core_period - 4.5}] $histogram_outputs
+set_output_delay {*}$core -min 0.0 $histogram_outputs
+set_input_delay {*}$core -max [expr {$core_period - 4.5}] [get_ports hist_tready]
+set_input_delay {*}$core -min 0.0 [get_ports hist_tready]
+
+# scan ports, at the pixel budget
+set_input_delay {*}$core -max [expr {$core_period - 4.0}] [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max [expr {$core_period - 4.0}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# configuration ring, 20 ns inside the block each way
+set ring [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max [expr {$ring_period - 20.0}] $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max [expr {$ring_period - 20.0}] $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# crossings between ring and core
+# The two clocks are asynchronous, and every crossing is a request or acknowledge into a two-flop
+# synchronizer or a held word behind one. A held word is taken two cycles of the far clock after the
+# first stage sees the request, so a bound of one core cycle on every crossing path keeps the word
+# settled when it is taken. Hold between the clocks is not checked.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# resets
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their synchronizers,
+# so a bound of one core cycle replaces the port budget and hold is not checked.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets. Their setup and hold
+# tables are flat across the characterized slews, so these pins are held to the design's own limit.
+set_max_transition 0.75 [current_design]

@@ -1,0 +1,45 @@
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+TECH_LEF ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+VIEWS := $(BUILD)/views
+CELL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CELL_LIBS := $(foreach corner,$(CELL_CORNERS),$(VIEWS)/sky130_fd_sc_hd__$(corner).lib)
+CELL_LEF := $(VIEWS)/sky130_fd_sc_hd_restricted.lef
+APPROVED_CELLS := $(VIEWS)/approved_cells.txt
+SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
+
+.PHONY: views check-cells check-cells-synth check-cells-place check-cells-fault
+
+views: $(CELL_LIBS) $(CELL_LEF) $(APPROVED_CELLS) $(SRAM_LEFS) $(SRAM_LIBS)
+
+$(CELL_LIBS) $(CELL_LEF) $(APPROVED_CELLS) &: scripts/restrict_cells.py
+	python3 scripts/restrict_cells.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
+
+$(SRAM_LEFS) $(SRAM_LIBS) &: scripts/sram_views.py
+	python3 scripts/sram_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
+
+# the synthesized netlist and every layout stage that the build holds
+LAYOUT_STAGES ?= floorplan scan place cts route final
+CELL_CHECKPOINTS ?= $(BUILD)/synth/tideway_hog.v $(wildcard $(LAYOUT_STAGES:%=$(BUILD)/%/*.def))
+
+CELL_CHECK := python3 scripts/check_cells.py --approved $(APPROVED_CELLS) $(SRAM_MACROS:%=--macro %)
+
+check-cells: $(APPROVED_CELLS)
+	$(CELL_CHECK) $(CELL_CHECKPOINTS)
+
+check-cells-synth: $(APPROVED_CELLS) $(BUILD)/synth/tideway_hog.v
+	$(CELL_CHECK) $(BUILD)/synth/tideway_hog.v
+
+check-cells-place: $(APPROVED_CELLS)
+	$(CELL_CHECK) $(BUILD)/place/place.def
+
+# The planted cells must be found: only the checker's own verdict (exit 1) counts, not a crash.
+check-cells-fault: $(APPROVED_CELLS)
+	@for case in tests/cases/excluded_cells.v tests/cases/excluded_cells.def; do \
+	  $(CELL_CHECK) $$case; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$$case: expected the check to fail with 1, got $$status"; exit 1; fi; \
+	done; \
+	echo "the cell check failed on every bad case, as it should"
