@@ -365,8 +365,10 @@ reserved for it before its operation starts:
 * A sweep operation with emission reserves its entry when it is issued, and
   pauses while no entry is free.
 
-An entry is released when its beat leaves on ``hist_*``. The FIFO can
-therefore never overflow, and no cell in flight is lost under back-pressure.
+An entry is released when its beat leaves on ``hist_*``. The input may
+take the last free entry; a sweep that would reserve in the same cycle waits
+one cycle. The FIFO can therefore never overflow, and no cell in flight is
+lost under back-pressure.
 
 Depth
 ~~~~~

@@ -459,13 +459,12 @@ module hog_ctrl (
 
   assign touch_emit = |(upd_valid & upd_emit);
   assign sweep_reserve = sweep_issue && sweep_emit;
-  assign sweep_credit = reserved < DEPTH;
+  assign sweep_credit = (reserved + {5'd0, reserve}) < DEPTH;
   assign touch_pending_next = touch_pending + {5'd0, reserve} - {5'd0, touch_emit};
   assign reserved_next = reserved + {5'd0, reserve} + {5'd0, sweep_reserve} - {5'd0, fifo_pop}
                        - (drain_end ? touch_pending_next : 6'd0);
 
-  // an input reservation and a sweep reservation may land in one cycle, so the input
-  // leaves the last entry to the sweeps
+  // an input reservation may take the last entry; a sweep in the same cycle then waits
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= 6'd0;
@@ -474,7 +473,7 @@ module hog_ctrl (
     end else begin
       reserved <= reserved_next;
       touch_pending <= drain_end ? 6'd0 : touch_pending_next;
-      credit_ok <= reserved_next <= (DEPTH - 6'd2);
+      credit_ok <= reserved_next < DEPTH;
     end
   end
 
