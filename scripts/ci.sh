@@ -33,6 +33,9 @@ signoff_step() {
 # tools
 step tools make tools-check
 
+# the restricted views, which every later step reads
+step views make views
+
 # function checks, with mutants beside the flow since they need only the sources
 step function signoff_step build/signoff/ci_function --only lock,design,bench
 step lane_bench make lane-bench
@@ -45,7 +48,6 @@ step floorplan_check_fault make check-floorplan-bad
 step tools_check_fault make tools-check-fault
 
 # flow at full size through placement
-step views make views
 step synth make synth
 step cells_synth make check-cells-synth
 step floorplan make floorplan
