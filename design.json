@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -301,10 +301,8 @@ package hog_model_pkg;
     int  frames_dropped;
     int  frames_abandoned;
     int  beats_dropped;
-    int  tlast_errors;
     bit  frame_error;
     int  saturated_bins;
-    int  cells_emitted;
 
     bit  active;
     bit  dropping;
@@ -321,10 +319,8 @@ package hog_model_pkg;
       frames_dropped = 0;
       frames_abandoned = 0;
       beats_dropped = 0;
-      tlast_errors = 0;
       frame_error = 1'b0;
       saturated_bins = 0;
-      cells_emitted = 0;
       core_reset();
     endfunction
 
@@ -363,11 +359,11 @@ package hog_model_pkg;
           saturated_bins++;
       for (int c = 0; c < columns; c++)
         expected.push_back(cell_beat(row, c, columns, sums));
-      cells_emitted += columns;
       rows_pushed = row + 1;
     endfunction
 
-    // rows whose emission has begun after this many beats of the frame
+    // row r is emitted by the first touches of row r+2 in input line 8r+13, which begin once word 1
+    // of that line has formed gradient beat 0
     function int first_touch_threshold(int row);
       return (8 * row + 13) * beats_per_line + 2;
     endfunction
@@ -412,10 +408,8 @@ package hog_model_pkg;
 
       line = taken / beats_per_line;
       word = taken % beats_per_line;
-      if (beat.last != (word == beats_per_line - 1)) begin
+      if (beat.last != (word == beats_per_line - 1))
         frame_error = 1'b1;
-        tlast_errors++;
-      end
       for (int k = 0; k < 4; k++)
         frame.put(4 * word + k, line, beat.data[8 * k +: 8]);
       taken++;

@@ -1,6 +1,6 @@
 TB_BUILD := $(BUILD)/tb
-TB_RTL := $(shell jq -r '.files[]' design.json) $(TB_RTL_EXTRA)
-TB_TESTS := workload widths backpressure gaps geometry orientation malformed reset_core reset_ring reset_both reset_min
+TB_RTL := $(shell jq -r '.files[]' design.json)
+TB_TESTS := workload widths backpressure gaps geometry orientation malformed reset_core reset_ring reset_both reset_min random
 TB_PERIOD_NS := 10
 TB_VERILATOR := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3 --timescale 1ns/1ps
 
@@ -31,14 +31,14 @@ $(TB_LANE): $(TB_LANE_SOURCES)
 
 # a run passes when its last line of its own is BENCH PASS
 define tb_run
-	start=$$(date +%s.%N); \
+	start=$$(date +%s%N); \
 	$(1) $(2) > $(3) 2>&1; \
-	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	verdict=$$(grep -v -E '^- |^FIGURE |^$$' $(3) | tail -n 1); \
 	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $(3); then \
-	  printf 'PASS %-14s %6.1f s\n' $(4) $$seconds; \
+	  printf 'PASS %-14s %6d ms\n' $(4) $$milliseconds; \
 	else \
-	  printf 'FAIL %-14s %6.1f s  %s\n' $(4) $$seconds "$$(grep -m 1 'BENCH FAIL' $(3) || echo "$$verdict")"; \
+	  printf 'FAIL %-14s %6d ms  %s\n' $(4) $$milliseconds "$$(grep -m 1 'BENCH FAIL' $(3) || echo "$$verdict")"; \
 	  failed=1; \
 	fi
 endef

@@ -139,7 +139,6 @@ module tideway_hog_tb;
   bit            ring_sampled [RING_SLOTS];
   bit            ring_done [RING_SLOTS];
   logic [15:0]   ring_value [RING_SLOTS];
-  realtime       ring_time [RING_SLOTS];
   int            ring_next_id;
   int            ring_background;
 
@@ -249,7 +248,6 @@ module tideway_hog_tb;
       ring_done[i] = 1'b0;
       ring_sampled[i] = 1'b0;
       ring_value[i] = '0;
-      ring_time[i] = 0;
     end
   endtask
 
@@ -471,7 +469,6 @@ module tideway_hog_tb;
     if (ring_drive_id >= 0) begin
       slot = ring_drive_id % RING_SLOTS;
       ring_sampled[slot] = 1'b1;
-      ring_time[slot] = $realtime;
     end
     {op, node, address, data} = ring_drive_flit;
     if (ring_reset_now) begin
@@ -682,9 +679,9 @@ module tideway_hog_tb;
       @(posedge clk);
   endtask
 
-  task automatic wait_frames_started(int count);
-    while (frames_started < count)
-      @(posedge clk);
+  // a start beat can wait in the two-entry skid buffer, and only leaves it for good once beat 2 has been taken
+  task automatic wait_frame_running(int frame);
+    wait_frame_beats(frame, 3);
   endtask
 
   task automatic wait_frame_beats(int frame, int beats);
@@ -814,10 +811,15 @@ module tideway_hog_tb;
     set_config(1'b1, width_cells, height_cells);
   endtask
 
+  localparam int FRAMES_FROM_MODEL = -1;
+  localparam int FRAMES_UNCHECKED = -2;
+
   task automatic finish_run(int frames_expected);
     logic [15:0] value;
 
     wait_drain();
+    if (frames_expected == FRAMES_FROM_MODEL)
+      frames_expected = model.frames_completed;
     ready_mode = READY_HIGH;
     check_status(1'b1, "at the end of the run");
     if (frames_expected >= 0) begin
@@ -851,9 +853,7 @@ module tideway_hog_tb;
     hog_stream_model old_model;
     hog_stream_model new_model;
     int id;
-    int longest;
     int start;
-    logic [15:0] status;
 
     wait_drain();
     captured.delete();
@@ -877,7 +877,7 @@ module tideway_hog_tb;
     end
     took_new = same_beats(captured, new_model.expected);
     if (!took_new && !same_beats(captured, old_model.expected)) begin
-      fail($sformatf("%s, write %0.1f ns before the frame: %0d beats match neither the old word (%0d beats) nor the new one (%0d beats)%s",
+      fail($sformatf("%s, frame offered %0.1f ns after the write: %0d beats match neither the old word (%0d beats) nor the new one (%0d beats)%s",
                      label, delay_ns, captured.size(), old_model.expected.size(), new_model.expected.size(),
                      captured.size() > 0 ? {", first ", describe(captured[0])} : ""));
       return;
@@ -901,7 +901,7 @@ module tideway_hog_tb;
     stall_count = 0;
     for (int f = 0; f < frames; f++)
       push_frame(image_scene(128, 32, f));
-    wait_frames_started(3);
+    wait_frame_running(3);
     ring_read(8'd3, value);
     if (!value[0])
       fail($sformatf("busy clear in the middle of a frame (status %h)", value));
@@ -931,15 +931,15 @@ module tideway_hog_tb;
     push_frame(image_random(960, 16));
     push_frame(image_scene(64, 16, 3));
     push_frame(image_random(136, 24));
-    wait_frames_started(2);
+    wait_frame_running(2);
     ring_write(8'd2, {8'd3, 8'd240});
-    wait_frames_started(3);
+    wait_frame_running(3);
     ring_write(8'd2, {8'd2, 8'd120});
-    wait_frames_started(4);
+    wait_frame_running(4);
     ring_write(8'd2, {8'd2, 8'd8});
-    wait_frames_started(5);
+    wait_frame_running(5);
     ring_write(8'd2, {8'd3, 8'd17});
-    wait_frames_started(6);
+    wait_frame_running(6);
     wait_drain(30000);
 
     // the largest height, where cell rows reach 254
@@ -952,6 +952,9 @@ module tideway_hog_tb;
   task automatic run_backpressure();
     int frames;
     int start;
+    int base;
+    int held;
+    int reservations;
 
     frames = 0;
     start_up(240, 2);
@@ -963,7 +966,7 @@ module tideway_hog_tb;
     wait_frame_beats(1, 13 * 480);
     ready_mode = READY_LOW;
     start = cycle;
-    wait_frames_started(2);
+    wait_frame_running(2);
     ring_write(8'd2, {8'd2, 8'd8});
     while (cycle - start < 2500)
       @(posedge clk);
@@ -989,6 +992,26 @@ module tideway_hog_tb;
     wait_drain(40000);
     frames += 6;
     ready_mode = READY_HIGH;
+    check_status(1'b1, "after the random patterns");
+
+    // the 32 first touches of a 128 x 32 frame fit the 32-entry FIFO, so it is taken whole with no output
+    ready_mode = READY_LOW;
+    base = frames_started;
+    push_frame(image_random(128, 32));
+    start = cycle;
+    while (!(frames_started == base + 1 && frame_beats_taken == 1024) && cycle - start < 3000)
+      @(posedge clk);
+    if (frames_started != base + 1 || frame_beats_taken != 1024) begin
+      held = frame_beats_taken - 2;
+      reservations = 0;
+      for (int i = 0; i <= held; i++)
+        if ((i / 32 == 13 || i / 32 == 21) && i % 2 == 0)
+          reservations++;
+      fail($sformatf("with hist_tready low, beat %0d of a 128 x 32 frame (line %0d word %0d, first-touch reservation %0d) was never taken, although 32 reservations fit the 32-entry FIFO (%0d beats accepted, the last two held in the skid buffer)",
+                     held, held / 32, held % 32, reservations, frame_beats_taken));
+    end
+    ready_mode = READY_HIGH;
+    frames += 1;
     finish_run(frames);
   endtask
 
@@ -1082,7 +1105,7 @@ module tideway_hog_tb;
     push_frame(image_scene(64, 32, 4));
     core_enable = 1'b0;
     push_frame(image_random(64, 32));
-    wait_frames_started(base + 1);
+    wait_frame_running(base + 1);
     ring_write(8'd1, 16'h0000);
     wait_drain();
     set_config(1'b1, 8, 4);
@@ -1129,7 +1152,7 @@ module tideway_hog_tb;
 
     set_config(1'b1, 8, 4);
     push_frame(image_scene(64, 32, 3));
-    finish_run(-1);
+    finish_run(FRAMES_UNCHECKED);
   endtask
 
   task automatic run_orientation();
@@ -1251,7 +1274,23 @@ module tideway_hog_tb;
     wait_drain();
     ready_mode = READY_HIGH;
     check_status(1'b1, "after a start of frame in line 21 under back-pressure");
-    finish_run(-1);
+    clear_status();
+
+    // start of frame queued behind line 5, which waits for a slot that the stalled output keeps from being swept
+    set_config(1'b1, 17, 2);
+    ready_mode = READY_LOW;
+    base = frames_started;
+    push_frame(image_random(136, 16));
+    push_frame(image_scene(136, 16, 4), 0, 0, 5 * 34 + 1);
+    push_frame(image_random(136, 16));
+    wait_frame_beats(base + 2, 20);
+    wait_cycles(600);
+    if (pix_tready)
+      fail("line 5 was taken while the slot of cell row 1 still held a row that was not swept");
+    ready_mode = READY_HIGH;
+    wait_drain();
+    check_status(1'b1, "after a start of frame queued behind line 5");
+    finish_run(FRAMES_FROM_MODEL);
   endtask
 
   task automatic run_reset_core();
@@ -1467,6 +1506,81 @@ module tideway_hog_tb;
     finish_run(frames);
   endtask
 
+  function automatic hog_frame image_any(int width, int height);
+    case ($urandom_range(6, 0))
+      0: return image_scene(width, height, $urandom_range(9, 0));
+      1: return image_binary(width, height);
+      2: return image_stripes(width, height);
+      3: return image_bars(width, height, $urandom_range(1, 0), $urandom_range(9, 2));
+      4: return image_ramps(width, height);
+      5: return image_flat(width, height, $urandom_range(255, 0));
+      default: return image_random(width, height);
+    endcase
+  endfunction
+
+  task automatic run_random();
+    int widths [6];
+    int width_cells;
+    int height_cells;
+    int beats_per_line;
+    int kind;
+    int base;
+    int truncate;
+    int early_line;
+    int late_line;
+
+    widths = '{8, 9, 16, 17, 24, 32};
+    start_up(8, 2);
+    width_cells = 8;
+    height_cells = 2;
+    ring_background = 20;
+    for (int f = 0; f < 40; f++) begin
+      case ($urandom_range(3, 0))
+        0: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = $urandom_range(95, 40);
+        end
+        1: begin
+          ready_mode = READY_BURSTS;
+          burst_max = $urandom_range(200, 20);
+        end
+        default: ready_mode = READY_HIGH;
+      endcase
+
+      // one frame in ten each: stray beats before it, abandoned, early tlast, late tlast
+      kind = $urandom_range(9, 0);
+      beats_per_line = 2 * width_cells;
+      truncate = -1;
+      early_line = -1;
+      late_line = -1;
+      if (kind == 0)
+        push_stray($urandom_range(20, 1));
+      if (kind == 1)
+        truncate = $urandom_range(8 * height_cells - 2, 1) * beats_per_line + $urandom_range(beats_per_line - 4, 4);
+      if (kind == 2)
+        early_line = $urandom_range(8 * height_cells - 1, 0);
+      if (kind == 3)
+        late_line = $urandom_range(8 * height_cells - 1, 0);
+      base = frames_started;
+      push_frame(image_any(8 * width_cells, 8 * height_cells), $urandom_range(1, 0) ? 0 : $urandom_range(5, 1),
+                 $urandom_range(3, 0) == 0 ? 5 : 0, truncate, early_line, late_line);
+      wait_frame_running(base + 1);
+
+      // a new geometry for the next frame, once this one has started and will run long enough
+      if (kind != 1 && $urandom_range(1, 0)) begin
+        width_cells = widths[$urandom_range(5, 0)];
+        height_cells = $urandom_range(6, 2);
+        ring_write(8'd2, {8'(height_cells), 8'(width_cells)});
+      end
+    end
+
+    // a truncated last frame would leave the input busy
+    push_frame(image_random(8 * width_cells, 8 * height_cells));
+    wait_drain(60000);
+    ready_mode = READY_HIGH;
+    finish_run(FRAMES_FROM_MODEL);
+  endtask
+
   initial begin
     initialize();
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1486,6 +1600,7 @@ module tideway_hog_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "reset_min": run_reset_min();
+      "random": run_random();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;
