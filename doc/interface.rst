@@ -208,13 +208,16 @@ A reset of one domain alone leaves the other running:
   values (enable 0), so the next frame is dropped until software writes the
   registers again. Status events that were in the crossing may be lost.
 
-No port takes a transfer while the logic behind it is in reset:
-``pix_tready`` and ``hist_tvalid`` are low during a core reset, and
-``ring_out_valid`` is low and arriving flits are dropped during a ring reset.
-The first cycle after each reset ends may carry a transfer: a ring flit in
-the first ``ring_clk`` cycle after the ring reset is handled, and a pixel
-beat offered in the first cycle after the core reset waits in the skid
-buffer until ``pix_tready`` rises.
+No port takes a transfer while the logic behind it is in reset. The
+synchronized reset lasts from the third edge after the pin falls to the
+third edge after it rises. ``pix_tready`` and ``hist_tvalid`` are low in
+every cycle of the synchronized core reset, and ``ring_out_valid`` is low and
+arriving flits are dropped in every cycle of the synchronized ring reset.
+Transfers on the edges before the synchronized reset starts complete
+normally and are then lost with the reset. The first cycle after each
+synchronized reset ends may carry a transfer: a ring flit in that
+``ring_clk`` cycle is handled, and a pixel beat offered in that cycle waits
+in the skid buffer until ``pix_tready`` rises.
 
 Scan
 ----

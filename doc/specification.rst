@@ -49,7 +49,12 @@ Minimum reset length
 
 A reset clears its own domain in one cycle of the synchronized reset, because
 every state register takes a synchronous reset and the clearing of the slots
-is done after the reset by sweeps. The pin must stay low long enough for the
+is done after the reset by sweeps. The synchronized reset is high from the
+third ``clk`` (or ``ring_clk``) edge after the pin falls until the third edge
+after it rises. The flops behind ``pix_tready``, ``hist_tvalid`` and
+``ring_out_valid`` clear one cycle earlier, from the synchronizer's second
+stage, so that no port takes or gives a transfer in any cycle of the
+synchronized reset. The pin must stay low long enough for the
 two-flop synchronizer to see it in every case, including a first stage that
 goes metastable.
 
@@ -313,7 +318,8 @@ Frames
 ~~~~~~
 
 A beat with ``pix_tuser`` starts a frame. Enable and geometry are sampled from
-the core's copy of the control and geometry registers on that beat. When
+the core's copy of the control and geometry registers when that beat leaves
+the skid buffer, which after an abandonment is later than its handshake. When
 enable is 0 the whole frame is taken and dropped. Outside a frame (after a
 reset, after the last beat of a frame, or in a dropped frame) beats without
 ``pix_tuser`` are taken and dropped. A dropped frame leaves the row-0 slot
@@ -449,8 +455,9 @@ the reset. Busy and the frame count read 0 after a ring reset until the
 first status word arrives.
 
 Busy is set while a frame is active at the input, an end-of-frame line or a
-sweep runs, or the FIFO or its skid buffer holds a beat. The frame count
-rises by one when the sweep of a frame's row R-1 finishes issuing. It
+sweep runs, an abandonment is in progress, or the FIFO or its skid buffer
+holds a beat. The frame count rises by one when the sweep of a frame's row
+R-1 finishes issuing, so abandoned and dropped frames are not counted. It
 restarts from 0 after a core reset.
 
 Latency

@@ -1,6 +1,7 @@
 module hog_pix_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
 
   input  logic [31:0] pix_tdata,
   input  logic        pix_tvalid,
@@ -73,8 +74,9 @@ module hog_pix_in (
     end
   end
 
+  // the skid buffer clears a cycle ahead of the reset, so pix_tready is low in its first cycle
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_early) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       pix_tready <= 1'b0;

@@ -1,6 +1,7 @@
 module hog_readout (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         scan_en,
 
   input  logic         emit_a_valid,
@@ -111,8 +112,9 @@ module hog_readout (
   assign fifo_read = (fill != '0) && !spare_valid;
   assign main_load = !main_valid || hist_tready;
 
+  // the output stage clears a cycle ahead of the reset, so hist_tvalid is low in its first cycle
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_early) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (main_load) begin
@@ -144,9 +146,7 @@ module hog_readout (
   end
 
   // outputs
-  // hist_tvalid is masked by the synchronized reset, so no beat leaves in the first
-  // cycle of a reset, before main_valid has cleared
-  assign hist_tvalid = main_valid && !rst;
+  assign hist_tvalid = main_valid;
   assign hist_tdata = main_entry[143:0];
   assign hist_tuser = main_entry[159:144];
   assign hist_tlast = main_entry[160];

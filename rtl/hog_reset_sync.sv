@@ -1,6 +1,7 @@
 module hog_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
+  output logic rst_early,
   output logic rst
 );
 
@@ -12,9 +13,11 @@ module hog_reset_sync (
     .q   (rst_n_sync)
   );
 
-  // distribution flop
+  // distribution flop, with the synchronized level one cycle ahead of it
+  assign rst_early = ~rst_n_sync;
+
   always_ff @(posedge clk) begin
-    rst <= ~rst_n_sync;
+    rst <= rst_early;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module hog_ring #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        ring_rst_early,
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
   output logic        ring_out_valid,
@@ -221,9 +222,9 @@ module hog_ring #(
     endcase
   end
 
-  // output stage
+  // output stage, cleared a cycle ahead of the reset so that no flit leaves during it
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst || ring_rst_early) begin
       ring_out_valid <= 1'b0;
     end else begin
       ring_out_valid <= ring_in_valid;

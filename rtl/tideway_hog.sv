@@ -31,17 +31,21 @@ module tideway_hog #(
 
   // resets
   logic rst;
+  logic rst_early;
   logic ring_rst;
+  logic ring_rst_early;
 
   hog_reset_sync u_rst_core (
     .clk       (clk),
     .rst_n_pin (rst_n),
+    .rst_early (rst_early),
     .rst       (rst)
   );
 
   hog_reset_sync u_rst_ring (
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
+    .rst_early (ring_rst_early),
     .rst       (ring_rst)
   );
 
@@ -61,6 +65,7 @@ module tideway_hog #(
   ) u_ring (
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
+    .ring_rst_early  (ring_rst_early),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -110,6 +115,7 @@ module tideway_hog #(
   hog_pix_in u_pix_in (
     .clk             (clk),
     .rst             (rst),
+    .rst_early       (rst_early),
     .pix_tdata       (pix_tdata),
     .pix_tvalid      (pix_tvalid),
     .pix_tready      (pix_tready),
@@ -484,6 +490,7 @@ module tideway_hog #(
   hog_readout u_readout (
     .clk          (clk),
     .rst          (rst),
+    .rst_early    (rst_early),
     .scan_en      (scan_en),
     .emit_a_valid (emit_a_valid),
     .emit_a_bins  (emit_a_bins),
