@@ -11,5 +11,6 @@ ci:
 -include tools/equiv.mk
 -include scripts/scripts.mk
 -include flow/flow.mk
+-include flow/back.mk
 -include tb/tb.mk
 -include model/model.mk
