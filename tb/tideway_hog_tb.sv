@@ -458,9 +458,9 @@ module tideway_hog_tb;
       end
     end
 
-    // flit taken at this edge
+    // flit taken at this edge, dropped from the edge at which the synchronized reset rises
     ring_pending = ring_edges >= 4;
-    ring_pending_reset = ring_reset_now;
+    ring_pending_reset = ring_reset_now || ring_rst_q;
     ring_pending_valid = ring_drive_valid;
     ring_pending_flit = ring_drive_flit;
     ring_pending_id = ring_drive_id;
