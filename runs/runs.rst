@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Figures at placement are at
+ss_100C_1v60 with scan flops, clock gates, 5% derates, 10% on the SRAMs and
+300 ps of setup uncertainty, with ideal clocks and estimated wires. Stages
+that were not reached are marked with a dash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01 first placement
+     - 3354b22
+     - placement
+     - +0.330
+     - 0
+     - \-
+     - none forecast
+     - \-
+     - 52,901 cells, 3.10 mm2 with macros, 59.4% of a 5.63 mm2 core
+   * - r02 credit short by one
+     - 06d7f09
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r03 ring reset boundary
+     - 3354b22
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r04 protocol models
+     - e1e8f59
+     - models
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r05 mutants and coverage
+     - 3354b22
+     - function checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
