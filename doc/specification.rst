@@ -460,6 +460,20 @@ holds a beat. The frame count rises by one when the sweep of a frame's row
 R-1 finishes issuing, so abandoned and dropped frames are not counted. It
 restarts from 0 after a core reset.
 
+Scan
+----
+
+Every flop becomes ``sdfxtp`` after the floorplan, with SCE on ``scan_en``.
+After a first global placement the flops are stitched by location into eight
+chains from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is approved,
+and on the chip ``clk`` and ``ring_clk`` have trees of their own, so a chain
+that passed from one clock's flops to the other's would see the skew between
+the two trees as a hold margin on every shift. No chain therefore crosses
+between the clocks: chain 7 holds the ``ring_clk`` flops (about 160) and
+chains 0 to 6 share the ``clk`` flops equally. No chain ends on a
+synchronizer's first stage. In mode ``shift`` both clocks run at 40 ns and
+are timed as one tester clock.
+
 Latency
 -------
 
@@ -588,6 +602,12 @@ static IR drop                      3% per rail (54 mV)
 throughput                          one beat per cycle with frames of one size back
                                     to back
 =================================== ===============================================
+
+The port budgets are the block's own share of the cycle, counted from the
+mean clock arrival at the port registers, as the constraints set them. The
+clock tree's insertion delay at ss is therefore not charged to them, and it
+is given to chip integration with the block's views so that the chip's
+clock can be placed against it.
 
 The figures for the SRAM paths rest on the macros' typical-only Liberty views
 and are estimates.
