@@ -14,3 +14,4 @@ ci:
 -include flow/back.mk
 -include tb/tb.mk
 -include model/model.mk
+-include scripts/scan.mk

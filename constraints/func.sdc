@@ -49,11 +49,13 @@ set_output_delay {*}$core -min 0.0 $histogram_outputs
 set_input_delay {*}$core -max [expr {$core_period - 4.5}] [get_ports hist_tready]
 set_input_delay {*}$core -min 0.0 [get_ports hist_tready]
 
-# scan ports, at the pixel budget
-set_input_delay {*}$core -max [expr {$core_period - 4.0}] [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max [expr {$core_period - 4.0}] [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# scan ports of the core chains, at the pixel budget
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max [expr {$core_period - 4.0}] $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max [expr {$core_period - 4.0}] $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
 # configuration ring, 20 ns inside the block each way
 set ring [at_mean_arrival ring_clk]
@@ -63,6 +65,12 @@ set_input_delay {*}$ring -max [expr {$ring_period - 20.0}] $ring_inputs
 set_input_delay {*}$ring -min 0.0 $ring_inputs
 set_output_delay {*}$ring -max [expr {$ring_period - 20.0}] $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# scan chain 7 holds the ring_clk flops, so its ports are timed on ring_clk at the ring budget
+set_input_delay {*}$ring -max [expr {$ring_period - 20.0}] [get_ports scan_in[7]]
+set_input_delay {*}$ring -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$ring -max [expr {$ring_period - 20.0}] [get_ports scan_out[7]]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_out[7]]
 
 # crossings between ring and core
 # The two clocks are asynchronous, and every crossing is a request or acknowledge into a two-flop

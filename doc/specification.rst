@@ -469,10 +469,16 @@ chains from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is approved,
 and on the chip ``clk`` and ``ring_clk`` have trees of their own, so a chain
 that passed from one clock's flops to the other's would see the skew between
 the two trees as a hold margin on every shift. No chain therefore crosses
-between the clocks: chain 7 holds the ``ring_clk`` flops (about 160) and
-chains 0 to 6 share the ``clk`` flops equally. No chain ends on a
-synchronizer's first stage. In mode ``shift`` both clocks run at 40 ns and
-are timed as one tester clock.
+between the clocks: chain 7 holds the 106 ``ring_clk`` flops and chains 0 to
+6 share the 18,189 ``clk`` flops, 2,598 or 2,599 each. Each clock's flops are
+cut by height into one strip per chain, and a chain runs east along the
+north half of its strip and back west along the south half, so that both
+ends lie at the west edge beside the scan ports. No chain ends on a
+synchronizer's first stage, and every chain ends on a flop that the reset
+sets, so that no scan output is unknown after a reset. ``scan_en`` reaches
+its 18,295 loads through a buffer tree built by the placement's repair. In
+mode ``shift`` both clocks run at 40 ns and are timed as one tester clock,
+and the scan ports of chain 7 are timed on ``ring_clk`` in mode ``func``.
 
 Latency
 -------

@@ -35,7 +35,14 @@ PIN_HOR_LAYER ?= met3
 PIN_VER_LAYER ?= met2
 
 # scan
+# SCAN_CHAIN_CLOCKS names the clock port of each chain, from scan_in[0] to scan_in[7], and
+# SCAN_RESETS each reset pin with its asserted level.
 SCAN_ENABLE_PORT ?= scan_en
+SCAN_IN_PORT ?= scan_in
+SCAN_OUT_PORT ?= scan_out
+SCAN_CHAIN_CLOCKS ?= clk clk clk clk clk clk clk ring_clk
+SCAN_RESETS ?= rst_n=0 ring_rst_n=0
+SCAN_RESET_CYCLES ?= 4
 
 # placement
 PLACE_DENSITY ?= 0.62
@@ -46,7 +53,8 @@ export FLOW_NETLIST FLOW_SDC FLOW_TECH_LEF FLOW_RC_TCL FLOW_CELL_LEF FLOW_MACRO_
 export FLOW_THREADS PNR_HOOKS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN EDGE_CHANNEL MACRO_CHANNEL SOUTH_GAP MACRO_HALO GCELL_PITCH GCELL_OFFSET
 export LANE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS PIN_HOR_LAYER PIN_VER_LAYER
-export SCAN_ENABLE_PORT PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING
+export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCKS SCAN_RESETS SCAN_RESET_CYCLES
+export PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
@@ -69,7 +77,7 @@ $(SCAN_DIR)/scan.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/scan.tcl
 	mkdir -p $(SCAN_DIR)
 	STAGE_DIR=$(SCAN_DIR) INPUT_DB=$< $(PNR) flow/scan.tcl 2>&1 | tee $(SCAN_DIR)/scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PLACE_DIR)/place.odb: $(SCAN_DIR)/scan.odb flow/place.tcl flow/pins.tcl $(FLOW_SDC)
+$(PLACE_DIR)/place.odb: $(SCAN_DIR)/scan.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(FLOW_SDC)
 	mkdir -p $(PLACE_DIR)
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$< $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -82,7 +90,8 @@ check-floorplan: $(PLACE_DIR)/place.odb
 	CHECK_DEF=$(PLACE_DIR)/place.def $(PNR) scripts/check_floorplan.tcl
 
 # The bad case must fail, and on each fault that it holds.
-BAD_FLOORPLAN_FAULTS := outline:aspect utilization macros keepouts:channels keepouts:halo pins scan:flops layers
+BAD_FLOORPLAN_FAULTS := outline:aspect utilization macros keepouts:channels keepouts:halo pins scan:flops \
+  scan:chains scan:clocks scan:balance scan:synchronizers layers
 
 check-floorplan-bad:
 	mkdir -p $(BUILD)/check

@@ -104,7 +104,8 @@ module hog_readout (
   logic         main_valid;
   logic         main_load;
   logic         spare_valid;
-  logic [160:0] main_entry;
+  logic [159:0] main_entry;
+  logic         main_last;
   logic [160:0] spare_entry;
   logic [160:0] head;
 
@@ -127,7 +128,16 @@ module hog_readout (
 
   always_ff @(posedge clk) begin
     if (main_load) begin
-      main_entry <= spare_valid ? spare_entry : head;
+      main_entry <= spare_valid ? spare_entry[159:0] : head[159:0];
+    end
+  end
+
+  // hist_tlast is a control output, so its flop takes the reset and loads only with a beat
+  always_ff @(posedge clk) begin
+    if (rst || rst_early) begin
+      main_last <= 1'b0;
+    end else if (main_load) begin
+      main_last <= spare_valid ? spare_entry[160] : (fifo_read && head[160]);
     end
   end
 
@@ -149,7 +159,7 @@ module hog_readout (
   assign hist_tvalid = main_valid;
   assign hist_tdata = main_entry[143:0];
   assign hist_tuser = main_entry[159:144];
-  assign hist_tlast = main_entry[160];
+  assign hist_tlast = main_last;
   assign readout_busy = (fill != '0) || main_valid || spare_valid;
 
 endmodule

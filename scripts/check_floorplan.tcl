@@ -7,6 +7,10 @@ set edge_channel 40.0
 # and about 68% was the most that routed clean on met1 to met4.
 set placed_utilization_max 65.0
 set pin_layers {met2 met3}
+set scan_chains 8
+# The clk flops are shared out evenly, so their chains may differ by 1% of the
+# longest, and by one flop at least.
+set chain_balance_pct 1.0
 set pin_sides {
   top    {pix_*}
   bottom {hist_*}
@@ -287,7 +291,7 @@ foreach inst $cells {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName] -> clock kind]} {
+    if {$driver eq "" || ![regexp {__(clk|buf)?(buf|inv)_} [[$driver getMaster] getName] -> prefix kind]} {
       set net NULL
       break
     }
@@ -307,6 +311,191 @@ verdict scan:flops [expr {$scan > 0 && [llength $plain] == 0}] \
   "$scan scan flops, [llength $plain] other flops[expr {[llength $plain] ? ", such as [lindex $plain 0]" : ""}]"
 verdict scan:pins [expr {$scan > 0 && [llength $loose] == 0}] \
   "SCE from scan_en and SCD connected on every scan flop[expr {[llength $loose] ? ": [llength $loose] not, such as [lindex $loose 0]" : ""}]"
+
+# scan chains
+# Every chain is traced back from its scan output through the SCD pin of each
+# flop to a scan input, through buffers and inverters.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc source_of {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list none "" $inversions]
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clk|buf)?(buf|inv|dlygate4sd[12])_\d+$} [[$inst getMaster] getName] -> prefix kind]} {
+      return [list pin $driver $inversions]
+    }
+    if {$kind eq "inv"} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $inversions]
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    lassign [source_of $net] kind where
+    if {$kind eq "port"} {
+      return $where
+    }
+    if {$kind ne "pin" || ![regexp {__sdlclkp_} [[[$where getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$where getInst] findITerm CLK] getNet]
+  }
+}
+
+proc is_scan_flop {inst} {
+  return [regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]]
+}
+
+set chain_clocks [expr {[info exists ::env(SCAN_CHAIN_CLOCKS)] ? $::env(SCAN_CHAIN_CLOCKS) : {}}]
+set reset_pins {}
+if {[info exists ::env(SCAN_RESETS)]} {
+  foreach entry $::env(SCAN_RESETS) {
+    lappend reset_pins [lindex [split $entry =] 0]
+  }
+}
+set scan_in_port [expr {[info exists ::env(SCAN_IN_PORT)] ? $::env(SCAN_IN_PORT) : "scan_in"}]
+set scan_out_port [expr {[info exists ::env(SCAN_OUT_PORT)] ? $::env(SCAN_OUT_PORT) : "scan_out"}]
+
+# clocks and synchronizer first stages
+# A first stage takes D from a flop of the other clock or from a reset pin.
+set clock_by_flop {}
+foreach inst $cells {
+  if {[is_scan_flop $inst]} {
+    dict set clock_by_flop [$inst getName] [clock_of $inst]
+  }
+}
+set first_stages {}
+foreach inst $cells {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  lassign [source_of [[$inst findITerm D] getNet]] kind where
+  if {$kind eq "port" && $where in $reset_pins} {
+    lappend first_stages [$inst getName]
+  } elseif {$kind eq "pin" && [[$where getMTerm] getName] eq "Q" && [is_scan_flop [$where getInst]]
+      && [dict get $clock_by_flop [[$where getInst] getName]] ne [dict get $clock_by_flop [$inst getName]]} {
+    lappend first_stages [$inst getName]
+  }
+}
+
+# chains
+set bad {}
+set chains {}
+set on_chain {}
+if {[llength $chain_clocks] != $scan_chains} {
+  lappend bad "SCAN_CHAIN_CLOCKS names [llength $chain_clocks] chains"
+}
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+  set scan_in "$scan_in_port\[$index\]"
+  set scan_out "$scan_out_port\[$index\]"
+  set out [$block findBTerm $scan_out]
+  if {$out eq "NULL" || [$block findBTerm $scan_in] eq "NULL"} {
+    lappend bad "no port $scan_in or $scan_out"
+    continue
+  }
+  set flops {}
+  set inverted 0
+  lassign [source_of [$out getNet]] kind where inversions
+  while 1 {
+    incr inverted $inversions
+    if {$kind eq "port"} {
+      if {$where ne $scan_in} {
+        lappend bad "$scan_out traces back to $where"
+      }
+      break
+    }
+    if {$kind ne "pin" || [[$where getMTerm] getName] ne "Q" || ![is_scan_flop [$where getInst]]} {
+      lappend bad "$scan_out traces back to [expr {$kind eq "pin" ? [[$where getInst] getName] : "nothing"}]"
+      break
+    }
+    set flop [$where getInst]
+    if {[dict exists $on_chain [$flop getName]]} {
+      lappend bad "$scan_out meets [$flop getName] a second time"
+      break
+    }
+    dict set on_chain [$flop getName] $index
+    lappend flops $flop
+    lassign [source_of [[$flop findITerm SCD] getNet]] kind where inversions
+  }
+  if {$inverted % 2} {
+    lappend bad "chain $index inverts"
+  }
+  dict set chains $index [lreverse $flops]
+}
+set loose [expr {[dict size $clock_by_flop] - [dict size $on_chain]}]
+if {$loose > 0} {
+  lappend bad "$loose scan flops on no chain"
+}
+verdict scan:chains [expr {[dict size $chains] == $scan_chains && [llength $bad] == 0}] \
+  "[dict size $chains] chains from $scan_in_port\[i\] to $scan_out_port\[i\] hold [dict size $on_chain]\
+ of [dict size $clock_by_flop] scan flops[expr {[llength $bad] ? ": [join [lrange $bad 0 9] {, }]" : ""}]"
+
+# one clock in each chain
+set bad {}
+dict for {index flops} $chains {
+  set clocks [lsort -unique [lmap flop $flops {dict get $clock_by_flop [$flop getName]}]]
+  if {[llength $clocks] > 1} {
+    lappend bad "chain $index mixes [join $clocks {, }]"
+  } elseif {[llength $clocks] == 1 && $clocks ne [lindex $chain_clocks $index]} {
+    lappend bad "chain $index is clocked by $clocks, not [lindex $chain_clocks $index]"
+  }
+}
+verdict scan:clocks [expr {[dict size $chains] > 0 && [llength $bad] == 0}] \
+  "each chain on its own clock ([join $chain_clocks { }])[expr {[llength $bad] ? ": [join $bad {, }]" : ""}]"
+
+# balance
+set bad {}
+set spans {}
+foreach clock [lsort -unique $chain_clocks] {
+  set lengths {}
+  dict for {index flops} $chains {
+    if {[lindex $chain_clocks $index] eq $clock} {
+      lappend lengths [llength $flops]
+    }
+  }
+  if {[llength $lengths] < 2} {
+    continue
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set allowed [expr {max(1, int($longest * $chain_balance_pct / 100.0))}]
+  lappend spans "$clock $shortest to $longest"
+  if {$longest - $shortest > $allowed} {
+    lappend bad "$clock chains of $shortest to $longest flops, more than $allowed apart"
+  }
+}
+verdict scan:balance [expr {[llength $spans] > 0 && [llength $bad] == 0}] \
+  "[join $spans {, }] flops, within $chain_balance_pct% of the longest[expr {[llength $bad] ? ": [join $bad {, }]" : ""}]"
+
+# chain ends
+set bad {}
+dict for {index flops} $chains {
+  if {[llength $flops] && [[lindex $flops end] getName] in $first_stages} {
+    lappend bad "chain $index ends on [[lindex $flops end] getName]"
+  }
+}
+verdict scan:synchronizers [expr {[dict size $chains] > 0 && [llength $bad] == 0}] \
+  "[llength $first_stages] synchronizer first stages, none at a chain end[expr {[llength $bad] ? ": [join $bad {, }]" : ""}]"
 
 # routing layers
 set top_level [[$tech findLayer $routing_top] getRoutingLevel]

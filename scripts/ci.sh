@@ -55,6 +55,10 @@ step scan make scan
 step place make place
 step cells_place make check-cells-place
 step floorplan_check make check-floorplan
+step scan_shift make scan-shift
+step scan_shift_fault make scan-shift-fault
+step xcheck make xcheck
+step xcheck_fault make xcheck-fault
 step early signoff_step build/signoff/ci_early --early build/place/place.def
 step equiv make equiv
 

@@ -45,7 +45,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after the first global placement"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
