@@ -56,7 +56,7 @@ module hog_readout (
 
   // storage
   logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [DEPTH-1:0]      read_select;
   logic [INDEX_BITS:0]   fill;
   logic [160:0]          entry [DEPTH];
   logic                  fifo_read;
@@ -79,17 +79,19 @@ module hog_readout (
     assign entry[e] = entry_data;
   end
 
+  // the read pointer is one-hot, so that each entry's select is a flop beside it and
+  // the head is an AND-OR tree with no decoder or wide select net
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
-      read_index <= '0;
+      read_select <= DEPTH'(1);
       fill <= '0;
     end else begin
       if (write) begin
         write_index <= write_index + 1'b1;
       end
       if (fifo_read) begin
-        read_index <= read_index + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       fill <= fill + {{INDEX_BITS{1'b0}}, write} - {{INDEX_BITS{1'b0}}, fifo_read};
     end
@@ -109,7 +111,12 @@ module hog_readout (
   logic [160:0] spare_entry;
   logic [160:0] head;
 
-  assign head = entry[read_index];
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | (entry[e] & {161{read_select[e]}});
+    end
+  end
   assign fifo_read = (fill != '0) && !spare_valid;
   assign main_load = !main_valid || hist_tready;
 
