@@ -63,3 +63,12 @@ that were not reached are marked with a dash.
      - \-
      - \-
      - \-
+   * - r06 first whole sign-off
+     - 4a85215 (RTL)
+     - sign-off, routed and streamed
+     - -0.820
+     - -4.19
+     - -0.038
+     - none
+     - 0 (router, KLayout deck)
+     - 52,957 cells, 0.91 mm2 of cells, 5.68 mm2 die
