@@ -1,0 +1,1 @@
+BACK_HOOKS := tools/flow_back_laypnr.tcl
