@@ -1,11 +1,19 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all ci
-all: place
+.PHONY: all ci signoff
+all: gds
+
+# the checks that read a layout take the flow's last stage
+EQUIV_LAYOUT_DB := $(BUILD)/final/tideway_hog.odb
+SCAN_LAYOUT_DB := $(BUILD)/final/tideway_hog.odb
 
 ci:
 	bash scripts/ci.sh
+
+# the whole design from its sources to GDS, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 -include tools/tools.mk
 -include tools/equiv.mk

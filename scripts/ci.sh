@@ -39,6 +39,7 @@ step views make views
 # function checks, with mutants beside the flow since they need only the sources
 step function signoff_step build/signoff/ci_function --only lock,design,bench
 step lane_bench make lane-bench
+step coverage signoff_step build/signoff/ci_coverage --only coverage
 ( signoff run signoff/tideway_hog.toml --out build/signoff/ci_mutants --only mutants -j 4 > "$logs/mutants.log" 2>&1; echo $? > "$logs/mutants.status" ) &
 mutants_pid=$!
 
@@ -55,11 +56,18 @@ step scan make scan
 step place make place
 step cells_place make check-cells-place
 step floorplan_check make check-floorplan
+step early signoff_step build/signoff/ci_early --early build/place/place.def
+
+# clock trees, routing and the final views
+step cts make cts
+step route make route
+step finish make finish
+step cells_all make check-cells
+step layout signoff_step build/signoff/ci_layout --only placement,macros,grid,routing,antenna,sdc,constrained,slack,clocks,electrical
 step scan_shift make scan-shift
 step scan_shift_fault make scan-shift-fault
 step xcheck make xcheck
 step xcheck_fault make xcheck-fault
-step early signoff_step build/signoff/ci_early --early build/place/place.def
 step equiv make equiv
 
 wait "$mutants_pid"

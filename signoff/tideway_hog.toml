@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tideway_hog.v"
-def = "build/place/place.def"
+def = "build/final/tideway_hog.def"
+gds = "build/final/tideway_hog.gds"
 
 # the platform's technology LEF, which the layout is made with, then the approved cells alone
 [platform]

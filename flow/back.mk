@@ -1,0 +1,95 @@
+-include tools/flow_back.mk
+
+BACK_HOOKS ?=
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/sky130A
+
+# corners and modes
+FLOW_TYPICAL_LIBS ?= $(FLOW_VIEWS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(FLOW_MACROS:%=$(FLOW_VIEWS)/%_TT_1p8V_25C.lib)
+FLOW_FAST_LIBS ?= $(FLOW_VIEWS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(FLOW_MACROS:%=$(FLOW_VIEWS)/%_TT_1p8V_25C.lib)
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
+RC_RULES_MIN ?= $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RC_RULES_NOM ?= $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_MAX ?= $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_SCALE_MIN ?= 0.75 0.91
+RC_SCALE_MAX ?= 1.34 1.08
+SIGNAL_ESTIMATE_LAYERS ?= met2 met3
+CLOCK_ESTIMATE_LAYERS ?= met3 met4
+
+# clock tree
+CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+CTS_MAX_SKEW ?= 0
+CTS_NDR ?= none
+CLOCK_GATE_REACH ?= 400
+RING_DELAY_CELL ?= sky130_fd_sc_hd__clkbuf_2
+PORT_BUFFER ?= sky130_fd_sc_hd__buf_2
+CTS_SETUP_MARGIN ?= 0.05
+CTS_HOLD_MARGIN ?= 0.05
+
+# routing
+ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN ?= 30
+ROUTE_ITERATIONS ?= 150
+ROUTE_SETUP_MARGIN ?= 0.02
+# The routed repair extracts with the kit's max rules alone. Judged one corner at a time on
+# each corner's own extraction, hold came out up to 0.066 ns worse than the repair saw
+# (an SRAM address at the typical corner, run r07), so the margin covers that gap.
+ROUTE_HOLD_MARGIN ?= 0.08
+ROUTE_END_ITERATION ?= 64
+ROUTE_REPAIR_ROUNDS ?= 3
+
+# finish
+FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+NETLIST_PHYSICAL_CELLS ?= sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1
+GDS_TECH ?= $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS ?= $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS ?= $(FLOW_MACROS:%=$(KIT)/libs.ref/sky130_sram_macros/gds/%.gds)
+IMAGE_WIDTH ?= 900
+
+export FLOW_TYPICAL_LIBS FLOW_FAST_LIBS FLOW_SHIFT_SDC RC_RULES_MIN RC_RULES_NOM RC_RULES_MAX RC_SCALE_MIN RC_SCALE_MAX
+export SIGNAL_ESTIMATE_LAYERS CLOCK_ESTIMATE_LAYERS BACK_HOOKS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_MAX_SKEW CLOCK_GATE_REACH RING_DELAY_CELL PORT_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS
+export FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
+
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+BACK_SCRIPTS := flow/load.tcl flow/corners.tcl $(BACK_HOOKS) flow/back.mk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+
+.PHONY: cts global_route route finish gds
+
+cts: $(CTS_DIR)/cts.odb
+
+$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb flow/cts.tcl $(BACK_SCRIPTS)
+	mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) INPUT_DB=$< $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+global_route: $(ROUTE_DIR)/global_route.odb
+
+$(ROUTE_DIR)/global_route.odb: $(CTS_DIR)/cts.odb flow/global_route.tcl $(BACK_SCRIPTS)
+	mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$< $(PNR) flow/global_route.tcl 2>&1 | tee $(ROUTE_DIR)/global_route.log; test $${PIPESTATUS[0]} -eq 0
+
+route: $(ROUTE_DIR)/route.odb
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/global_route.odb flow/detail_route.tcl $(BACK_SCRIPTS)
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$< $(PNR) flow/detail_route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+finish: $(FINAL_DIR)/tideway_hog.odb
+
+$(FINAL_DIR)/tideway_hog.odb: $(ROUTE_DIR)/route.odb flow/finish.tcl flow/load.tcl flow/back.mk
+	mkdir -p $(FINAL_DIR)
+	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$< $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
+
+gds: $(FINAL_DIR)/tideway_hog.gds $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/tideway_hog.gds: $(FINAL_DIR)/tideway_hog.odb flow/gds.py
+	python3 flow/gds.py --def $(FINAL_DIR)/tideway_hog.def --tech $(GDS_TECH) --top tideway_hog --out $@ \
+	  $(addprefix --lef ,$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) \
+	  2>&1 | tee $(FINAL_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/tideway_hog.odb flow/final_image.tcl
+	IMAGE_DEF=$(FINAL_DIR)/tideway_hog.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/final_image.tcl 2>&1 | tail -5
+	test -s $@

@@ -1,0 +1,214 @@
+source flow/load.tcl
+source flow/corners.tcl
+foreach hooks $::env(BACK_HOOKS) {
+  source $hooks
+}
+
+set block [ord::get_db_block]
+set dir $::env(STAGE_DIR)
+
+# padding
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# port buffers
+# Every port that switches meets a buffer of its own and nothing else. The
+# clock ports keep their trees and scan_en the tree that placement built.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$net getSigType] in {POWER GROUND} || $name in [list clk ring_clk $::env(SCAN_ENABLE_PORT)]} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(clk)?buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set label [regsub -all {\W} $name _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net $name -buffer_cell $::env(PORT_BUFFER) -buffer_name ${label}_buffer -net_name ${label}_buffered
+  } else {
+    insert_buffer -load_pins [get_ports $name] -buffer_cell $::env(PORT_BUFFER) -buffer_name ${label}_buffer -net_name ${label}_buffered
+  }
+}
+
+# clock gate copies
+# A readout entry's gate drives 160 flops that spread across the whole gap,
+# so the 32 gated trees overlapped over 2 mm and held half of all clock
+# buffers. Each gate whose flops spread wider than the reach is copied, and
+# every copy drives the flops of one strip, so that the gated trees stay
+# local.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_GATE_REACH) * $dbu}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set gated [$output getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+  set strips [expr {int(ceil(double($span) / $reach))}]
+  if {$strips < 2} {
+    continue
+  }
+  set size [expr {int(ceil(double([llength $loads]) / $strips))}]
+  set gate_x [lindex [$gate getLocation] 0]
+  set groups {}
+  set own 0
+  set nearest inf
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lrange $loads [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+    set middle [lindex $members [expr {[llength $members] / 2}] 0]
+    if {abs($middle - $gate_x) < $nearest} {
+      set nearest [expr {abs($middle - $gate_x)}]
+      set own $strip
+    }
+    lappend groups $members
+  }
+
+  # the gate keeps the strip nearest to it
+  set strip 0
+  foreach members $groups {
+    incr strip
+    if {$strip - 1 == $own || [llength $members] == 0} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$strip"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_copy$strip"]
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach member $members {
+      set iterm [lindex $member 1]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+global_connect
+detailed_placement
+puts "clock gates: $gate_copies copies"
+
+# clock trees
+# One tree per clock. The SRAM clock pins are sinks of the same tree as the
+# flops, so the macros are clocked with the registers that read and write
+# them.
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -apply_ndr $::env(CTS_NDR) \
+  {*}[run_hook cts_options]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# ring tree delay
+# In shift the tester drives both clock ports with one clock, so the paths
+# between the domains are timed there. Clock buffers in front of the ring
+# tree's root delay the whole tree to the mean arrival of the core tree, and
+# these paths then need no hold cells.
+set ring_net [$block findNet ring_clk]
+set ring_root [[lindex [$ring_net getITerms] 0] getInst]
+lassign [$ring_root getLocation] root_x root_y
+set delay_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set core_arrival [mean_clock_arrival clk func_ss]
+set gap [expr {$core_arrival - [mean_clock_arrival ring_clk func_ss]}]
+set step 0.0
+set delay_cells {}
+while {$gap > $step / 2} {
+  lappend delay_cells [insert_buffer -net ring_clk -buffer_cell $::env(RING_DELAY_CELL) -location $delay_location \
+    -buffer_name ring_clock_delay -net_name ring_clock_delay]
+  estimate_parasitics -placement
+  set left [expr {$core_arrival - [mean_clock_arrival ring_clk func_ss]}]
+  set step [expr {$gap - $left}]
+  set gap $left
+  if {$step <= 0} {
+    error "a ring clock delay cell gained nothing"
+  }
+}
+set_dont_touch $delay_cells
+puts [format "ring tree: %d delay cells, %.3f ns from the core tree's mean arrival" [llength $delay_cells] $gap]
+
+# port delays from the tree
+# The constraints are read again with the tree in place, so that every port
+# delay counts from the mean clock arrival at the registers.
+read_constraints
+estimate_parasitics -placement
+puts "tree: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns before repair"
+report_clock_skew -setup -digits 3 > $dir/skew_tree.rpt
+
+# timing repair
+repair_electrical
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}[run_hook hold_options]
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# legalization
+detailed_placement
+check_placement -verbose
+write_stage cts
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_cts -out_file $dir/cts.rpt
+report_clock_skew -setup -digits 3 > $dir/skew.rpt
+report_clock_skew -hold -digits 3 >> $dir/skew.rpt
+
+# insertion delay at the slow corner
+set insertion [open $dir/insertion_delay.txt w]
+puts $insertion "# mean clock arrival at the registers and at the SRAM clock pins (ns), scene func_ss"
+foreach clock {clk ring_clk} {
+  puts $insertion [format "%-8s %.3f" $clock [mean_clock_arrival $clock func_ss]]
+}
+set macro_arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {clk0 clk1} {
+      set pin [get_pins [$inst getName]/$name]
+      lappend macro_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+  }
+}
+set macro_arrivals [lsort -real $macro_arrivals]
+puts $insertion [format "%d SRAM clock pins from %.3f to %.3f" [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
+close $insertion
+report_clock_latency -scenes func_ss -digits 3 >> $dir/insertion_delay.txt
+
+set summary [open $dir/summary.txt w]
+foreach scene $scenes {
+  puts $summary [format "%-9s setup %7.3f ns  tns %8.3f ns  hold %7.3f ns" $scene \
+    [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] [worst_slack -scene $scene -min]]
+}
+puts $summary "hold repair cells: $hold_cells"
+close $summary
+puts [exec cat $dir/summary.txt]
+
+report_checks -path_delay max -scenes $slow_scenes -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 > $dir/setup.rpt
+report_checks -path_delay min -scenes $fast_scenes -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3 > $dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
+run_hook cts_reports $dir

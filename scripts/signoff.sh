@@ -1,0 +1,30 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/signoff_logs
+mkdir -p "$logs"
+failed=()
+
+# the design from its sources to GDS
+if ! make gds > "$logs/flow.log" 2>&1; then
+  tail -20 "$logs/flow.log"
+  echo "the flow did not reach the GDS"
+  exit 1
+fi
+
+# the project's own checks
+for target in check-cells check-floorplan scan-shift xcheck equiv; do
+  if make "$target" > "$logs/$target.log" 2>&1; then
+    echo "PASS $target"
+  else
+    echo "FAIL $target, see $logs/$target.log"
+    failed+=("$target")
+  fi
+done
+
+# the sign-off command, every check in both modes and at every corner
+signoff run signoff/tideway_hog.toml -j 6 || failed+=(signoff)
+
+echo "failed: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
