@@ -20,9 +20,11 @@ proc hook_route_hold_options {} {
 # repair after routing
 # The repair extracts with the kit's max rules alone, and its hold margin
 # covers the fast corner's lighter wires. The stage then extracts each
-# corner with its own rules.
+# corner with its own rules. The rounds that -more_rounds adds go to slew and
+# capacitance limits that the first rounds leave (171 pins fell to 46 on the
+# global route of run r07).
 proc hook_route_repair {} {
-  repair_routed_timing -rounds $::env(ROUTE_REPAIR_ROUNDS) \
+  repair_routed_timing -rounds $::env(ROUTE_REPAIR_ROUNDS) -more_rounds \
     -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RC_RULES_MAX)] \
     -hold_args [hook_route_hold_options] \
