@@ -28,16 +28,25 @@ CTS_SETUP_MARGIN ?= 0.05
 CTS_HOLD_MARGIN ?= 0.05
 
 # routing
+# Clock nets are held to this factor of their bounding box, plus the slack in microns.
+CLOCK_LENGTH_FACTOR ?= 1.3
+CLOCK_LENGTH_SLACK ?= 20
 ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN ?= 30
 ROUTE_ITERATIONS ?= 150
-ROUTE_SETUP_MARGIN ?= 0.02
+# Sign-off read setup up to 0.068 ns worse than the routed repair (the readout's read path, a trial of
+# the repair with more rounds), so the margin covers that.
+ROUTE_SETUP_MARGIN ?= 0.1
 # The routed repair extracts with the kit's max rules alone. Judged one corner at a time on
 # each corner's own extraction, hold came out up to 0.066 ns worse than the repair saw
 # (an SRAM address at the typical corner, run r07), so the margin covers that gap.
 ROUTE_HOLD_MARGIN ?= 0.08
 ROUTE_END_ITERATION ?= 64
 ROUTE_REPAIR_ROUNDS ?= 3
+
+# ECO on the routed design
+ANTENNA_ECO_LAYERS ?= met1-met3
+ANTENNA_ECO_ROUNDS ?= 2
 
 # finish
 FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -50,15 +59,16 @@ IMAGE_WIDTH ?= 900
 export FLOW_TYPICAL_LIBS FLOW_FAST_LIBS FLOW_SHIFT_SDC RC_RULES_MIN RC_RULES_NOM RC_RULES_MAX RC_SCALE_MIN RC_SCALE_MAX
 export SIGNAL_ESTIMATE_LAYERS CLOCK_ESTIMATE_LAYERS BACK_HOOKS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_MAX_SKEW CLOCK_GATE_REACH RING_DELAY_CELL PORT_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS
-export FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
+export CLOCK_LENGTH_FACTOR CLOCK_LENGTH_SLACK ANTENNA_DIODE ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS
+export ANTENNA_ECO_LAYERS ANTENNA_ECO_ROUNDS FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
 
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
 BACK_SCRIPTS := flow/load.tcl flow/corners.tcl $(BACK_HOOKS) flow/back.mk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
-.PHONY: cts global_route route finish gds
+.PHONY: cts global_route route eco finish gds
 
 cts: $(CTS_DIR)/cts.odb
 
@@ -77,9 +87,15 @@ route: $(ROUTE_DIR)/route.odb
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/global_route.odb flow/detail_route.tcl $(BACK_SCRIPTS)
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$< $(PNR) flow/detail_route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/antenna_check.tcl $(BACK_SCRIPTS)
+	mkdir -p $(ECO_DIR)
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$< $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
 finish: $(FINAL_DIR)/tideway_hog.odb
 
-$(FINAL_DIR)/tideway_hog.odb: $(ROUTE_DIR)/route.odb flow/finish.tcl flow/load.tcl flow/back.mk
+$(FINAL_DIR)/tideway_hog.odb: $(ECO_DIR)/eco.odb flow/finish.tcl flow/load.tcl flow/back.mk
 	mkdir -p $(FINAL_DIR)
 	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$< $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -42,9 +42,34 @@ foreach bterm [$block getBTerms] {
 # so the 32 gated trees overlapped over 2 mm and held half of all clock
 # buffers. Each gate whose flops spread wider than the reach is copied, and
 # every copy drives the flops of one strip, so that the gated trees stay
-# local.
+# local. The edge channels above the north row and below the south row are
+# zones of their own: a strip that held flops both in the channel under a
+# macro and beside it was wired round the macro's corner, at two to three
+# times its placed length, and broke the slew limit there.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(CLOCK_GATE_REACH) * $dbu}]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set south_bottom inf
+set north_top -inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < $core_middle} {
+      set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    } else {
+      set north_top [expr {max($north_top, [$box yMax])}]
+    }
+  }
+}
+proc gate_zone {y} {
+  upvar south_bottom south_bottom north_top north_top
+  if {$y < $south_bottom} {
+    return south
+  } elseif {$y > $north_top} {
+    return north
+  }
+  return middle
+}
 set gate_copies 0
 foreach gate [$block getInsts] {
   set output [$gate findITerm GCLK]
@@ -52,31 +77,47 @@ foreach gate [$block getInsts] {
     continue
   }
   set gated [$output getNet]
-  set loads {}
+  array unset zone_loads
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend zone_loads([gate_zone $load_y]) [list $load_x $iterm]
     }
   }
-  set loads [lsort -integer -index 0 $loads]
-  set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
-  set strips [expr {int(ceil(double($span) / $reach))}]
-  if {$strips < 2} {
+  set groups {}
+  foreach zone [lsort [array names zone_loads]] {
+    set loads [lsort -integer -index 0 $zone_loads($zone)]
+    set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+    set strips [expr {max(1, int(ceil(double($span) / $reach)))}]
+    set size [expr {int(ceil(double([llength $loads]) / $strips))}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set members [lrange $loads [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+      if {[llength $members]} {
+        lappend groups $members
+      }
+    }
+  }
+  if {[llength $groups] < 2} {
     continue
   }
-  set size [expr {int(ceil(double([llength $loads]) / $strips))}]
-  set gate_x [lindex [$gate getLocation] 0]
-  set groups {}
+  lassign [$gate getLocation] gate_x gate_y
   set own 0
   set nearest inf
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set members [lrange $loads [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set middle [lindex $members [expr {[llength $members] / 2}] 0]
-    if {abs($middle - $gate_x) < $nearest} {
-      set nearest [expr {abs($middle - $gate_x)}]
-      set own $strip
+  set index 0
+  foreach members $groups {
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
     }
-    lappend groups $members
+    set distance [expr {abs($x / [llength $members] - $gate_x) + abs($y / [llength $members] - $gate_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set own $index
+    }
+    incr index
   }
 
   # the gate keeps the strip nearest to it

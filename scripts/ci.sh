@@ -61,6 +61,7 @@ step early signoff_step build/signoff/ci_early --early build/place/place.def
 # clock trees, routing and the final views
 step cts make cts
 step route make route
+step eco make eco
 step finish make finish
 step cells_all make check-cells
 step layout signoff_step build/signoff/ci_layout --only placement,macros,grid,routing,antenna,sdc,constrained,slack,clocks,electrical

@@ -22,7 +22,7 @@ $(SRAM_LEFS) $(SRAM_LIBS) &: scripts/sram_views.py
 	python3 scripts/sram_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
 
 # the synthesized netlist and every layout stage that the build holds
-LAYOUT_STAGES ?= floorplan scan place cts route final
+LAYOUT_STAGES ?= floorplan scan place cts route eco final
 CELL_CHECKPOINTS ?= $(BUILD)/synth/tideway_hog.v $(wildcard $(LAYOUT_STAGES:%=$(BUILD)/%/*.def))
 
 CELL_CHECK := python3 scripts/check_cells.py --approved $(APPROVED_CELLS) $(SRAM_MACROS:%=--macro %)

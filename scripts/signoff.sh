@@ -23,8 +23,9 @@ for target in check-cells check-floorplan scan-shift xcheck equiv; do
   fi
 done
 
-# the sign-off command, every check in both modes and at every corner
-signoff run signoff/tideway_hog.toml -j 6 || failed+=(signoff)
+# the sign-off command, every check in both modes and at every corner;
+# SIGNOFF_ARGS adds options, such as --record after a change that moves the figures
+signoff run signoff/tideway_hog.toml -j 6 ${SIGNOFF_ARGS:-} || failed+=(signoff)
 
 echo "failed: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]
