@@ -26,6 +26,161 @@ proc extract_scenes {dir} {
   }
 }
 
+# last violations
+# The routed repair leaves a few long data nets over the slew limit, and the
+# fast corner's hold at the input registers reads up to 0.07 ns better here
+# than at sign-off, whose constraints take the mean clock arrival from a
+# register of the fast corner. A general repair on the routed design cost
+# 0.46 ns of setup, because its legalization moved the readout's cells, so
+# these are mended cell by cell: the driver of each net over the slew limit
+# at the slow scenes grows within its family, and each input register whose
+# hold at the fast scenes is below ECO_PORT_HOLD_MARGIN gets a delay cell in
+# front of its D pin where setup has room for it. Only changed and new cells
+# may move, and only their nets are routed again.
+proc slew_pins {report} {
+  set pins {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc larger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_(\d+)$} [$master getName] -> family drive]} {
+    return NULL
+  }
+  foreach size {2 4 6 8} {
+    if {$size > $drive} {
+      set larger [[ord::get_db] findMaster ${family}_$size]
+      if {$larger ne "NULL" && [lsearch -exact $::approved ${family}_$size] >= 0} {
+        return $larger
+      }
+    }
+  }
+  return NULL
+}
+
+set file [open $::env(APPROVED_CELLS)]
+set ::approved [split [string trim [read $file]] \n]
+close $file
+
+extract_scenes $dir
+global_route -start_incremental
+set changed {}
+set buffers 0
+
+set_scene [lindex $slow_scenes 0]
+report_check_types -max_slew -violators > $dir/slew_before.rpt
+foreach pin_name [slew_pins $dir/slew_before.rpt] {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  if {$inst in $changed} {
+    continue
+  }
+  set larger [larger_master [$inst getMaster]]
+  if {$larger eq "NULL" && $::env(ECO_SLEW_BUFFER) eq ""} {
+    puts "eco: no larger cell for [$inst getName] ([[$inst getMaster] getName]), which drives $pin_name"
+    continue
+  }
+  if {$larger eq "NULL"} {
+    # The driver is as large as the family goes: a buffer halfway to the
+    # farthest load takes over the far half of the wire.
+    set driver_x [[$inst getBBox] xCenter]
+    set driver_y [[$inst getBBox] yCenter]
+    set far_x $driver_x
+    set far_y $driver_y
+    set far 0
+    foreach iterm [[$block findNet [get_full_name $net]] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y)}]
+        if {$distance > $far} {
+          set far $distance
+          set far_x [$box xCenter]
+          set far_y [$box yCenter]
+        }
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set middle [list [expr {($driver_x + $far_x) / 2.0 / $dbu}] [expr {($driver_y + $far_y) / 2.0 / $dbu}]]
+    set cell [insert_buffer -net [get_full_name $net] -buffer_cell $::env(ECO_SLEW_BUFFER) -location $middle \
+      -buffer_name eco_slew -net_name eco_slew]
+    if {[catch {$cell getName} cell_name]} {
+      set cell_name [get_full_name $cell]
+    }
+    puts "eco: [$inst getName] drives $pin_name from the largest cell of its family: $cell_name at $middle"
+    lappend changed $inst [$block findInst $cell_name]
+    incr buffers
+    continue
+  }
+  puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$larger getName] for the slew at $pin_name"
+  replace_cell [$inst getName] [$larger getName]
+  lappend changed $inst
+}
+
+set delay_cells 0
+foreach scene $fast_scenes {
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)] {
+    set end [get_property $path endpoint]
+    set end_name [get_full_name $end]
+    if {[info exists delayed($end_name)]} {
+      continue
+    }
+    set setup_path [lindex [find_timing_paths -to $end -path_delay max -scenes $slow_scenes] 0]
+    set setup [expr {$setup_path eq "" ? -inf : [get_property $setup_path slack]}]
+    if {$setup >= $::env(ECO_DELAY_SETUP_ROOM)} {
+      set delay_cell $::env(ECO_DELAY_CELL)
+    } elseif {$setup >= $::env(ECO_HOLD_BUFFER_SETUP_ROOM)} {
+      set delay_cell $::env(ECO_HOLD_BUFFER)
+    } else {
+      puts "eco: no room for a delay cell at $end_name (setup [format %.3f $setup] ns)"
+      continue
+    }
+    set cell [insert_buffer -load_pins $end -buffer_cell $delay_cell -buffer_name eco_hold -net_name eco_hold]
+    puts "eco: delay cell before $end_name (hold [format %.3f [get_property $path slack]] ns in $scene)"
+    set delayed($end_name) 1
+    if {[catch {$cell getName} cell_name]} {
+      set cell_name [get_full_name $cell]
+    }
+    lappend changed [$block findInst $cell_name]
+    incr delay_cells
+  }
+}
+
+# legalization of the changed and new cells alone
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $dir/eco_drc_last.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+puts "eco: [expr {[llength $changed] - $delay_cells - 2 * $buffers}] cells grown, $buffers buffers, $delay_cells delay cells"
+
 # antenna nets as OpenROAD judges them
 # The router's own check counts a net's whole gate area and its driver's
 # diffusion for every pin. OpenROAD's checker, which the sign-off command
