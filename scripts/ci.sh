@@ -70,6 +70,7 @@ step scan_shift_fault make scan-shift-fault
 step xcheck make xcheck
 step xcheck_fault make xcheck-fault
 step equiv make equiv
+step equiv_fault make equiv-fault
 
 wait "$mutants_pid"
 mutants_status=$(cat "$logs/mutants.status" 2>/dev/null || echo 1)
