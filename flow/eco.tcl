@@ -71,8 +71,16 @@ close $file
 extract_scenes $dir
 global_route -start_incremental
 set changed {}
+set rerouted {}
 set buffers 0
 
+# Sign-off read slews up to 3% above this stage's reading, so nets are
+# judged here against a target below the constraints' limit.
+set_scene [lindex $slow_scenes 0]
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+}
 set_scene [lindex $slow_scenes 0]
 report_check_types -max_slew -violators > $dir/slew_before.rpt
 foreach pin_name [slew_pins $dir/slew_before.rpt] {
@@ -88,7 +96,23 @@ foreach pin_name [slew_pins $dir/slew_before.rpt] {
   }
   set larger [larger_master [$inst getMaster]]
   if {$larger eq "NULL" && $::env(ECO_SLEW_BUFFER) eq ""} {
-    puts "eco: no larger cell for [$inst getName] ([[$inst getMaster] getName]), which drives $pin_name"
+    # The driver is as large as its family goes: the net is routed again,
+    # held to a length near its bounding box, as the clock nets are.
+    set db_net [$block findNet [get_full_name $net]]
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    set box_length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
+    set limit [expr {$::env(CLOCK_LENGTH_FACTOR) * $box_length + $::env(CLOCK_LENGTH_SLACK)}]
+    set_net_routing -max_length $limit $net
+    lappend rerouted $db_net
+    lappend changed $inst
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) can't grow; its net [$db_net getName] is routed again within [format %.0f $limit] um"
     continue
   }
   if {$larger eq "NULL"} {
@@ -157,6 +181,8 @@ foreach scene $fast_scenes {
   }
 }
 
+read_constraints
+
 # legalization of the changed and new cells alone
 set held {}
 foreach inst [$block getInsts] {
@@ -177,9 +203,14 @@ foreach inst $changed {
     }
   }
 }
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $dir/eco_drc_last.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-puts "eco: [expr {[llength $changed] - $delay_cells - 2 * $buffers}] cells grown, $buffers buffers, $delay_cells delay cells"
+puts "eco: [expr {[llength $changed] - [llength $rerouted] - $delay_cells - 2 * $buffers}] cells grown, [llength $rerouted] nets routed again, $buffers buffers, $delay_cells delay cells"
 
 # antenna nets as OpenROAD judges them
 # The router's own check counts a net's whole gate area and its driver's
