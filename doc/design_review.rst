@@ -161,5 +161,6 @@ Second review
      - Port delays count from the mean clock arrival at the port registers,
        so the budgets are the block's own share. The tree's insertion delay
        at ss is given to chip integration with the abstract.
-     - sign-off clocks and sdc checks (port registers near the mean
-       arrival), insertion delay figure after the clock tree (not built yet)
+     - sign-off clocks and sdc checks (port registers within 0.33 ns of
+       the mean arrival in run r10); the insertion delay at each corner is in
+       the specification, section Budgets

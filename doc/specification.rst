@@ -615,6 +615,28 @@ clock tree's insertion delay at ss is therefore not charged to them, and it
 is given to chip integration with the block's views so that the chip's
 clock can be placed against it.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers, from each clock port, as the
+sign-off command measured it on the routed design of run r10 (commit
+5feaf4f). Chip integration places the chip's clock edges against these
+figures, and the port budgets count from them.
+
+============ ========== ========== ==========
+Clock        ss 100 C   tt 25 C    ff -40 C
+============ ========== ========== ==========
+``clk``      6.27 ns    3.43 ns    2.20 ns
+``ring_clk`` 6.48 ns    3.57 ns    2.30 ns
+============ ========== ========== ==========
+
+The ``clk`` tree reaches its registers between 5.5 and 6.5 ns at ss as the
+tree builder estimated it, and the 24 SRAM clock pins between 4.3 and 4.5
+ns. The ring tree is delayed by a string of clock buffers at its root to the
+core tree's mean arrival, so that the paths between the domains in mode
+``shift``, where one tester clock drives both ports, meet hold without
+delay cells.
+
 The figures for the SRAM paths rest on the macros' typical-only Liberty views
 and are estimates.
 

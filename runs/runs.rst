@@ -72,3 +72,39 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 52,957 cells, 0.91 mm2 of cells, 5.68 mm2 die
+   * - r07 first sign-off of the committed back-end stages
+     - 8fd3361, stages of bf374c0
+     - sign-off, routed and streamed
+     - +0.332
+     - 0
+     - -0.031
+     - none
+     - 0 (router, KLayout deck)
+     - 72,943 instances, 60.7% utilization
+   * - r08 first make signoff from a clean checkout
+     - e79a25b
+     - sign-off, OPEN (slack, electrical)
+     - +0.137
+     - 0
+     - -0.006
+     - none
+     - 0 (router, KLayout deck)
+     - 72,565 instances, 60.7% utilization
+   * - r09 make signoff with the ECO stage's repairs
+     - 93752a6
+     - sign-off, OPEN (electrical)
+     - +0.137
+     - 0
+     - +0.001
+     - none
+     - 0 (router, KLayout deck)
+     - 72,566 instances, 60.7% utilization
+   * - r10 make signoff: SIGNOFF PASS
+     - 5feaf4f
+     - sign-off, PASS
+     - +0.354
+     - 0
+     - +0.001
+     - none
+     - 0 (router, KLayout deck)
+     - 72,567 instances, 60.7% utilization
