@@ -2,8 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size is 85,000 cells with four lanes; the bar is twice that
-cells = 170000
+# the first synthesis gave 53,000 cells at four lanes, the largest setting,
+# which is now the planned size; the bar is twice that
+cells = 106000
 
 [limits]
 # static IR drop: 3% per rail
@@ -96,10 +97,11 @@ name = ["*"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10.0
 
-# outline: aspect 3.5:1 and at most 7 mm2
+# outline: aspect 3.5:1; the starting utilization of 55% gives 5.69 mm2,
+# within the 7 mm2 ceiling, fixed at RTL freeze
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5700000
 
 [[goal]]
 figure = "die_aspect"
