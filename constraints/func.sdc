@@ -34,43 +34,52 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
+# mean clock arrival
+# Port budgets count from the mean clock arrival at the registers of the corner being timed, which is 0
+# before the clock tree is built. The far side's registers are taken to be clocked at that mean, so an
+# input's delay adds it and an output's delay subtracts it. A session that times several corners at once names, in sdc_scene, the
+# scene that these constraints are read for, so that each scene takes its own corner's mean.
+if {![info exists ::sdc_scene]} {
+  set ::sdc_scene ""
+}
+set core_arrival [mean_clock_arrival clk $::sdc_scene]
+set ring_arrival [mean_clock_arrival ring_clk $::sdc_scene]
+
 # pixel stream, 4.0 ns inside the block each way
-set core [at_mean_arrival clk]
 set pixel_inputs [get_ports {pix_tdata* pix_tvalid pix_tuser pix_tlast}]
-set_input_delay {*}$core -max [expr {$core_period - 4.0}] $pixel_inputs
-set_input_delay {*}$core -min 0.0 $pixel_inputs
-set_output_delay {*}$core -max [expr {$core_period - 4.0}] [get_ports pix_tready]
-set_output_delay {*}$core -min 0.0 [get_ports pix_tready]
+set_input_delay -clock clk -max [expr {$core_arrival + $core_period - 4.0}] $pixel_inputs
+set_input_delay -clock clk -min $core_arrival $pixel_inputs
+set_output_delay -clock clk -max [expr {$core_period - 4.0 - $core_arrival}] [get_ports pix_tready]
+set_output_delay -clock clk -min [expr {-$core_arrival}] [get_ports pix_tready]
 
 # histogram stream, 4.5 ns inside the block each way
 set histogram_outputs [get_ports {hist_tdata* hist_tuser* hist_tlast hist_tvalid}]
-set_output_delay {*}$core -max [expr {$core_period - 4.5}] $histogram_outputs
-set_output_delay {*}$core -min 0.0 $histogram_outputs
-set_input_delay {*}$core -max [expr {$core_period - 4.5}] [get_ports hist_tready]
-set_input_delay {*}$core -min 0.0 [get_ports hist_tready]
+set_output_delay -clock clk -max [expr {$core_period - 4.5 - $core_arrival}] $histogram_outputs
+set_output_delay -clock clk -min [expr {-$core_arrival}] $histogram_outputs
+set_input_delay -clock clk -max [expr {$core_arrival + $core_period - 4.5}] [get_ports hist_tready]
+set_input_delay -clock clk -min $core_arrival [get_ports hist_tready]
 
 # scan ports of the core chains, at the pixel budget
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max [expr {$core_period - 4.0}] $core_scan_inputs
-set_input_delay {*}$core -min 0.0 $core_scan_inputs
-set_output_delay {*}$core -max [expr {$core_period - 4.0}] $core_scan_outputs
-set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay -clock clk -max [expr {$core_arrival + $core_period - 4.0}] $core_scan_inputs
+set_input_delay -clock clk -min $core_arrival $core_scan_inputs
+set_output_delay -clock clk -max [expr {$core_period - 4.0 - $core_arrival}] $core_scan_outputs
+set_output_delay -clock clk -min [expr {-$core_arrival}] $core_scan_outputs
 
 # configuration ring, 20 ns inside the block each way
-set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring -max [expr {$ring_period - 20.0}] $ring_inputs
-set_input_delay {*}$ring -min 0.0 $ring_inputs
-set_output_delay {*}$ring -max [expr {$ring_period - 20.0}] $ring_outputs
-set_output_delay {*}$ring -min 0.0 $ring_outputs
+set_input_delay -clock ring_clk -max [expr {$ring_arrival + $ring_period - 20.0}] $ring_inputs
+set_input_delay -clock ring_clk -min $ring_arrival $ring_inputs
+set_output_delay -clock ring_clk -max [expr {$ring_period - 20.0 - $ring_arrival}] $ring_outputs
+set_output_delay -clock ring_clk -min [expr {-$ring_arrival}] $ring_outputs
 
 # scan chain 7 holds the ring_clk flops, so its ports are timed on ring_clk at the ring budget
-set_input_delay {*}$ring -max [expr {$ring_period - 20.0}] [get_ports scan_in[7]]
-set_input_delay {*}$ring -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$ring -max [expr {$ring_period - 20.0}] [get_ports scan_out[7]]
-set_output_delay {*}$ring -min 0.0 [get_ports scan_out[7]]
+set_input_delay -clock ring_clk -max [expr {$ring_arrival + $ring_period - 20.0}] [get_ports scan_in[7]]
+set_input_delay -clock ring_clk -min $ring_arrival [get_ports scan_in[7]]
+set_output_delay -clock ring_clk -max [expr {$ring_period - 20.0 - $ring_arrival}] [get_ports scan_out[7]]
+set_output_delay -clock ring_clk -min [expr {-$ring_arrival}] [get_ports scan_out[7]]
 
 # crossings between ring and core
 # The two clocks are asynchronous, and every crossing is a request or acknowledge into a two-flop

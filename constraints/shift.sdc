@@ -33,23 +33,32 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
+# mean clock arrival
+# Port budgets count from the mean clock arrival at the registers of the corner being timed, which is 0
+# before the clock tree is built. The far side's registers are taken to be clocked at that mean, so an
+# input's delay adds it and an output's delay subtracts it. A session that times several corners at once names, in sdc_scene, the
+# scene that these constraints are read for, so that each scene takes its own corner's mean.
+if {![info exists ::sdc_scene]} {
+  set ::sdc_scene ""
+}
+set core_arrival [mean_clock_arrival clk $::sdc_scene]
+set ring_arrival [mean_clock_arrival ring_clk $::sdc_scene]
+
 # core ports, half the tester cycle on each side
-set core [at_mean_arrival clk]
 set core_inputs [get_ports {pix_tdata* pix_tvalid pix_tuser pix_tlast hist_tready scan_in*}]
 set core_outputs [get_ports {pix_tready hist_tdata* hist_tuser* hist_tlast hist_tvalid scan_out*}]
-set_input_delay {*}$core -max [expr {$tester_period / 2}] $core_inputs
-set_input_delay {*}$core -min 0.0 $core_inputs
-set_output_delay {*}$core -max [expr {$tester_period / 2}] $core_outputs
-set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay -clock clk -max [expr {$core_arrival + $tester_period / 2}] $core_inputs
+set_input_delay -clock clk -min $core_arrival $core_inputs
+set_output_delay -clock clk -max [expr {$tester_period / 2 - $core_arrival}] $core_outputs
+set_output_delay -clock clk -min [expr {-$core_arrival}] $core_outputs
 
 # configuration ring, half the tester cycle on each side
-set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring -max [expr {$tester_period / 2}] $ring_inputs
-set_input_delay {*}$ring -min 0.0 $ring_inputs
-set_output_delay {*}$ring -max [expr {$tester_period / 2}] $ring_outputs
-set_output_delay {*}$ring -min 0.0 $ring_outputs
+set_input_delay -clock ring_clk -max [expr {$ring_arrival + $tester_period / 2}] $ring_inputs
+set_input_delay -clock ring_clk -min $ring_arrival $ring_inputs
+set_output_delay -clock ring_clk -max [expr {$tester_period / 2 - $ring_arrival}] $ring_outputs
+set_output_delay -clock ring_clk -min [expr {-$ring_arrival}] $ring_outputs
 
 # resets
 # rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their synchronizers,

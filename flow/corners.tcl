@@ -7,16 +7,20 @@ foreach lib [concat $::env(FLOW_TYPICAL_LIBS) $::env(FLOW_FAST_LIBS)] {
 
 # modes and scenes
 # Both modes are timed together, so that repair also sees the shift mode,
-# whose tester clock times the paths between clk and ring_clk.
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-
+# whose tester clock times the paths between clk and ring_clk. Each scene has
+# a mode of its own, because the port delays count from the mean clock
+# arrival at the scene's own corner, as sign-off takes it one corner at a
+# time.
+set corner_libs [dict create ss $::env(FLOW_SLOW_LIBS) tt $::env(FLOW_TYPICAL_LIBS) ff $::env(FLOW_FAST_LIBS)]
+set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
 set scenes {}
-foreach mode {func shift} {
-  define_scene ${mode}_ss -mode $mode -liberty $::env(FLOW_SLOW_LIBS)
-  define_scene ${mode}_tt -mode $mode -liberty $::env(FLOW_TYPICAL_LIBS)
-  define_scene ${mode}_ff -mode $mode -liberty $::env(FLOW_FAST_LIBS)
-  lappend scenes ${mode}_ss ${mode}_tt ${mode}_ff
+dict for {mode sdc} $mode_sdc {
+  dict for {corner libs} $corner_libs {
+    set ::sdc_scene ${mode}_$corner
+    read_sdc -mode ${mode}_$corner $sdc
+    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libs
+    lappend scenes ${mode}_$corner
+  }
 }
 set slow_scenes {func_ss shift_ss}
 set typical_scenes {func_tt shift_tt}
@@ -60,6 +64,32 @@ foreach scene $fast_scenes {
   scale_wires $scene {*}$::env(RC_SCALE_MIN)
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# via resistances
+# The platform's wire values give via3 and via4 about a tenth of the kit's
+# resistance per cut, and extraction takes the database's figures. Sign-off
+# extracts with the kit's own, so the flow takes them from the kit's nominal
+# technology LEF before it extracts anything.
+set lef [open $::env(KIT_TECH_LEF)]
+set layer ""
+set cut_resistances {}
+foreach line [split [read $lef] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+    set cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set cut 1
+  } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set cut_resistances $layer $ohms
+  }
+}
+close $lef
+if {[dict size $cut_resistances] < 5} {
+  error "found [dict size $cut_resistances] via resistances in $::env(KIT_TECH_LEF)"
+}
+dict for {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set_scene func_ss
 
 # scan enable
@@ -67,15 +97,17 @@ set_scene func_ss
 # Repairs lift its case analysis, as placement does, so that the tree stays
 # within the limits, and the constraints are read again afterwards.
 proc lift_scan_enable {} {
-  foreach mode {func shift} {
-    set_mode $mode
+  foreach scene $::scenes {
+    set_mode $scene
     unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
   }
 }
 
 proc read_constraints {} {
-  read_sdc -mode func $::env(FLOW_SDC)
-  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  foreach scene $::scenes {
+    set ::sdc_scene $scene
+    read_sdc -mode $scene $::env([expr {[string match func_* $scene] ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
+  }
   set_scene func_ss
 }
 

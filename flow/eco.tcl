@@ -77,8 +77,8 @@ set buffers 0
 # Sign-off read slews up to 3% above this stage's reading, so nets are
 # judged here against a target below the constraints' limit.
 set_scene [lindex $slow_scenes 0]
-foreach mode {func shift} {
-  set_mode $mode
+foreach scene $scenes {
+  set_mode $scene
   set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
 }
 set_scene [lindex $slow_scenes 0]
