@@ -148,19 +148,114 @@ foreach gate [$block getInsts] {
     incr gate_copies
   }
 }
+
+# Each gate drives its strip's flops without a tree of its own, so it is
+# sized for that load.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate [$block getInsts] {
+  if {[$gate findITerm GCLK] ne "NULL" && [$gate getMaster] ne $gate_master} {
+    $gate swapMaster $gate_master
+  }
+}
 global_connect
 detailed_placement
 puts "clock gates: $gate_copies copies"
 
+# SRAM clock pins
+# Left on the clock, the SRAM clock pins got branches of their own and were
+# clocked 1.8 to 2.0 ns ahead of the flops at ss, which no read or write path
+# asks for. They are taken off the clock while the trees are built, and each
+# is then hung on the leaf net of the register tree nearest to it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {clk0 clk1} {
+      set iterm [$inst findITerm $name]
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk"} {
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+
 # clock trees
-# One tree per clock. The SRAM clock pins are sinks of the same tree as the
-# flops, so the macros are clocked with the registers that read and write
-# them.
+# The designed distribution carries clk to its taps, and the tree builder
+# grows the trees under the taps, behind the clock gates and from the ring
+# clock's pin.
+source flow/clock_tree.tcl
+set tree_options {}
+if {$::env(CTS_FROM_TAPS)} {
+  set tree_nets $tap_nets
+  if {$::env(CTS_GATED_TREES)} {
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm GCLK]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend tree_nets [[$output getNet] getName]
+      }
+    }
+  }
+  lappend tree_nets ring_clk
+  lappend tree_options -clk_nets $tree_nets
+}
+if {$::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend tree_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
+if {$::env(CTS_MAX_SINK_SLEW) ne ""} {
+  lappend tree_options -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
+}
+if {[llength $tree_cells]} {
+  set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
+}
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -apply_ndr $::env(CTS_NDR) \
+  {*}$tree_options \
   {*}[run_hook cts_options]
+
+# leaf nets of the clk tree, gated ones aside
+set leaf_nets {}
+set front [list [$block findNet clk]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {__(clk)?buf_\d+$} [$master getName]]} {
+        lappend next [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[$master findMTerm SCD] ne "NULL"} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaf_nets $net
+    }
+  }
+  set front $next
+}
+foreach iterm $sram_clock_pins {
+  set pin [$iterm getBBox]
+  set nearest inf
+  foreach net $leaf_nets {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set chosen $net
+        }
+      }
+    }
+  }
+  $iterm connect $chosen
+  puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$chosen getName] [expr {$nearest / double($dbu)}]]
+}
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
