@@ -23,3 +23,5 @@ signoff:
 -include tb/tb.mk
 -include model/model.mk
 -include scripts/scan.mk
+-include scripts/clocks.mk
+-include flow/handoff.mk

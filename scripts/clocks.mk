@@ -1,0 +1,107 @@
+# clock targets of the Tideway-HOG specification, section Clock distribution
+# Insertion is the mean clock arrival at the registers and holds for both clocks. Port registers are
+# those on paths from inputs or to outputs, held to this distance from that mean. The SRAM offset is the
+# window (least, most) for the SRAM clock pins' arrival less the mean. Sink slew is at register and SRAM
+# clock pins, tree slew at every other pin of the network. Levels count buffers, inverters and clock
+# gates from the port to a register, and levels and buffers are given for each clock.
+CLOCK_INSERTION_MAX_ss ?= 6.8
+CLOCK_INSERTION_MAX_tt ?= 3.7
+CLOCK_INSERTION_MAX_ff ?= 2.4
+CLOCK_SKEW_MAX_ss ?= 0.8
+CLOCK_SKEW_MAX_tt ?= 0.45
+CLOCK_SKEW_MAX_ff ?= 0.3
+CLOCK_PORT_OFFSET_MAX ?= 0.4
+CLOCK_UNBUDGETED_PORTS ?= $(SCAN_ENABLE_PORT) rst_n ring_rst_n
+CLOCK_SRAM_OFFSET_ss ?= -0.4 0.4
+CLOCK_SRAM_OFFSET_tt ?= -0.25 0.25
+CLOCK_SRAM_OFFSET_ff ?= -0.15 0.15
+CLOCK_SINK_SLEW_MAX_ss ?= 0.20
+CLOCK_SINK_SLEW_MAX_tt ?= 0.13
+CLOCK_SINK_SLEW_MAX_ff ?= 0.10
+CLOCK_TREE_SLEW_MAX ?= 0.71
+CLOCK_LEVELS_MAX ?= clk 20 ring_clk 30
+CLOCK_BUFFERS_MAX ?= clk 4500 ring_clk 100
+
+# layout, views and the flow's extraction at each corner
+CLOCK_CHECK_DB ?= $(BUILD)/final/tideway_hog.odb
+CLOCK_CHECK_DIR ?= $(BUILD)/clock_check
+CLOCK_SPEF_DIR ?= $(BUILD)/eco
+CLOCK_CORNERS := ss tt ff
+CLOCK_LIBERTY_ss = $(FLOW_SLOW_LIBS)
+CLOCK_LIBERTY_tt = $(FLOW_TYPICAL_LIBS)
+CLOCK_LIBERTY_ff = $(FLOW_FAST_LIBS)
+CLOCK_SPEF_ss = $(CLOCK_SPEF_DIR)/max.spef
+CLOCK_SPEF_tt = $(CLOCK_SPEF_DIR)/nom.spef
+CLOCK_SPEF_ff = $(CLOCK_SPEF_DIR)/min.spef
+CLOCK_CHECK_JOBS ?= 3
+CLOCK_THREADS ?= 2
+
+.PHONY: check-clocks check-clocks-fault clock-image $(CLOCK_CORNERS:%=clock-corner-%)
+
+# one session for each corner, in mode func
+$(CLOCK_CORNERS:%=clock-corner-%): clock-corner-%:
+	mkdir -p $(CLOCK_CHECK_DIR)
+	rm -f $(CLOCK_CHECK_DIR)/$*.txt
+	CLOCK_CORNER=$* CLOCK_THREADS=$(CLOCK_THREADS) CLOCK_LIBERTY="$(CLOCK_LIBERTY_$*)" CLOCK_DB=$(CLOCK_CHECK_DB) \
+	  CLOCK_SPEF=$(CLOCK_SPEF_$*) CLOCK_SDC=constraints/func.sdc CLOCK_REPORT=$(CLOCK_CHECK_DIR)/$*.txt \
+	  CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX_$*) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX_$*) \
+	  CLOCK_SRAM_OFFSET="$(CLOCK_SRAM_OFFSET_$*)" CLOCK_PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) \
+	  CLOCK_UNBUDGETED_PORTS="$(CLOCK_UNBUDGETED_PORTS)" \
+	  CLOCK_LEVELS_MAX="$(CLOCK_LEVELS_MAX)" CLOCK_BUFFERS_MAX="$(CLOCK_BUFFERS_MAX)" \
+	  CLOCK_SINK_SLEW_MAX=$(CLOCK_SINK_SLEW_MAX_$*) CLOCK_TREE_SLEW_MAX=$(CLOCK_TREE_SLEW_MAX) \
+	  $(PNR) scripts/check_clocks.tcl > $(CLOCK_CHECK_DIR)/$*.log 2>&1 || true
+
+# $(call clock_report,DIR,LAYOUT) joins the corners into DIR/report.txt. A corner counts only
+# with its closing line, so a session that stopped early fails the check.
+clock_report = { \
+  echo "\# clock check of $(2) in mode func, written by scripts/check_clocks.tcl with the parasitics $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_$(corner)))"; \
+  for corner in $(CLOCK_CORNERS); do \
+    if grep -qE "^clock check $$corner: [0-9]+ passed, [0-9]+ failed$$" $(1)/$$corner.txt 2>/dev/null; then \
+      grep -v '^clock check' $(1)/$$corner.txt; \
+    else \
+      echo "ERROR $$corner: the session ended without its closing line, see $(1)/$$corner.log"; \
+    fi; \
+  done; } > $(1)/report.txt; \
+  passed=$$(grep -c '^PASS' $(1)/report.txt); failed=$$(grep -cE '^(FAIL|ERROR)' $(1)/report.txt); \
+  echo "clock check: $$passed passed, $$failed failed" >> $(1)/report.txt; \
+  cat $(1)/report.txt; \
+  for corner in $(CLOCK_CORNERS); do \
+    grep -q "^ERROR $$corner:" $(1)/report.txt && tail -5 $(1)/$$corner.log; \
+  done; \
+  [ $$failed -eq 0 ]
+
+check-clocks: $(CLOCK_CHECK_DB) scripts/check_clocks.tcl
+	$(MAKE) --no-print-directory -j$(CLOCK_CHECK_JOBS) $(CLOCK_CORNERS:%=clock-corner-%)
+	@$(call clock_report,$(CLOCK_CHECK_DIR),$(CLOCK_CHECK_DB))
+
+# Drive-8 buffers of the trees turned into drive 1 must break these figures of clk at every corner.
+CLOCK_FAULT_DIR := $(CLOCK_CHECK_DIR)/fault
+CLOCK_FAULT_FIGURES ?= insertion sink_slew tree_slew
+
+check-clocks-fault: $(CLOCK_CHECK_DB) scripts/check_clocks.tcl tests/cases/clock_weak_buffers.tcl
+	mkdir -p $(CLOCK_FAULT_DIR)
+	CLOCK_LIBERTY="$(CLOCK_LIBERTY_ss)" CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_FAULT_DB=$(CLOCK_FAULT_DIR)/tideway_hog.odb \
+	  $(PNR) tests/cases/clock_weak_buffers.tcl > $(CLOCK_FAULT_DIR)/weak_buffers.log 2>&1 \
+	  || { tail -20 $(CLOCK_FAULT_DIR)/weak_buffers.log; exit 1; }
+	grep '^swapped' $(CLOCK_FAULT_DIR)/weak_buffers.log
+	$(MAKE) --no-print-directory -j$(CLOCK_CHECK_JOBS) $(CLOCK_CORNERS:%=clock-corner-%) \
+	  CLOCK_CHECK_DB=$(CLOCK_FAULT_DIR)/tideway_hog.odb CLOCK_CHECK_DIR=$(CLOCK_FAULT_DIR)
+	@( $(call clock_report,$(CLOCK_FAULT_DIR),$(CLOCK_FAULT_DIR)/tideway_hog.odb) ) > /dev/null; status=$$?; \
+	grep -E '^(FAIL|ERROR)' $(CLOCK_FAULT_DIR)/report.txt; \
+	if [ $$status -eq 0 ] || grep -q '^ERROR' $(CLOCK_FAULT_DIR)/report.txt; then \
+	  echo "the clock check did not fail on figures of the weakened trees"; exit 1; \
+	fi; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for figure in $(CLOCK_FAULT_FIGURES); do \
+	    grep -q "^FAIL $$figure clk $$corner:" $(CLOCK_FAULT_DIR)/report.txt \
+	      || { echo "the clock check passed $$figure of clk at $$corner on the weakened trees"; exit 1; }; \
+	  done; \
+	done; \
+	echo "the clock check failed on the weakened trees, as it should"
+
+# clock nets of the final layout over its macros
+clock-image: $(BUILD)/final/clock_tree.png
+
+$(BUILD)/final/clock_tree.png: $(BUILD)/final/tideway_hog.odb scripts/clock_image.tcl
+	IMAGE_DEF=$(BUILD)/final/tideway_hog.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) scripts/clock_image.tcl 2>&1 | tail -5
+	test -s $@
