@@ -12,24 +12,18 @@ RC_RULES_MIN ?= $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 RC_RULES_NOM ?= $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 RC_RULES_MAX ?= $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 KIT_TECH_LEF ?= $(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+EXTRACT_THREADS ?= 2
 RC_SCALE_MIN ?= 0.75 0.91
 RC_SCALE_MAX ?= 1.34 1.08
 SIGNAL_ESTIMATE_LAYERS ?= met2 met3
 CLOCK_ESTIMATE_LAYERS ?= met3 met4
 
 # clock tree
-# The distribution from the pin to the taps is built of CLOCK_TREE_CELL, with a
-# repeater at least every CLOCK_REPEATER_SPACING microns, and ends in CLOCK_TAPS
-# taps, one for each column of the core.
-CLOCK_TREE_CELL ?= sky130_fd_sc_hd__buf_8
-CLOCK_REPEATER_SPACING ?= 500
-CLOCK_TAPS ?= 8
-CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_1
-CTS_GATED_TREES ?= 1
-CTS_FROM_TAPS ?= 1
-CTS_MAX_SINK_SLEW ?=
-CTS_CLUSTER_SIZE ?=
-CTS_CLUSTER_DIAMETER ?=
+# Leaves whose sinks see more than CLOCK_LEAF_SLEW at ss are driven harder
+# with CLOCK_LEAF_CELL, so that sink slew stays below 0.13 ns at tt
+# (Tideway-HOG specification, section Clock distribution).
+CLOCK_LEAF_SLEW ?= 0.19
+CLOCK_LEAF_CELL ?= sky130_fd_sc_hd__clkbuf_8
 CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 CTS_MAX_SKEW ?= 0
@@ -39,6 +33,13 @@ RING_DELAY_CELL ?= sky130_fd_sc_hd__clkbuf_2
 PORT_BUFFER ?= sky130_fd_sc_hd__buf_2
 CTS_SETUP_MARGIN ?= 0.05
 CTS_HOLD_MARGIN ?= 0.05
+
+# decoupling
+# 1.1 nF in all, with each cell's gate capacitance in fF from the kit's
+# netlists (Tideway-HOG specification, section Power)
+SUPPLY_VOLTAGE ?= 1.8
+DECAP_TARGET_FF ?= 1100000
+DECAP_CELLS ?= sky130_fd_sc_hd__decap_12 56 sky130_fd_sc_hd__decap_8 34 sky130_fd_sc_hd__decap_6 24 sky130_fd_sc_hd__decap_4 12
 
 # routing
 # Clock nets are held to this factor of their bounding box, plus the slack in microns.
@@ -60,7 +61,7 @@ ROUTE_REPAIR_ROUNDS ?= 3
 # ECO on the routed design
 ANTENNA_ECO_LAYERS ?= met1-met3
 ANTENNA_ECO_ROUNDS ?= 2
-ECO_PORT_HOLD_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0.03
 # the constraints' 0.75 ns slew limit less 5%
 ECO_SLEW_TARGET ?= 0.71
 ECO_DELAY_CELL ?= sky130_fd_sc_hd__dlygate4sd1_1
@@ -73,29 +74,29 @@ ECO_SLEW_BUFFER ?=
 
 # finish
 FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-NETLIST_PHYSICAL_CELLS ?= sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1
+NETLIST_PHYSICAL_CELLS ?= sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1
 GDS_TECH ?= $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS ?= $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS ?= $(FLOW_MACROS:%=$(KIT)/libs.ref/sky130_sram_macros/gds/%.gds)
 IMAGE_WIDTH ?= 900
 
-export KIT_TECH_LEF FLOW_TYPICAL_LIBS FLOW_FAST_LIBS FLOW_SHIFT_SDC RC_RULES_MIN RC_RULES_NOM RC_RULES_MAX RC_SCALE_MIN RC_SCALE_MAX
+export KIT_TECH_LEF EXTRACT_THREADS FLOW_TYPICAL_LIBS FLOW_FAST_LIBS FLOW_SHIFT_SDC RC_RULES_MIN RC_RULES_NOM RC_RULES_MAX RC_SCALE_MIN RC_SCALE_MAX
 export SIGNAL_ESTIMATE_LAYERS CLOCK_ESTIMATE_LAYERS BACK_HOOKS
-export CLOCK_TREE_CELL CLOCK_REPEATER_SPACING CLOCK_TAPS CLOCK_GATE_CELL CTS_GATED_TREES CTS_FROM_TAPS CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_MAX_SKEW CLOCK_GATE_REACH RING_DELAY_CELL PORT_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export SUPPLY_VOLTAGE DECAP_TARGET_FF DECAP_CELLS CLOCK_LEAF_SLEW CLOCK_LEAF_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_MAX_SKEW CLOCK_GATE_REACH RING_DELAY_CELL PORT_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 export CLOCK_LENGTH_FACTOR CLOCK_LENGTH_SLACK ANTENNA_DIODE ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS
-export ECO_SLEW_TARGET ECO_PORT_HOLD_MARGIN ECO_DELAY_CELL ECO_DELAY_SETUP_ROOM ECO_HOLD_BUFFER ECO_HOLD_BUFFER_SETUP_ROOM ECO_SLEW_BUFFER APPROVED_CELLS ANTENNA_ECO_LAYERS ANTENNA_ECO_ROUNDS FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
+export ECO_SLEW_TARGET ECO_HOLD_MARGIN ECO_DELAY_CELL ECO_DELAY_SETUP_ROOM ECO_HOLD_BUFFER ECO_HOLD_BUFFER_SETUP_ROOM ECO_SLEW_BUFFER APPROVED_CELLS ANTENNA_ECO_LAYERS ANTENNA_ECO_ROUNDS FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
 
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
-BACK_SCRIPTS := flow/load.tcl flow/corners.tcl $(BACK_HOOKS) flow/back.mk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+BACK_SCRIPTS := flow/load.tcl flow/corners.tcl flow/extract.tcl $(BACK_HOOKS) flow/back.mk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 
 .PHONY: cts global_route route eco finish gds
 
 cts: $(CTS_DIR)/cts.odb
 
-$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_SCRIPTS)
+$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb flow/cts.tcl $(BACK_SCRIPTS)
 	mkdir -p $(CTS_DIR)
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$< $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -5,6 +5,34 @@ foreach lib [concat $::env(FLOW_TYPICAL_LIBS) $::env(FLOW_FAST_LIBS)] {
   }
 }
 
+# clock arrival cache
+# The constraints ask the sign-off helper for the mean clock arrival once for
+# each clock in each of the six modes, and each answer times every register
+# clock pin at every scene, which took a minute a reading. The arrivals don't
+# change while the constraints are read, so read_constraints propagates the
+# clocks of every mode first and keeps the helper's register arrivals from
+# its first answer to its last. The helper is defined again each time a mode
+# reads the constraints, so it is wrapped again after each source.
+set ::arrival_caching 0
+set ::arrival_cache {}
+proc cache_clock_arrivals {args} {
+  if {[info commands ::clock_arrival::sinks] eq "" || [string match *arrival_cache* [info body ::clock_arrival::sinks]]} {
+    return
+  }
+  catch {rename ::clock_arrival::sinks_uncached {}}
+  rename ::clock_arrival::sinks ::clock_arrival::sinks_uncached
+  proc ::clock_arrival::sinks {clock} {
+    if {!$::arrival_caching} {
+      return [::clock_arrival::sinks_uncached $clock]
+    }
+    if {![dict exists $::arrival_cache $clock]} {
+      dict set ::arrival_cache $clock [::clock_arrival::sinks_uncached $clock]
+    }
+    return [dict get $::arrival_cache $clock]
+  }
+}
+trace add execution source leave cache_clock_arrivals
+
 # modes and scenes
 # Both modes are timed together, so that repair also sees the shift mode,
 # whose tester clock times the paths between clk and ring_clk. Each scene has
@@ -65,31 +93,6 @@ foreach scene $fast_scenes {
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# via resistances
-# The platform's wire values give via3 and via4 about a tenth of the kit's
-# resistance per cut, and extraction takes the database's figures. Sign-off
-# extracts with the kit's own, so the flow takes them from the kit's nominal
-# technology LEF before it extracts anything.
-set lef [open $::env(KIT_TECH_LEF)]
-set layer ""
-set cut_resistances {}
-foreach line [split [read $lef] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    dict set cut_resistances $layer $ohms
-  }
-}
-close $lef
-if {[dict size $cut_resistances] < 5} {
-  error "found [dict size $cut_resistances] via resistances in $::env(KIT_TECH_LEF)"
-}
-dict for {layer ohms} $cut_resistances {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 set_scene func_ss
 
 # scan enable
@@ -104,15 +107,50 @@ proc lift_scan_enable {} {
 }
 
 proc read_constraints {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach scene $::scenes {
+      set_mode $scene
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set ::arrival_cache {}
+  set ::arrival_caching 1
   foreach scene $::scenes {
     set ::sdc_scene $scene
     read_sdc -mode $scene $::env([expr {[string match func_* $scene] ? "FLOW_SDC" : "FLOW_SHIFT_SDC"}])
   }
+  set ::arrival_caching 0
   set_scene func_ss
 }
 
 proc repair_electrical {} {
   lift_scan_enable
   repair_design
+  read_constraints
+}
+
+# extracted parasitics
+# Each corner is extracted by OpenROAD from a DEF of the layout, as sign-off
+# extracts it, with the kit's rules of that corner: max for the slow scenes,
+# nominal for the typical and min for the fast ones. On the layout of run r10
+# the router's own extraction gave 6% more wire capacitance than sign-off's
+# at the max rules, 21% more on the median net. The constraints are read
+# again on the new parasitics, because the port delays hold the mean clock
+# arrival as a figure.
+proc extract_scenes {dir} {
+  global slow_scenes typical_scenes fast_scenes
+  write_def $dir/extract.def
+  set jobs {}
+  foreach {rules spef} [list $::env(RC_RULES_MAX) max $::env(RC_RULES_NOM) nom $::env(RC_RULES_MIN) min] {
+    append jobs "EXTRACT_DEF=$dir/extract.def EXTRACT_RULES=$rules EXTRACT_SPEF=$dir/$spef.spef " \
+      "openroad -exit -no_init flow/extract.tcl > $dir/extract_$spef.log 2>&1 & pids+=(\$!); "
+  }
+  exec bash -c "pids=(); $jobs status=0; for pid in \${pids\[@\]}; do wait \$pid || status=1; done; exit \$status"
+  file delete $dir/extract.def
+  foreach {spef scene_list} [list max $slow_scenes nom $typical_scenes min $fast_scenes] {
+    foreach scene $scene_list {
+      read_spef -corner $scene $dir/$spef.spef
+    }
+  }
   read_constraints
 }

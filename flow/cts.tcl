@@ -148,116 +148,95 @@ foreach gate [$block getInsts] {
     incr gate_copies
   }
 }
-
-# Each gate drives its strip's flops without a tree of its own, so it is
-# sized for that load.
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-foreach gate [$block getInsts] {
-  if {[$gate findITerm GCLK] ne "NULL" && [$gate getMaster] ne $gate_master} {
-    $gate swapMaster $gate_master
-  }
-}
 global_connect
 detailed_placement
 puts "clock gates: $gate_copies copies"
 
-# SRAM clock pins
-# Left on the clock, the SRAM clock pins got branches of their own and were
-# clocked 1.8 to 2.0 ns ahead of the flops at ss, which no read or write path
-# asks for. They are taken off the clock while the trees are built, and each
-# is then hung on the leaf net of the register tree nearest to it.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name {clk0 clk1} {
-      set iterm [$inst findITerm $name]
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk"} {
-        lappend sram_clock_pins $iterm
-        $iterm disconnect
-      }
-    }
-  }
-}
-
 # clock trees
-# The designed distribution carries clk to its taps, and the tree builder
-# grows the trees under the taps, behind the clock gates and from the ring
-# clock's pin.
-source flow/clock_tree.tcl
-set tree_options {}
-if {$::env(CTS_FROM_TAPS)} {
-  set tree_nets $tap_nets
-  if {$::env(CTS_GATED_TREES)} {
-    foreach inst [$block getInsts] {
-      set output [$inst findITerm GCLK]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend tree_nets [[$output getNet] getName]
-      }
-    }
-  }
-  lappend tree_nets ring_clk
-  lappend tree_options -clk_nets $tree_nets
-}
-if {$::env(CTS_CLUSTER_SIZE) ne ""} {
-  lappend tree_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
-}
-if {$::env(CTS_MAX_SINK_SLEW) ne ""} {
-  lappend tree_options -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
-}
-if {[llength $tree_cells]} {
-  set_dont_touch [get_cells [lmap inst $tree_cells {$inst getName}]]
-}
+# One tree per clock, built from its pin. The SRAM clock pins are sinks of
+# the same tree as the flops, so the macros are clocked with the registers
+# that read and write them.
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -apply_ndr $::env(CTS_NDR) \
-  {*}$tree_options \
   {*}[run_hook cts_options]
-
-# leaf nets of the clk tree, gated ones aside
-set leaf_nets {}
-set front [list [$block findNet clk]]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {__(clk)?buf_\d+$} [$master getName]]} {
-        lappend next [[[$iterm getInst] findITerm X] getNet]
-      } elseif {[$master findMTerm SCD] ne "NULL"} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaf_nets $net
-    }
-  }
-  set front $next
-}
-foreach iterm $sram_clock_pins {
-  set pin [$iterm getBBox]
-  set nearest inf
-  foreach net $leaf_nets {
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
-        if {$distance < $nearest} {
-          set nearest $distance
-          set chosen $net
-        }
-      }
-    }
-  }
-  $iterm connect $chosen
-  puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$chosen getName] [expr {$nearest / double($dbu)}]]
-}
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# leaf slew
+# The tree builder leaves a few leaves at up to 0.25 ns of slew at ss, just
+# inside the sign-off limit at tt. Building the whole tree to a lower slew
+# took a quarter more clock buffers and cost the readout's read path 0.6 ns
+# of setup at global route (run r12), so only the leaves whose sinks see more
+# than CLOCK_LEAF_SLEW at ss are driven harder: a smaller clock buffer grows
+# to the largest approved one, and one that is already the largest gets a
+# copy on the same input net, which takes the half of the sinks farthest
+# from it.
+set largest [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
+set grown 0
+set copied 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lappend sinks $iterm
+  }
+  if {$worst <= $::env(CLOCK_LEAF_SLEW)} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {[$leaf getMaster] ne $largest} {
+    $leaf swapMaster $largest
+    incr grown
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
+  }
+  set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+  set copy [odb::dbInst_create $block $largest "[$leaf getName]_copy"]
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr copied
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "leaf slew: $grown leaves grown, $copied leaves copied"
 
 # ring tree delay
 # In shift the tester drives both clock ports with one clock, so the paths
@@ -315,21 +294,10 @@ report_clock_skew -hold -digits 3 >> $dir/skew.rpt
 
 # insertion delay at the slow corner
 set insertion [open $dir/insertion_delay.txt w]
-puts $insertion "# mean clock arrival at the registers and at the SRAM clock pins (ns), scene func_ss"
+puts $insertion "# mean clock arrival at the registers (ns), scene func_ss"
 foreach clock {clk ring_clk} {
   puts $insertion [format "%-8s %.3f" $clock [mean_clock_arrival $clock func_ss]]
 }
-set macro_arrivals {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name {clk0 clk1} {
-      set pin [get_pins [$inst getName]/$name]
-      lappend macro_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-    }
-  }
-}
-set macro_arrivals [lsort -real $macro_arrivals]
-puts $insertion [format "%d SRAM clock pins from %.3f to %.3f" [llength $macro_arrivals] [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
 close $insertion
 report_clock_latency -scenes func_ss -digits 3 >> $dir/insertion_delay.txt
 

@@ -6,11 +6,32 @@ foreach hooks $::env(BACK_HOOKS) {
 
 set dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
-read_constraints
 
 # padding
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# decoupling
+# Decap cells go into the free sites before the wires do, so that the router
+# sees them. The drop map of a static analysis leads them to the rows where
+# the current is densest (the readout, the lanes and the bank slices), and
+# the amount is derived in the specification, section Power.
+set_pdnsim_net_voltage -net VDD -voltage $::env(SUPPLY_VOLTAGE)
+analyze_power_grid -net VDD -corner func_tt -source_type STRAPS
+insert_decap -target_cap $::env(DECAP_TARGET_FF) -cells $::env(DECAP_CELLS)
+global_connect
+check_placement -verbose
+set decaps 0
+set decap_ff 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $::env(DECAP_CELLS) $master]
+  if {$index >= 0} {
+    incr decaps
+    set decap_ff [expr {$decap_ff + [lindex $::env(DECAP_CELLS) [expr {$index + 1}]]}]
+  }
+}
+puts [format "decap: %d cells, %.0f pF" $decaps [expr {$decap_ff / 1000}]]
 
 # detailed route
 detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
@@ -20,20 +41,6 @@ set antennas [check_antennas]
 write_stage route
 
 # extracted parasitics
-# Each scene takes the kit's rules of its own corner, max for the slow
-# scenes, nominal for the typical and min for the fast ones. The database is
-# written first, because extraction drops the router's patches.
-proc extract_scenes {dir} {
-  global slow_scenes typical_scenes fast_scenes
-  foreach {rules spef scene_list} [list $::env(RC_RULES_MAX) max $slow_scenes $::env(RC_RULES_NOM) nom $typical_scenes \
-    $::env(RC_RULES_MIN) min $fast_scenes] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $dir/$spef.spef
-    foreach scene $scene_list {
-      read_spef -corner $scene $dir/$spef.spef
-    }
-  }
-}
 extract_scenes $dir
 puts "route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 

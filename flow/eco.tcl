@@ -7,36 +7,20 @@ foreach hooks $::env(BACK_HOOKS) {
 set block [ord::get_db_block]
 set dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
-read_constraints
 
 # padding
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# extracted parasitics, each scene with the kit's rules of its own corner
-proc extract_scenes {dir} {
-  global slow_scenes typical_scenes fast_scenes
-  foreach {rules spef scene_list} [list $::env(RC_RULES_MAX) max $slow_scenes $::env(RC_RULES_NOM) nom $typical_scenes \
-    $::env(RC_RULES_MIN) min $fast_scenes] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $dir/$spef.spef
-    foreach scene $scene_list {
-      read_spef -corner $scene $dir/$spef.spef
-    }
-  }
-}
-
 # last violations
-# The routed repair leaves a few long data nets over the slew limit, and the
-# fast corner's hold at the input registers reads up to 0.07 ns better here
-# than at sign-off, whose constraints take the mean clock arrival from a
-# register of the fast corner. A general repair on the routed design cost
+# The routed repair leaves a few long data nets over the slew limit and a few
+# hold ends below its margin. A general repair on the routed design cost
 # 0.46 ns of setup, because its legalization moved the readout's cells, so
 # these are mended cell by cell: the driver of each net over the slew limit
-# at the slow scenes grows within its family, and each input register whose
-# hold at the fast scenes is below ECO_PORT_HOLD_MARGIN gets a delay cell in
-# front of its D pin where setup has room for it. Only changed and new cells
-# may move, and only their nets are routed again.
+# at the slow scenes grows within its family, and each end whose hold at the
+# typical or fast scenes is below ECO_HOLD_MARGIN gets a delay cell in front
+# of it where setup has room for one. Only changed and new cells may move,
+# and only their nets are routed again.
 proc slew_pins {report} {
   set pins {}
   set file [open $report]
@@ -152,9 +136,9 @@ foreach pin_name [slew_pins $dir/slew_before.rpt] {
 }
 
 set delay_cells 0
-foreach scene $fast_scenes {
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $scene -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)] {
+foreach scene [concat $fast_scenes $typical_scenes] {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
     set end [get_property $path endpoint]
     set end_name [get_full_name $end]
     if {[info exists delayed($end_name)]} {

@@ -6,7 +6,6 @@ foreach hooks $::env(BACK_HOOKS) {
 
 set dir $::env(STAGE_DIR)
 set ::clock_tree_built 1
-read_constraints
 
 # padding
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
@@ -47,6 +46,7 @@ puts "clock nets held to their length: $clock_nets"
 # global route
 global_route -congestion_report_file $dir/congestion_first.rpt
 estimate_parasitics -global_routing
+read_constraints
 puts "global route: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # timing on the global routes
@@ -69,6 +69,7 @@ write_stage global_route
 
 # reports
 estimate_parasitics -global_routing
+read_constraints
 report_design_area
 set summary [open $dir/global_route.txt w]
 foreach scene $scenes {
