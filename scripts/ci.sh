@@ -71,6 +71,11 @@ step xcheck make xcheck
 step xcheck_fault make xcheck-fault
 step equiv make equiv
 step equiv_fault make equiv-fault
+step clocks make check-clocks
+step clocks_fault make check-clocks-fault
+step handoff make handoff
+step handoff_check make check-handoff SIGNOFF_REPORT=build/signoff/ci_layout/report.json
+step handoff_check_fault make check-handoff-fault SIGNOFF_REPORT=build/signoff/ci_layout/report.json
 
 wait "$mutants_pid"
 mutants_status=$(cat "$logs/mutants.status" 2>/dev/null || echo 1)

@@ -14,7 +14,7 @@ if ! make gds > "$logs/flow.log" 2>&1; then
 fi
 
 # the project's own checks
-for target in check-cells check-floorplan scan-shift xcheck equiv; do
+for target in check-cells check-floorplan check-clocks scan-shift xcheck equiv; do
   if make "$target" > "$logs/$target.log" 2>&1; then
     echo "PASS $target"
   else
@@ -26,6 +26,16 @@ done
 # the sign-off command, every check in both modes and at every corner;
 # SIGNOFF_ARGS adds options, such as --record after a change that moves the figures
 signoff run signoff/tideway_hog.toml -j 6 ${SIGNOFF_ARGS:-} || failed+=(signoff)
+
+# the hand-off views, checked against this sign-off run
+for target in handoff check-handoff; do
+  if make "$target" > "$logs/$target.log" 2>&1; then
+    echo "PASS $target"
+  else
+    echo "FAIL $target, see $logs/$target.log"
+    failed+=("$target")
+  fi
+done
 
 echo "failed: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]

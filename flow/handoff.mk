@@ -1,0 +1,188 @@
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CHECK_DIR := $(BUILD)/check/handoff
+HANDOFF_THREADS ?= 4
+STA ?= sta -no_init -no_splash -exit
+
+# corners and modes
+# Each corner takes its own cell views and the kit's extraction rules that sign-off takes for it.
+HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LIBS_ss_100C_1v60 ?= $(FLOW_SLOW_LIBS)
+HANDOFF_LIBS_tt_025C_1v80 ?= $(FLOW_TYPICAL_LIBS)
+HANDOFF_LIBS_ff_n40C_1v95 ?= $(FLOW_FAST_LIBS)
+HANDOFF_RULES_ss_100C_1v60 ?= $(RC_RULES_MAX)
+HANDOFF_RULES_tt_025C_1v80 ?= $(RC_RULES_NOM)
+HANDOFF_RULES_ff_n40C_1v95 ?= $(RC_RULES_MIN)
+HANDOFF_MODES ?= func shift
+HANDOFF_SDC_func ?= $(FLOW_SDC)
+HANDOFF_SDC_shift ?= $(FLOW_SHIFT_SDC)
+HANDOFF_LIBERTY_MODE ?= func
+
+# netlist for chip LVS
+# Filler cells hold no device, so they are left out. Decap and tap cells stay, since they hold devices
+# or join wells to the rails.
+HANDOFF_LVS_OMITTED_CELLS ?= $(FILL_CELLS)
+
+# abstract
+HANDOFF_OBSTRUCTION_LAYERS ?= met1 met2 met3 met4
+HANDOFF_SUPPLY_LAYER ?= met5
+
+# port edges, as the specification places them
+HANDOFF_NORTH_PORTS ?= pix_*
+HANDOFF_SOUTH_PORTS ?= hist_*
+HANDOFF_WEST_PORTS ?= clk rst_n ring_clk ring_rst_n ring_in_* scan_*
+HANDOFF_EAST_PORTS ?= ring_out_*
+
+# check
+HANDOFF_CLOCK_PORTS ?= clk ring_clk
+SIGNOFF_REPORT ?= $(BUILD)/signoff/tideway_hog/report.json
+HANDOFF_WNS_TOLERANCE ?= 0.010
+
+export HANDOFF_THREADS HANDOFF_LVS_OMITTED_CELLS HANDOFF_OBSTRUCTION_LAYERS HANDOFF_SUPPLY_LAYER
+export HANDOFF_NORTH_PORTS HANDOFF_SOUTH_PORTS HANDOFF_WEST_PORTS HANDOFF_EAST_PORTS
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, tideway_hog.gds tideway_hog.v tideway_hog_power.v tideway_hog.lef \
+  restrict_cells.py README.rst) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_$(mode)_%.sdc))
+
+.PHONY: handoff check-handoff check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-cells \
+  check-handoff-fault pin-table
+
+handoff: $(HANDOFF_VIEWS)
+
+# layout and netlists
+$(HANDOFF_DIR)/tideway_hog.gds: $(FINAL_DIR)/tideway_hog.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tideway_hog.v: $(FINAL_DIR)/tideway_hog.odb
+	mkdir -p $(@D)
+	cp $(FINAL_DIR)/tideway_hog.v $@
+
+$(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog_power.v &: $(FINAL_DIR)/tideway_hog.odb flow/handoff_views.tcl
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_INPUT_DB=$< HANDOFF_LEF=$(HANDOFF_DIR)/tideway_hog.lef HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/tideway_hog_power.v \
+	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	grep '^abstract:' $(HANDOFF_WORK)/views.log
+
+$(HANDOFF_DIR)/restrict_cells.py: scripts/restrict_cells.py
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/README.rst: flow/handoff_readme.py $(filter-out $(HANDOFF_DIR)/README.rst,$(HANDOFF_VIEWS))
+	python3 flow/handoff_readme.py --folder $(HANDOFF_DIR) --arrivals $(HANDOFF_WORK) $(HANDOFF_MODES:%=--mode %) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(notdir $(HANDOFF_RULES_$(corner))))
+
+# Parasitics and clock arrivals come from OpenROAD, which sign-off runs. On the layout of run r10 the router's
+# own extraction gave 6% more wire capacitance at the max rules, and its timer read setup 32 ps apart on the
+# same parasitics. OpenROAD takes the layout as DEF, not as the router's database.
+$(HANDOFF_WORK)/layout.odb: $(FINAL_DIR)/tideway_hog.odb flow/handoff_layout.tcl
+	mkdir -p $(@D)
+	HANDOFF_DEF=$(FINAL_DIR)/tideway_hog.def HANDOFF_LAYOUT_DB=$@ \
+	  openroad -exit -no_init flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
+
+# parasitics, extracted as the flow's routed stages extract them
+$(HANDOFF_DIR)/tideway_hog_%.spef: $(FINAL_DIR)/tideway_hog.odb flow/extract.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	EXTRACT_DEF=$(FINAL_DIR)/tideway_hog.def EXTRACT_RULES=$(HANDOFF_RULES_$*) EXTRACT_SPEF=$@ EXTRACT_THREADS=$(HANDOFF_THREADS) \
+	  openroad -exit -no_init flow/extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/extract_$*.log; exit 1; }
+	grep 'RCX-0045' $(HANDOFF_WORK)/extract_$*.log
+
+# mean clock arrivals and constraints, one mode and corner at a time
+define handoff_constraints
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF_WORK)/layout.odb $(HANDOFF_DIR)/tideway_hog_$(2).spef $(HANDOFF_SDC_$(1)) \
+  flow/handoff_arrival.tcl
+	HANDOFF_LAYOUT_DB=$(HANDOFF_WORK)/layout.odb HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$(2).spef \
+	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_ARRIVAL=$$@ openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff_arrival.tcl \
+	  > $(HANDOFF_WORK)/arrival_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/arrival_$(1)_$(2).log; exit 1; }
+	cat $$@
+
+$(HANDOFF_DIR)/tideway_hog_$(1)_$(2).sdc: $(HANDOFF_WORK)/arrival_$(1)_$(2).txt $(HANDOFF_SDC_$(1)) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_$(1)) --arrivals $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
+	  --mode $(1) --corner $(2) --out $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))
+
+# timing models
+# Each corner is written in a session of its own from constraints without driving cells, because a driving
+# cell on the clock port would be counted into every arc and several corners in one session would give
+# every model the slow corner's clock-to-output.
+$(HANDOFF_WORK)/liberty_%.sdc: $(HANDOFF_WORK)/arrival_$(HANDOFF_LIBERTY_MODE)_%.txt $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)) \
+  scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)) --arrivals $< \
+	  --mode $(HANDOFF_LIBERTY_MODE) --corner $* --no-driving-cells --out $@
+
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/liberty_%.sdc)
+
+$(HANDOFF_DIR)/tideway_hog_%.lib: $(FINAL_DIR)/tideway_hog.odb $(HANDOFF_DIR)/tideway_hog_%.spef $(HANDOFF_WORK)/liberty_%.sdc \
+  flow/handoff_liberty.tcl
+	HANDOFF_INPUT_DB=$< HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
+	  HANDOFF_LIBERTY_SDC=$(HANDOFF_WORK)/liberty_$*.sdc HANDOFF_LIBRARY=tideway_hog_$* HANDOFF_LIBERTY=$@ \
+	  $(PNR) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+
+# integration notes
+# LAYOUT_RUN names the run whose layout the table is written from, for example 'run r10 (commit 5feaf4f)'.
+pin-table: $(HANDOFF_DIR)/tideway_hog.lef
+	@test -n "$(LAYOUT_RUN)" || { echo "name the layout's run in LAYOUT_RUN"; exit 1; }
+	python3 scripts/pin_table.py --lef $< --run "$(LAYOUT_RUN)" --out doc/integration_pins.rst
+
+# checks
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-cells
+	@echo "the hand-off views passed every check"
+
+HANDOFF_LEF_CHECK = $(PNR) scripts/check_handoff_lef.tcl
+
+check-handoff-lef: $(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog.v
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_LEF=$(HANDOFF_DIR)/tideway_hog.lef CHECK_NETLIST=$(HANDOFF_DIR)/tideway_hog.v CHECK_DEF=$(FINAL_DIR)/tideway_hog.def \
+	  $(HANDOFF_LEF_CHECK) > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|abstract check)' $(HANDOFF_CHECK_DIR)/lef.log; exit $$status
+
+HANDOFF_LIBERTY_CHECK = python3 scripts/check_handoff.py liberty $(HANDOFF_CLOCK_PORTS:%=--clock %) --untimed $(SCAN_ENABLE_PORT)
+
+check-handoff-liberty: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib) $(HANDOFF_DIR)/tideway_hog.v
+	$(HANDOFF_LIBERTY_CHECK) --netlist $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib)
+
+# Each corner is timed in a session of its own, from the hand-off views alone.
+$(HANDOFF_CHECK_DIR)/timing_%.txt: $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_%.spef \
+  $(HANDOFF_DIR)/tideway_hog_func_%.sdc scripts/check_handoff_timing.tcl
+	mkdir -p $(@D)
+	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$(HANDOFF_DIR)/tideway_hog.v CHECK_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
+	  CHECK_SDC=$(HANDOFF_DIR)/tideway_hog_func_$*.sdc CHECK_RESULT=$@ \
+	  $(STA) -threads $(HANDOFF_THREADS) scripts/check_handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK_DIR)/timing_$*.log; exit 1; }
+
+HANDOFF_TIMING_RESULTS := $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/timing_%.txt)
+HANDOFF_TIMING_CHECK = python3 scripts/check_handoff.py timing --mode func --tolerance $(HANDOFF_WNS_TOLERANCE)
+
+check-handoff-timing: $(HANDOFF_TIMING_RESULTS)
+	$(HANDOFF_TIMING_CHECK) --report $(SIGNOFF_REPORT) $(foreach corner,$(HANDOFF_CORNERS),--result $(corner)=$(HANDOFF_CHECK_DIR)/timing_$(corner).txt)
+
+check-handoff-cells: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_power.v
+	$(CELL_CHECK) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_power.v
+
+# Every bad case must fail, and on each fault that it holds.
+HANDOFF_LEF_FAULTS := outline ports edges layers supply obstructions
+HANDOFF_LIBERTY_FAULTS := ports directions capacitance clocks arcs
+HANDOFF_TIMING_FAULTS := setup/func/ss_100C_1v60 hold/func/tt_025C_1v80 setup/func/ff_n40C_1v95 hold/func/ff_n40C_1v95
+
+check-handoff-fault: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_TIMING_RESULTS)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	! CHECK_LEF=tests/cases/handoff_bad.lef CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_DEF=$(FINAL_DIR)/tideway_hog.def \
+	  $(HANDOFF_LEF_CHECK) > $(HANDOFF_CHECK_DIR)/lef_bad.log 2>&1
+	grep '^FAIL' $(HANDOFF_CHECK_DIR)/lef_bad.log
+	for fault in $(HANDOFF_LEF_FAULTS); do grep -q "^FAIL $$fault:" $(HANDOFF_CHECK_DIR)/lef_bad.log || { echo "no FAIL $$fault"; exit 1; }; done
+	! $(HANDOFF_LIBERTY_CHECK) --netlist tests/cases/handoff_ports.v tests/cases/handoff_bad.lib > $(HANDOFF_CHECK_DIR)/liberty_bad.log 2>&1
+	grep '^FAIL' $(HANDOFF_CHECK_DIR)/liberty_bad.log
+	for fault in $(HANDOFF_LIBERTY_FAULTS); do grep -q "^FAIL $$fault:" $(HANDOFF_CHECK_DIR)/liberty_bad.log || { echo "no FAIL $$fault"; exit 1; }; done
+	! $(HANDOFF_TIMING_CHECK) --report tests/cases/handoff_report.json \
+	  $(foreach corner,$(HANDOFF_CORNERS),--result $(corner)=$(HANDOFF_CHECK_DIR)/timing_$(corner).txt) > $(HANDOFF_CHECK_DIR)/timing_bad.log 2>&1
+	grep '^FAIL' $(HANDOFF_CHECK_DIR)/timing_bad.log
+	for fault in $(HANDOFF_TIMING_FAULTS); do grep -q "^FAIL $$fault:" $(HANDOFF_CHECK_DIR)/timing_bad.log || { echo "no FAIL $$fault"; exit 1; }; done
+	$(CELL_CHECK) tests/cases/excluded_cells.v > $(HANDOFF_CHECK_DIR)/cells_bad.log 2>&1; test $$? -eq 1
+	! python3 scripts/handoff_sdc.py --sdc tests/cases/handoff_no_arrival.sdc --arrivals tests/cases/handoff_arrival.txt \
+	  --mode func --corner ss_100C_1v60 --out $(HANDOFF_CHECK_DIR)/no_arrival.sdc > $(HANDOFF_CHECK_DIR)/sdc_bad.log 2>&1
+	grep -q '^error: ' $(HANDOFF_CHECK_DIR)/sdc_bad.log
+	@echo "every hand-off check failed on its bad case, as it should"
