@@ -14,6 +14,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # port buffers
 # Every port that switches meets a buffer of its own and nothing else. The
 # clock ports keep their trees and scan_en the tree that placement built.
+# The buffers are kept from the repairs, which took the one on ring_rst_n
+# out in run r12 and left the port on a flop.
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
@@ -26,16 +29,20 @@ foreach bterm [$block getBTerms] {
       set buffered 0
     }
   }
-  if {$buffered} {
-    continue
+  if {!$buffered} {
+    set label [regsub -all {\W} $name _]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net $name -buffer_cell $::env(PORT_BUFFER) -buffer_name ${label}_buffer -net_name ${label}_buffered
+    } else {
+      insert_buffer -load_pins [get_ports $name] -buffer_cell $::env(PORT_BUFFER) -buffer_name ${label}_buffer -net_name ${label}_buffered
+    }
   }
-  set label [regsub -all {\W} $name _]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -net $name -buffer_cell $::env(PORT_BUFFER) -buffer_name ${label}_buffer -net_name ${label}_buffered
-  } else {
-    insert_buffer -load_pins [get_ports $name] -buffer_cell $::env(PORT_BUFFER) -buffer_name ${label}_buffer -net_name ${label}_buffered
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend port_buffers [get_cells [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]]
   }
 }
+set_dont_touch $port_buffers
+puts "port buffers: [llength $port_buffers] kept from the repairs"
 
 # clock gate copies
 # A readout entry's gate drives 160 flops that spread across the whole gap,
@@ -168,7 +175,7 @@ estimate_parasitics -placement
 # The tree builder leaves a few leaves at up to 0.25 ns of slew at ss, just
 # inside the sign-off limit at tt. Building the whole tree to a lower slew
 # took a quarter more clock buffers and cost the readout's read path 0.6 ns
-# of setup at global route (run r12), so only the leaves whose sinks see more
+# of setup at global route (run r11), so only the leaves whose sinks see more
 # than CLOCK_LEAF_SLEW at ss are driven harder: a smaller clock buffer grows
 # to the largest approved one, and one that is already the largest gets a
 # copy on the same input net, which takes the half of the sinks farthest
