@@ -4,8 +4,8 @@ Tideway-HOG design review
 The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
-R11 come from the first review of the plan and S1 to S5 from a second
-review. Bench runs are named as in the testbench (``+test=NAME``).
+R11 come from the first review of the plan, S1 to S5 from a second
+review, and K1 to K11 from the reviews of the clock distribution. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -127,9 +127,9 @@ Second review
        shift simulation sees.
      - high
      - No chain crosses between the clocks: the ``ring_clk`` flops form a
-       chain of their own and the ``clk`` flops the other seven. Not built
-       yet: the chains are stitched in the scan stage.
-     - scan stitching check (not written yet)
+       chain of their own and the ``clk`` flops the other seven.
+     - the floorplan check's chain clocks item on every placement (in CI),
+       the scan shift simulation of every chain
    * - S2
      - A mid-frame start of frame right after a complete frame cleared the
        slot that was still sweeping the previous frame's last row, and one
@@ -164,3 +164,118 @@ Second review
      - sign-off clocks and sdc checks (port registers within 0.33 ns of
        the mean arrival in run r10); the insertion delay at each corner is in
        the specification, section Budgets
+
+Clock distribution
+------------------
+
+K1 comes from a review of the revised clock plan. K2 to K11 come from a
+review of the specification's section Clock distribution, made before the
+tree that it describes was built. Cell figures in the failing cases are the
+installed Liberty views without wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The revised plan promised about 3.5 ns of insertion at ss. The
+       farthest ``clk`` sinks lie about 5.0 mm of route from the west pin,
+       and ``buf_8`` or ``clkbuf_8`` with repeaters need 0.62 to 0.82 ns per
+       mm at ss, plus the leaf levels, which gives 5.3 to 6.5 ns. A chip
+       clock placed against 3.5 ns would see the pixel inputs' hold at ff
+       fall to about -0.65 ns.
+     - high
+     - Insertion is budgeted from distance and handed over at all three
+       corners from the final routed run. A trunk is kept only if it beats
+       the tree from the pin at the clock-tree stage and global route.
+     - the clock check on every routed design, run r11 (the trunk lost),
+       the specification's insertion table
+   * - K2
+     - No target held the port registers to the mean: a skew of 0.8 ns
+       allows a port register 0.77 ns from it, and sign-off allows 0.5 ns.
+     - high
+     - Registers on port paths are held within 0.4 ns of the mean at every
+       corner.
+     - the clock check's port register figure, sign-off's clocks check
+   * - K3
+     - The SRAM offset is measured from the mean, not from the registers
+       on the macro's own paths: with ``clk0`` at the mean + 0.15 ns and the
+       write register at the mean - 0.3 ns at ff, write hold would miss by
+       about 0.48 ns, and both figures pass their targets.
+     - medium
+     - None in the targets. The macro paths are judged as paths by
+       sign-off's hold and setup at all three corners, where the offset to
+       the macro's own registers counts.
+     - sign-off's slack check, setup and hold at ss, tt and ff
+   * - K4
+     - The ring string does not remove hold delay on the paths between the
+       clocks in mode ``shift``: the two trees share no clock path, so OCV
+       charges 10% of the whole insertion, and a flop-to-flop crossing
+       misses hold by 0.07 ns at ff with the means matched.
+     - medium
+     - The claim is withdrawn. The string stays, because without it the
+       ring-to-core direction would need about 3 ns of hold delay at ss,
+       and the flow's hold repair, which times mode ``shift``, mends the
+       rest.
+     - sign-off's hold in mode ``shift``, the hold cell count in the run
+       records
+   * - K5
+     - The skew figure is global and does not bound hold, and a register
+       pair whose clock paths part at the root misses hold by 0.04 ns at ff
+       even at zero skew.
+     - medium
+     - The skew figure is defined as the spread of the registers' mean
+       arrivals and kept as a measure of the tree. Hold is mended by the
+       flow's repair at every corner and judged by sign-off.
+     - sign-off's hold at ss, tt and ff in both modes, the hold cell count
+       in the run records
+   * - K6
+     - The handed-over insertion figures were those of run r10, and a new
+       tree may come out 0.2 ns later at ff, which costs each input 0.2 ns
+       of hold against a chip clock placed on the old figure.
+     - medium
+     - The specification and the integration notes give the final routed
+       run's figures at all three corners.
+     - the record of the final sign-off run
+   * - K7
+     - Leaf slew scales from ss to tt by 0.63 to 0.64, not 0.59, so a leaf
+       built to 0.22 ns at ss gives 0.138 to 0.141 ns at tt.
+     - low
+     - The targets are held at the routed design by the clock check at each
+       corner, not by the build figure alone.
+     - the clock check's sink slew figure, sign-off's clock slew
+   * - K8
+     - The budgets section said that the insertion delay is not charged to
+       the port budgets, but OCV charges 5% of it on each side.
+     - low
+     - The sentence now says that the budgets count from the mean and
+       that the derate on the tree is charged to them.
+     - sign-off's port paths at ss and ff
+   * - K9
+     - The SRAM clock pins' slew (up to 0.20 ns at ss) lies far above the
+       macro views' characterized range (0.04 ns), so their delays are
+       extrapolated.
+     - low
+     - The figures that rest on the SRAM views are marked as estimates and
+       the slew as outside the characterized range.
+     - none, documentation only
+   * - K10
+     - The specification's floorplan still gave 4,800 x 1,372 um, over the
+       locked outline of 5,700,000 um2.
+     - high
+     - The floorplan section gives the built 4,461 x 1,274 um, fixed at
+       RTL freeze.
+     - sign-off's goals ``die_area_um2`` and ``die_aspect``
+   * - K11
+     - The budgets section gave about 14,000 flops in chains of 1,750 and
+       85,000 cells, against the scan section's 18,295 flops and the
+       synthesis's 53,000 cells.
+     - low
+     - The counts are taken from the latest synthesis and stitching.
+     - the synthesis and scan reports named in the run records
+

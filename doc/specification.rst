@@ -470,7 +470,8 @@ and on the chip ``clk`` and ``ring_clk`` have trees of their own, so a chain
 that passed from one clock's flops to the other's would see the skew between
 the two trees as a hold margin on every shift. No chain therefore crosses
 between the clocks: chain 7 holds the 106 ``ring_clk`` flops and chains 0 to
-6 share the 18,189 ``clk`` flops, 2,598 or 2,599 each. Each clock's flops are
+6 share the 18,216 ``clk`` flops, 2,602 or 2,603 each (placement of run
+r10). Each clock's flops are
 cut by height into one strip per chain, and a chain runs east along the
 north half of its strip and back west along the south half, so that both
 ends lie at the west edge beside the scan ports. No chain ends on a
@@ -546,9 +547,12 @@ and ``malformed``.
 Floorplan
 ---------
 
-The outline is 4,800 x 1,372 um (aspect 3.50, 6.59 mm2). Cells of about
-1.12 mm2 and macros of 2.48 mm2 give 55% of the core. Utilization is cell
-area plus macro area over core area, measured by the project's own script.
+The outline is 4,461 x 1,274 um (aspect 3.50, 5.69 mm2), fixed at RTL
+freeze. It follows from the first synthesis at four lanes (52,993 cells of
+0.62 mm2) and the macros (2.48 mm2) at 55% of the core, and the floorplan of
+run r10 measured 55.1%. The plan's first figure, 4,800 x 1,372 um, assumed
+85,000 cells. Utilization is cell area plus macro area over core area,
+measured by the project's own script.
 Signals use met1 to met4, met5 carries only the power straps, so no signal
 crosses a macro and every connection runs through channels.
 
@@ -585,9 +589,148 @@ from its sum register around the macro's side to the write register beside
 the macros' pin positions by the floorplan script and recorded in the run
 records.
 
-The grid has met1 rails, met4 straps and met5 straps over the whole block.
-met5 straps cross every macro's met4 supply stripes, so each macro joins the
-grid through via4 at the crossings. The clock enters on the west edge.
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, and the grid
+has met1 rails, met4 straps (1.6 um wide at a pitch of 55.2 um) and met5
+straps (1.6 um wide at a pitch of 27.2 um) over the whole block. The met5
+straps are the block's supply pins, where the chip's straps land, and they
+cross every macro's met4 supply stripes, so each macro joins the grid
+through via4 at the crossings. The static IR drop limit is 3% per rail
+(54 mV), shared between the block and the chip.
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells of the approved list (``decap_12``, ``decap_8``, ``decap_6`` and
+``decap_4``) fill part of the free rows before detailed routing. The
+amount is set by the charge that the clock network draws at each rising
+edge, because the clock tree and the registers' clock pins switch together
+within a few hundred picoseconds of the edge, faster than the grid above
+can follow. The clock network's 35 mW at tt (run r10) is 194 pC per cycle
+at 1.8 V and 100 MHz, and holding the local droop of that charge to 10% of
+the supply (180 mV) takes 1.1 nF. Each cell's capacitance is its gate
+capacitance from the kit's netlists at about 8.4 fF per um2 of gate
+(``decap_12`` 56 fF, ``decap_8`` 34 fF, ``decap_6`` 24 fF, ``decap_4``
+12 fF), so 1.1 nF is about 28,000 cells and 0.32 mm2, a seventh of the free
+area. They are placed where a static analysis of the placed design finds
+the largest drop, which is where the current is densest: the readout in
+the south gap, the lanes in the middle of the band and the bank slices
+along its edges. The remaining free sites take filler cells after routing.
+
+Clock distribution
+------------------
+
+``clk`` enters at the west edge (pin at x = 0.4 um, y = 569 um) and
+``ring_clk`` just above it (y = 786 um). Each clock has one tree, built by the
+tree builder from its pin out of ``clkbuf_8`` at the root and ``clkbuf_4``
+and ``clkbuf_8`` below, on met3 and met4. The tree reaches every register
+clock pin, every clock gate and the 24 SRAM clock pins, and balances the
+gated branches of the readout against the rest.
+
+The readout's 32 clock gates each serve one FIFO entry of 161 flops that
+spread across the whole south gap. Each gate is therefore copied once for
+every 400 um strip that its flops occupy, and once more for the edge
+channel, and every copy drives only its own strip, so that the gated trees
+stay local.
+
+The SRAM clock pins are sinks of the same tree as the registers that read
+and write them. No read or write path needs an offset: the read data leave
+``dout1`` after the falling edge and are registered beside the macro half a
+cycle later, and the address, mask and write data are launched from
+registers beside the macro's pins.
+
+Derived targets
+~~~~~~~~~~~~~~~
+
+The insertion delay is bounded by distance. The farthest ``clk`` sinks, the
+east banks' write registers and clock pins, lie about 5.0 mm of route from
+the pin (4.4 mm along the strip and up to 0.7 mm across it). A buffered
+trunk of ``buf_8`` with a repeater every 446 um carried the clock 4.2 mm in
+3.45 ns at ss, or 0.82 ns per mm (run r11), and the leaf levels add about
+1.5 ns. With ``clkbuf_8`` at the root, which is slower than ``buf_8``, about
+6.0 to 6.5 ns at ss follows, and about 0.53 and 0.35 of that at tt and ff.
+
+Sign-off limits the slew at register clock pins to 0.15 ns at tt, and the
+tree is held to 0.13 ns there, which leaves 0.02 ns for the difference
+between the flow's extraction and sign-off's. Leaf slew scales from ss to
+tt by 0.62 to 0.64, so 0.13 ns at tt is about 0.21 ns at ss, and 0.10 ns at
+ff. The tree builder leaves a few leaves up to 0.25 ns at ss, so after the
+tree is built every leaf whose sinks see more than 0.19 ns at ss on the
+placement's wire estimates is driven harder: a ``clkbuf_4`` grows to
+``clkbuf_8``, and a ``clkbuf_8`` gets a copy on the same input net that
+takes the half of its sinks farthest from it. Building the whole tree to
+0.20 ns instead took a quarter more clock buffers, 0.4 ns more insertion and
+cost the readout's read path 0.6 ns of setup at global route. The skew that the tree leaves among the registers is
+measured rather than built to: the tree builder balances to its own estimate
+of about 0.5 ns at ss, and routing, the gated branches and repair add to it.
+It is the spread of the registers' mean arrivals and bounds no path by
+itself. Hold on every path is mended by the flow's repair and judged by
+sign-off.
+
+The targets below are held by the project's clock check on the routed
+design, one corner at a time in mode ``func`` with the flow's extraction.
+Insertion is the mean arrival at the registers, midway between early and
+late, as the port budgets count it. Port registers are those on paths from
+the inputs or to the outputs that have a port budget. The SRAM offset is
+each SRAM clock pin's arrival less the registers' mean. Sink slew is at the
+register and SRAM clock pins, tree slew at every other pin of the tree.
+
+===================================== =========== =========== ===========
+Figure, ``clk``                       ss 100 C    tt 25 C     ff -40 C
+===================================== =========== =========== ===========
+mean insertion delay at the registers 6.8 ns      3.7 ns      2.4 ns
+skew among the registers              1.2 ns      0.65 ns     0.4 ns
+port registers from the mean          0.4 ns      0.4 ns      0.4 ns
+SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns
+sink slew                             0.21 ns     0.13 ns     0.10 ns
+tree slew                             0.71 ns     0.71 ns     0.71 ns
+levels from the pin to a register     20          20          20
+buffers and inverters                 4,500       4,500       4,500
+===================================== =========== =========== ===========
+
+The 0.71 ns inside the tree is the constraints' limit of 0.75 ns less 5%,
+which the ECO stage also judges against. The SRAM clock pins' slew lies far
+above the 0.04 ns to which the macro views are characterized, so the macro
+delays at these pins are extrapolated from flat tables, on top of being
+typical only.
+
+Ring clock
+~~~~~~~~~~
+
+In mode ``shift`` the tester drives both clock ports with one clock, so the
+paths between ``clk`` and ``ring_clk`` are timed there with hold. The ring
+tree itself needs only about 3.8 ns at ss. A string of ``clkbuf_2`` at its
+root delays it to the core tree's mean arrival, measured after the core tree
+is built, so the string follows whatever arrival the core tree has. Without
+it the paths from ``ring_clk`` into ``clk`` would need about 3 ns of hold
+delay each at ss. The two trees share no clock path, so OCV still charges
+both sides of these paths in full, and the flow's hold repair, which times
+mode ``shift``, mends what remains. The insertion, skew, port register and
+slew targets of ``clk`` hold for ``ring_clk`` too. Its levels, counted
+through the string, may reach 30, and it may have 100 buffers.
+
+Trunk trial
+~~~~~~~~~~~
+
+A trunk and a balanced distribution from the middle of the band were tried
+first (run r11). A ``buf_8`` trunk from the pin to the middle of the band
+and a binary distribution of equal branches along the band's middle line
+reached eight column taps in 3.34 to 3.50 ns at ss, with 28 buffers. The
+tree builder, asked for trees under the taps, grew local trees of 6 to 14
+levels and 2.0 to 4.1 ns, and did not balance the gated branches against
+them. With the taps padded to one arrival the mean came to 8.9 ns at ss with
+1.5 ns of skew and 717 hold cells, and global routing ended with setup at
+-0.39 ns and hold at -0.16 ns, against 6.3 ns, about 1.0 ns, 211 hold cells
+and +0.18 ns for the tree from the pin. Asked for one tree from the pin with
+the trunk in place, the builder built its own tree over the trunk (24 to 29
+levels, 8.3 to 8.9 ns). The trunk's common path saves the OCV charge on up
+to 3.4 ns of shared latency, about 0.34 ns on a setup path at ss, which is
+less than the trial lost, so the tree from the pin is kept. A tree with the
+SRAM clock pins hung on the nearest leaf instead (run r11, variant f) gave
+the same skew at a higher insertion, with one pin 490 um from its leaf, and
+was not kept either.
 
 Budgets
 -------
@@ -600,8 +743,10 @@ usable setup time at ss, 1.60 V,    10.0 ns less 0.3 ns uncertainty and 5% derat
 bank loop                           about 5 ns, local to one bank
 SRAM read to register               half a cycle less 0.5 ns of macro delay with its
                                     10% derate, so about 4 ns of wire and no logic
-cells                               about 10,000 in each lane and 45,000 elsewhere
-flops                               about 14,000, in eight chains of about 1,750
+cells                               52,993 synthesized at four lanes (run r10)
+flops                               18,322: 18,216 on ``clk`` in seven chains of
+                                    2,602 or 2,603, and 106 on ``ring_clk`` in
+                                    chain 7
 power at the typical corner         about 150 mW (85 mA at 1.8 V), of which macros
                                     60 mW
 static IR drop                      3% per rail (54 mV)
@@ -610,10 +755,11 @@ throughput                          one beat per cycle with frames of one size b
 =================================== ===============================================
 
 The port budgets are the block's own share of the cycle, counted from the
-mean clock arrival at the port registers, as the constraints set them. The
-clock tree's insertion delay at ss is therefore not charged to them, and it
-is given to chip integration with the block's views so that the chip's
-clock can be placed against it.
+mean clock arrival at the registers of the corner being timed, as the
+constraints set them. The insertion delay itself is therefore not charged to
+them, and it is given to chip integration so that the chip's clock can be
+placed against it. Its 5% derate is charged, on the register's side of each
+port path: about 0.34 ns at ss and 0.12 ns at ff.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~

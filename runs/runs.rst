@@ -108,3 +108,22 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 72,567 instances, 60.7% utilization
+   * - r11 clock trunk trial
+     - 05ea2c6
+     - clock tree and global route (variants a to g)
+     - -0.385 (variant e, global route)
+     - -1.54
+     - -0.164
+     - none
+     - \-
+     - 717 hold cells and 8.90 ns mean insertion (variant e)
+   * - r12 flow and sign-off correlation
+     - b78d7f4
+     - routed, timing and layout checks of sign-off
+     - +0.276
+     - 0
+     - +0.059
+     - none
+     - 0 (router)
+     - 139,267 instances with 27,635 decap cells, 61% utilization
+
