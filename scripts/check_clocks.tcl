@@ -121,6 +121,8 @@ foreach clock {clk ring_clk} {
           dict unset untraced_srams [get_full_name $pin]
         } elseif {$kind eq "other" && [get_property $pin is_register_clock]} {
           dict set register_levels [get_full_name $pin] $level
+        } elseif {[get_property $pin name] in $::env(CLOCK_DIODE_PINS)} {
+          continue
         } else {
           lappend strays [get_full_name $pin]
         }
