@@ -60,8 +60,8 @@ g: builder from the pin, leaves built to     6.08 to   1.20 ns  \-        4,496 
                                                                           global route
 ============================================ ========= ======== ========= ==============
 
-Skew is the tree builder's estimate for b to f and report_clock_skew's for
-the reference and a. Variant e, the best of the trunk variants, was also
+Skew is the tree builder's estimate for d, f and g and report_clock_skew's
+for the reference, a and e. Variant e, the best of the trunk variants, was also
 taken through the flow's global-route stage:
 
 ============================== =============== ===============
@@ -73,12 +73,14 @@ hold WNS at ss, tt, ff         +0.355, +0.125, -0.164, -0.148,
 antenna violations             0               1
 ============================== =============== ===============
 
-Variant e's tap padding shows the cause. Before padding, the eight columns'
-mean arrivals spread from 4.49 to 6.12 ns by the builder's estimate, and
-the latest column set the whole tree. The trunk's common path saves the
-OCV charge on up to 3.4 ns of shared latency, about 0.34 ns on a setup path
-at ss with 5% early and late derates, while the local trees alone cost 2 to
-2.6 ns more than the builder's own tree from the pin. The tree from the pin
+Variant e's tap padding shows the cause. Before padding, the balancing step
+read the eight columns' mean arrivals from 4.49 to 6.12 ns, and the latest
+column set the whole tree. After repair the mean came to 8.90 ns, so that
+reading left part of the tree's delay out and the padding balanced the
+columns only roughly. The trunk's common path saves the OCV charge on up to
+3.4 ns of shared latency, about 0.34 ns on a setup path at ss with 5% early
+and late derates, while the trees under the taps cost 1.8 to 2.6 ns more
+mean insertion than the builder's own tree from the pin. The tree from the pin
 is kept, and the specification's section Clock distribution gives the
 reason.
 
@@ -91,6 +93,5 @@ readout's read path, whose launching register was clocked 0.74 ns after its
 capturing one. Sign-off's timing checks on its layout failed on hold
 (-0.026 ns at ff) and on clock slew (246 ps at tt at that SRAM pin).
 
-Not run: a trunk with taps in both macro rows, and a mesh. The approved list
-has no cell that would make either much shallower than the builder's local
-trees, which set the latency here.
+Not run: a trunk with taps in both macro rows, a mesh, and trees under the
+taps built by the project's own script rather than the tree builder.

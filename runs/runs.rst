@@ -126,4 +126,13 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - 139,267 instances with 27,635 decap cells, 61% utilization
+   * - r13 release candidate: SIGNOFF PASS
+     - b3cf12e
+     - sign-off, PASS, figures recorded
+     - +0.233
+     - 0
+     - +0.067
+     - none
+     - 0 (router, KLayout deck)
+     - 139,481 instances with 27,671 decap cells, 60.6% utilization
 
