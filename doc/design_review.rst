@@ -81,7 +81,8 @@ First review
        take 57 mW.
      - medium
      - Budget of about 150 mW (85 mA), grid sized for it.
-     - sign-off power and IR on the workload (not run yet)
+     - sign-off power and IR on the workload: 241 mW at tt and 0.05% of
+       static drop in run r13, over the 150 mW budget, within the drop limit
    * - R9
      - Bins half a bin off, and gy = 0 outside the angle range: (0, 50) gave
        half its vote to bin 5, (-160, 0) index 9 and (50, 0) a negative
@@ -194,7 +195,7 @@ installed Liberty views without wires.
        corners from the final routed run. A trunk is kept only if it beats
        the tree from the pin at the clock-tree stage and global route.
      - the clock check on every routed design, run r11 (the trunk lost),
-       the specification's insertion table
+       the specification's insertion table from run r13
    * - K2
      - No target held the port registers to the mean: a skew of 0.8 ns
        allows a port register 0.77 ns from it, and sign-off allows 0.5 ns.

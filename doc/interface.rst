@@ -11,31 +11,31 @@ specification (Tideway-HOG specification, Data path).
 Ports
 -----
 
-=================== ===== ===== ========== ==========================================
-Port                Dir   Bits  Clock      Function
-=================== ===== ===== ========== ==========================================
-``clk``             in    1                core clock, 100 MHz in function
-``rst_n``           in    1     async      core reset, active low
-``ring_clk``        in    1                ring clock, 25 MHz, asynchronous to ``clk``
-``ring_rst_n``      in    1     async      ring reset, active low
-``pix_tdata``       in    32    ``clk``    four pixels, byte k is pixel 4n+k
-``pix_tvalid``      in    1     ``clk``    beat valid
-``pix_tready``      out   1     ``clk``    beat taken when high with ``pix_tvalid``
-``pix_tuser``       in    1     ``clk``    start of frame, on the first beat
-``pix_tlast``       in    1     ``clk``    end of line, on the last beat of a line
-``hist_tdata``      out   144   ``clk``    bin b of the cell in bits 16b+15 to 16b
-``hist_tuser``      out   16    ``clk``    cell row in bits 15:8, cell column in 7:0
-``hist_tlast``      out   1     ``clk``    last cell of a cell row
-``hist_tvalid``     out   1     ``clk``    beat valid
-``hist_tready``     in    1     ``clk``    beat taken when high with ``hist_tvalid``
-``ring_in_valid``   in    1     ``ring_clk`` flit valid
-``ring_in_data``    in    32    ``ring_clk`` flit
-``ring_out_valid``  out   1     ``ring_clk`` flit valid
-``ring_out_data``   out   32    ``ring_clk`` flit
-``scan_en``         in    1                scan shift enable, 0 in function
-``scan_in``         in    8                scan chain inputs
-``scan_out``        out   8                scan chain outputs
-=================== ===== ===== ========== ==========================================
+=================== ===== ===== ============ ==========================================
+Port                Dir   Bits  Clock        Function
+=================== ===== ===== ============ ==========================================
+``clk``             in    1                  core clock, 100 MHz in function
+``rst_n``           in    1     async        core reset, active low
+``ring_clk``        in    1                  ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``      in    1     async        ring reset, active low
+``pix_tdata``       in    32    ``clk``      four pixels, byte k is pixel 4n+k
+``pix_tvalid``      in    1     ``clk``      beat valid
+``pix_tready``      out   1     ``clk``      beat taken when high with ``pix_tvalid``
+``pix_tuser``       in    1     ``clk``      start of frame, on the first beat
+``pix_tlast``       in    1     ``clk``      end of line, on the last beat of a line
+``hist_tdata``      out   144   ``clk``      bin b of the cell in bits 16b+15 to 16b
+``hist_tuser``      out   16    ``clk``      cell row in bits 15:8, cell column in 7:0
+``hist_tlast``      out   1     ``clk``      last cell of a cell row
+``hist_tvalid``     out   1     ``clk``      beat valid
+``hist_tready``     in    1     ``clk``      beat taken when high with ``hist_tvalid``
+``ring_in_valid``   in    1     ``ring_clk``   flit valid
+``ring_in_data``    in    32    ``ring_clk``   flit
+``ring_out_valid``  out   1     ``ring_clk``   flit valid
+``ring_out_data``   out   32    ``ring_clk``   flit
+``scan_en``         in    1                  scan shift enable, 0 in function
+``scan_in``         in    8                  scan chain inputs
+``scan_out``        out   8                  scan chain outputs
+=================== ===== ===== ============ ==========================================
 
 All outputs come straight from flops. All inputs but the clocks, the resets
 and ``scan_en`` go only to flops. The port timing budgets are in the

@@ -18,24 +18,24 @@ design review table (Tideway-HOG design review).
 Level, clocks, modes and resets
 -------------------------------
 
-=================  ==============  ===================================================
-Item               Name            Value
-=================  ==============  ===================================================
-level              ``tideway_hog`` one flat level, four ``hog_lane`` modules
-                                   (``u_lane0`` to ``u_lane3``) in placement regions
-core clock         ``clk``         10.0 ns in mode ``func``, 40.0 ns in mode ``shift``
-ring clock         ``ring_clk``    40.0 ns in both modes, asynchronous to ``clk`` in
-                                   ``func``
-modes              ``func``,       ``shift`` holds ``scan_en`` at 1
+=================  ================  ===================================================
+Item               Name              Value
+=================  ================  ===================================================
+level              ``tideway_hog``   one flat level, four ``hog_lane`` modules
+                                     (``u_lane0`` to ``u_lane3``) in placement regions
+core clock         ``clk``           10.0 ns in mode ``func``, 40.0 ns in mode ``shift``
+ring clock         ``ring_clk``      40.0 ns in both modes, asynchronous to ``clk`` in
+                                     ``func``
+modes              ``func``,         ``shift`` holds ``scan_en`` at 1
                    ``shift``
-core reset         ``rst_n``       active low, asynchronous at the pin, synchronized
-                                   into ``clk``
-ring reset         ``ring_rst_n``  active low, asynchronous at the pin, synchronized
-                                   into ``ring_clk``
-sizing parameter   ``LANES``       4. The value 2 is accepted by the plan but not
-                                   implemented by this RTL (see Open items)
-node identity      ``NODE_ID``     parameter of the top, 6 bits, default 1
-=================  ==============  ===================================================
+core reset         ``rst_n``         active low, asynchronous at the pin, synchronized
+                                     into ``clk``
+ring reset         ``ring_rst_n``    active low, asynchronous at the pin, synchronized
+                                     into ``ring_clk``
+sizing parameter   ``LANES``         4. The value 2 is accepted by the plan but not
+                                     implemented by this RTL (see Open items)
+node identity      ``NODE_ID``       parameter of the top, 6 bits, default 1
+=================  ================  ===================================================
 
 Every flop is a plain D flop that becomes ``sdfxtp`` at scan insertion. A
 register that needs a reset takes it synchronously from its domain's reset
@@ -614,8 +614,8 @@ the supply (180 mV) takes 1.1 nF. Each cell's capacitance is its gate
 capacitance from the kit's netlists at about 8.4 fF per um2 of gate
 (``decap_12`` 56 fF, ``decap_8`` 34 fF, ``decap_6`` 24 fF, ``decap_4``
 12 fF), so 1.1 nF is about 28,000 cells and 0.32 mm2, a seventh of the free
-area. They are placed where a static analysis of the placed design finds
-the largest drop, which is where the current is densest: the readout in
+area (27,671 cells in run r13). They are placed where a static analysis of
+the placed design finds the largest drop, which is where the current is densest: the readout in
 the south gap, the lanes in the middle of the band and the bank slices
 along its edges. The remaining free sites take filler cells after routing.
 
@@ -747,8 +747,9 @@ cells                               52,993 synthesized at four lanes (run r10)
 flops                               18,322: 18,216 on ``clk`` in seven chains of
                                     2,602 or 2,603, and 106 on ``ring_clk`` in
                                     chain 7
-power at the typical corner         about 150 mW (85 mA at 1.8 V), of which macros
-                                    60 mW
+power at the typical corner         241 mW (134 mA at 1.8 V) over the workload, of
+                                    which macros 110 mW and the clock network 36 mW
+                                    (run r13). The first estimate was 150 mW
 static IR drop                      3% per rail (54 mV)
 throughput                          one beat per cycle with frames of one size back
                                     to back
@@ -765,23 +766,21 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival at the registers, from each clock port, as the
-sign-off command measured it on the routed design of run r10 (commit
-5feaf4f). Chip integration places the chip's clock edges against these
-figures, and the port budgets count from them.
+sign-off command measured it on the routed design of run r13 (commit
+b3cf12e), the layout of release 1.0. Chip integration places the chip's
+clock edges against these figures, and the port budgets count from them.
 
 ============ ========== ========== ==========
 Clock        ss 100 C   tt 25 C    ff -40 C
 ============ ========== ========== ==========
-``clk``      6.27 ns    3.43 ns    2.20 ns
-``ring_clk`` 6.48 ns    3.57 ns    2.30 ns
+``clk``      6.14 ns    3.37 ns    2.17 ns
+``ring_clk`` 6.44 ns    3.54 ns    2.29 ns
 ============ ========== ========== ==========
 
-The ``clk`` tree reaches its registers between 5.5 and 6.5 ns at ss as the
-tree builder estimated it, and the 24 SRAM clock pins between 4.3 and 4.5
-ns. The ring tree is delayed by a string of clock buffers at its root to the
-core tree's mean arrival, so that the paths between the domains in mode
-``shift``, where one tester clock drives both ports, meet hold without
-delay cells.
+The ``clk`` registers arrive between 5.70 and 6.83 ns at ss, and the 24 SRAM
+clock pins from 0.36 ns before the registers' mean to 0.27 ns after it (the
+clock check on run r13's layout). The ring tree is delayed by its string of
+clock buffers to the core tree's mean arrival (section Clock distribution).
 
 The figures for the SRAM paths rest on the macros' typical-only Liberty views
 and are estimates.

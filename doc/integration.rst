@@ -1,0 +1,429 @@
+Tideway-HOG integration notes
+=============================
+
+Tideway-HOG is handed to chip integration as one flat hardened block of
+4,460.87 x 1,274.54 um. It holds sky130_fd_sc_hd cells from the approved
+cell list and twelve OpenRAM SRAM macros, routes its signals on met1 to met4
+and brings its supplies out as horizontal straps on met5. It has two clocks
+(``clk`` and ``ring_clk``), a reset for each and two modes, function
+(``func``) and scan shift (``shift``). Its ports and registers are specified
+in the interface manual (Tideway-HOG interface, section Ports).
+
+The figures below that depend on the layout come from run r13 (commit
+b3cf12e), whose layout is release 1.0's: the release run r14 rebuilt the same
+layout from a clean checkout and compared its sign-off figures with those
+that run r13 recorded. The views in the hand-off folder are written from
+that layout.
+
+Outline and orientation
+-----------------------
+
+The block is placed unturned (R0), with its north edge facing the image
+signal processor and its south edge the classifier. Mirrored about the x
+axis it would turn the pixel pins to the classifier, and mirrored about the
+y axis it would swap the ring's input and output edges. Turned by 90 degrees
+it would set its met5 straps vertical.
+
+===================================== ==============================================
+Item                                  Value
+===================================== ==============================================
+outline                               4,460.870 x 1,274.540 um (5.69 mm2, aspect 3.50)
+origin                                south-west corner
+pixel pins (``pix_*``)                north edge, met2
+histogram pins (``hist_*``)           south edge, met2
+clocks, resets, ring input, scan      west edge, met3
+ring output (``ring_out_*``)          east edge, met3
+signal pin shape                      0.14 x 0.485 um on met2, 0.80 x 0.30 um on met3
+supply pins                           ``VDD`` and ``VSS``, straps on met5 (see Power)
+obstructions                          met1 to met4 over the whole outline, clear of
+                                      the pin shapes
+===================================== ==============================================
+
+No chip wire may cross the block on met1 to met4. met5 is left free for the
+chip's power straps alone.
+
+The position of each pin stands in the section Tideway-HOG pin positions at
+the end of this manual. That section is generated from the abstract in the
+hand-off folder by ``make pin-table``, with ``LAYOUT_RUN`` naming the run
+(for example ``LAYOUT_RUN='run r13 (commit b3cf12e)'``), and is committed
+with its generator.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the flow, and ``make check-handoff`` checks them. The abstract
+is checked against the layout and the netlist (outline, ports, edges,
+layers, supplies, obstructions), the timing models against the netlist, the
+worst slack that the views give against the sign-off report, and both
+netlists against the approved cell list. The corners are
+``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and the modes
+``func`` and ``shift``.
+
+================================== ================================== ==================================
+File                               Contents                           Made by
+================================== ================================== ==================================
+``tideway_hog.gds``                layout, with the layouts of the    the flow's GDS stage, which merges
+                                   cells and SRAMs merged in          the kit's cell and macro layouts
+``tideway_hog.v``                  netlist without physical-only      the flow's final netlist
+                                   cells, for timing and simulation
+``tideway_hog_power.v``            netlist for chip LVS with every    written from the final database,
+                                   supply pin connected to ``VDD``    without the fill cells, which hold
+                                   or ``VSS``                         no device
+``tideway_hog.lef``                abstract                           written from the final database
+``tideway_hog_CORNER.lib``         timing model in ``func``           one corner at a time from the
+                                                                      ``func`` constraints without their
+                                                                      driving cells, with the corner's
+                                                                      parasitics
+``tideway_hog_CORNER.spef``        parasitics of the routed layout    extracted with the kit's rules for
+                                                                      the corner (max, nom and min), as
+                                                                      sign-off extracts them
+``tideway_hog_MODE_CORNER.sdc``    constraints of the mode            the block's constraints, with the
+                                                                      corner's mean clock arrivals
+                                                                      written in as figures
+``restrict_cells.py``              the cell-list script               copied from the repository
+``README.rst``                     summary of the folder and its      generated with the views
+                                   arrivals
+================================== ================================== ==================================
+
+The SRAMs are the kit's macros. Block LVS treated them as the kit's black
+boxes, and chip LVS needs them treated the same way.
+
+Clocks
+------
+
+================ ============== ============== =============================================
+Clock            ``func``       ``shift``      Relation
+================ ============== ============== =============================================
+``clk``          10.0 ns        40.0 ns        core clock
+``ring_clk``     40.0 ns        40.0 ns        asynchronous to ``clk`` in ``func``. In
+                                               ``shift`` both ports carry one tester clock
+================ ============== ============== =============================================
+
+Each clock has one tree from its pin on the west edge. The insertion delay
+below is the mean clock arrival at the block's registers, measured from the
+clock port on the routed layout with the corner's parasitics. The
+``ring_clk`` tree is delayed at its root to about the mean arrival of
+``clk``. The chip must place the clock edges of the registers that face the
+block's ports at the port clock's arrival at the block's pin plus these
+figures.
+
+========================================================== ========== ========== ==========
+Figure (run r13, commit b3cf12e)                           ss 100 C   tt 25 C    ff -40 C
+========================================================== ========== ========== ==========
+``clk`` mean arrival at the registers (ns)                 6.145      3.365      2.168
+``ring_clk`` mean arrival at the registers (ns)            6.439      3.542      2.285
+``clk`` port register farthest from the mean (ns)          0.220      0.125      0.079
+``ring_clk`` port register farthest from the mean (ns)     0.206      0.116      0.055
+``clk`` pin capacitance (pF)                               0.0782     0.0777     0.0719
+``ring_clk`` pin capacitance (pF)                          0.1565     0.1514     0.1385
+========================================================== ========== ========== ==========
+
+The arrivals and the port register figures come from the sign-off command's
+clock check, the pin capacitances from the hand-off timing models. The
+spread of the port registers and the 5% derate on the tree are charged to
+the block's share of each port path, so the chip does not count them.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port's budget is the block's share of the cycle, counted from the mean
+clock arrival of the corner being timed. The rest of the cycle belongs to
+the chip. The data ports are registered at the edge of the block, and no
+port path passes through an SRAM.
+
+=============== ========= ============ ========== ========== ==========================================
+Interface       Mode      Clock        Block (ns) Chip (ns)  Ports
+=============== ========= ============ ========== ========== ==========================================
+pixels          ``func``  ``clk``      4.0        6.0        ``pix_tdata``, ``pix_tvalid``,
+                                                             ``pix_tuser``, ``pix_tlast`` (in),
+                                                             ``pix_tready`` (out)
+histograms      ``func``  ``clk``      4.5        5.5        ``hist_tdata``, ``hist_tuser``,
+                                                             ``hist_tlast``, ``hist_tvalid`` (out),
+                                                             ``hist_tready`` (in)
+ring            both      ``ring_clk`` 20.0       20.0       ``ring_in_*``, ``ring_out_*``
+scan 0 to 6     ``func``  ``clk``      4.0        6.0        ``scan_in[6:0]``, ``scan_out[6:0]``
+scan 7          ``func``  ``ring_clk`` 20.0       20.0       ``scan_in[7]``, ``scan_out[7]``
+shift           ``shift`` ``clk``      20.0       20.0       every data port but the ring's
+=============== ========= ============ ========== ========== ==========================================
+
+With A the mean arrival of the port's clock at the corner, T the period and B
+the block's share, the constraints set the external delays as follows.
+
+========= ================= ==========
+Delay     Maximum           Minimum
+========= ================= ==========
+input     A + T - B         A
+output    T - B - A         -A
+========= ================= ==========
+
+The far side is thus taken to be a register clocked at the block's mean
+arrival. A chip register placed there has T - B for its clock-to-output and
+wire up to an input pin, or for its wire and setup from an output pin. For
+example the pixel inputs at ss take a maximum input delay of
+6.145 + 10.0 - 4.0 = 12.145 ns. The minimum delays leave no margin beyond the
+mean, so hold at the ports rests on the chip's clock-to-output and wire
+delays. Run r13 met hold at ff by 0.067 ns on its worst path, so a
+chip register that launches these inputs must not see its edge earlier than
+the mean arrival by more than its shortest clock-to-output and wire delay.
+
+The block's constraints compute A when they are read, and it is 0 before
+the trees are built. In the hand-off SDC files A is written as a figure for
+each corner (``core_arrival`` and ``ring_arrival``), the clocks are
+propagated, and the files need nothing but a timer. The ``func`` and
+``shift`` files of one corner hold the same figures.
+
+The constraints also assume the port conditions below. A chip that drives or
+loads the ports differently must time them again with its own conditions.
+
+============================================ ===============================================
+Ports                                        Assumed
+============================================ ===============================================
+``clk``, ``ring_clk``                        driven by ``sky130_fd_sc_hd__clkbuf_8``
+other inputs                                 driven by ``sky130_fd_sc_hd__buf_2``
+``pix_tready``, ``hist_*``, ``scan_out``     10 fF load
+``ring_out_*``                               20 fF load
+============================================ ===============================================
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the first stage
+of their synchronizers. The constraints bound them to one core cycle inside
+the block and leave hold unchecked. The timing models still carry a setup arc
+from each to its clock, which chip timing can set aside because the pins are
+asynchronous. ``scan_en`` is held constant
+in each mode and is not timed.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each reaches its
+domain through a two-flop synchronizer, and the registers take the
+synchronized reset synchronously. A reset acts only on edges of its
+domain's clock, so that clock must run while the pin is low. Neither reset
+needs the other clock to run.
+
+============================= =============================== ===============================
+Figure                        ``rst_n``                       ``ring_rst_n``
+============================= =============================== ===============================
+domain                        core (``clk``)                  ring node (``ring_clk``)
+minimum time low at the pin   4 cycles of ``clk`` (40 ns)     4 cycles of ``ring_clk``
+                                                              (160 ns)
+ports held idle               ``pix_tready`` and              ``ring_out_valid`` low,
+                              ``hist_tvalid`` low             arriving flits dropped
+first transfer after release  a pixel beat once both slots    a flit in the first cycle
+                              are swept and the first         after the synchronized reset
+                              configuration word has arrived  ends
+============================= =============================== ===============================
+
+The minimum lengths are those of the Tideway-HOG specification, section
+Minimum reset length. The cycle by cycle behaviour at the ports is given in
+the Tideway-HOG interface, section Resets.
+
+After a core reset the two slots are swept over their 256 words, so
+``pix_tready`` stays low for at least 256 cycles of ``clk``. It also stays
+low until a configuration word has crossed from the ring. The core therefore
+starts only while ``ring_clk`` runs and the ring node is out of reset.
+
+A reset of one domain alone leaves the other running.
+
+============================= =============================== ===============================
+Reset alone                   Pixel and histogram ports       Ring ports
+============================= =============================== ===============================
+``rst_n``                     Beats and cells in flight are   Flits pass as before. The
+                              lost, and ``hist_tvalid`` can   registers keep their values,
+                              fall without a handshake. Beats and status reads return the
+                              before the next ``pix_tuser``   last word that crossed before
+                              are taken and dropped           the reset until the core
+                                                              resumes. The frame count
+                                                              restarts at 0
+``ring_rst_n``                The frame in progress           No flit leaves while the reset
+                              completes. The next frame is    lasts, including flits for other
+                              taken and dropped, because the  nodes. Afterwards the registers
+                              reset values (enable 0) cross   hold their reset values, busy
+                              to the core, until software     and the frame count read 0
+                              writes the registers again      until a status word arrives,
+                                                              and status events in the
+                                                              crossing may be lost
+============================= =============================== ===============================
+
+Scan
+----
+
+Every flop is ``sdfxtp`` with its scan enable on ``scan_en``, and the clock
+gates have their test enable on ``scan_en`` too. ``scan_en`` is 0 in
+function and 1 in shift. In shift both clock ports carry one tester clock at
+25 MHz (40 ns), and each chain shifts from ``scan_in[i]`` to
+``scan_out[i]``. No lockup latch is approved, so no chain crosses between
+the clocks. The ``ring_clk`` flops form chain 7 alone, and ``ring_clk`` must
+carry the tester clock in shift for that chain to move.
+
+================ ============== =============== ================ ==========================
+Chain            Clock          Input           Output           Flops (run r13, b3cf12e)
+================ ============== =============== ================ ==========================
+0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,602
+1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,602
+2                ``clk``        ``scan_in[2]``  ``scan_out[2]``  2,602
+3                ``clk``        ``scan_in[3]``  ``scan_out[3]``  2,603
+4                ``clk``        ``scan_in[4]``  ``scan_out[4]``  2,602
+5                ``clk``        ``scan_in[5]``  ``scan_out[5]``  2,602
+6                ``clk``        ``scan_in[6]``  ``scan_out[6]``  2,603
+7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106
+================ ============== =============== ================ ==========================
+
+The lengths are the stitching's report of run r13. Counted along the scan
+path of the routed netlist of run r10, which has the same placement, each
+chain holds an even number of inverters, so no chain inverts its data. Every chain ends on a flop that the reset sets, so no scan
+output is unknown after a reset.
+
+In shift the data ports have half the tester cycle on each side, and the
+scan ports of all eight chains are timed against ``clk``. The constraints
+take both clock pins to see the tester's edge at the same time. How much
+skew between the two pins the shift tolerates was not measured. Only
+function and shift are constrained, and no capture mode has been timed.
+``scan_en`` reaches the scan flops and clock gates through a buffer tree
+whose delay is not constrained, so the tester must let it settle before the
+next clock edge.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid is described
+in the Tideway-HOG specification, section Power. The met5 straps of that
+grid are the block's supply pins. They run horizontally over the whole
+block, macros included, and ``VSS`` and ``VDD`` alternate 13.6 um apart with
+``VSS`` lowest and highest. Their count, width, pitch and first and last
+positions are given in the supply table of the section Tideway-HOG pin
+positions.
+
+The chip's met5 straps must land on these straps, at the same positions and
+on the same net. met5 is the top routing layer, so the straps can be fed
+only through met5, from their ends or through wider met5 that the chip draws
+over them, which the abstract allows because it obstructs nothing on met5.
+The straps run from 4.14 um inside the west edge to 4.39 um inside the east
+edge, so a chip strap that feeds one from its end must reach into the
+outline to meet it.
+
+=========================================== ============ ============ ============
+Figure (run r13, commit b3cf12e)            ss 100 C     tt 25 C      ff -40 C
+=========================================== ============ ============ ============
+supply (V)                                  1.60         1.80         1.95
+power over the workload (mW)                not measured 241.1        not measured
+of which SRAM macros (mW)                   not measured 109.8        not measured
+of which clock network (mW)                 not measured 36.0         not measured
+of which leakage (mW)                       not measured 0.13         not measured
+supply current (mA)                         not measured 133.9        not measured
+=========================================== ============ ============ ============
+
+The power was measured by the sign-off command at tt only, on the testbench's
+workload (frames of one size back to back at one beat per cycle) in mode
+``func``. The current at tt is computed from that power at 1.8 V. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The macro power takes the macros' typical Liberty views plus the
+5 mW per macro that the block's sign-off limits add for IR analysis, and is
+an estimate. The measured power is well above the plan's first estimate
+of about 150 mW (85 mA).
+
+The static IR drop limit is 3% per rail (54 mV), shared between the block and
+the chip, whose drops add.
+
+========== ================ ================ ==================================== ================
+Rail       Block drop (mV)  Block drop (%)   Worst place (um)                     Left to the chip
+========== ================ ================ ==================================== ================
+``VDD``    0.916            0.051            ``u_linebuf.u_lb1.u_macro``          53.1 mV (2.949%)
+                                             (2332.5, 1021.0)
+``VSS``    0.794            0.044            ``u_slot_b.u_bank1.u_sram.u_macro``  53.2 mV (2.956%)
+                                             (865.5, 251.3)
+========== ================ ================ ==================================== ================
+
+These are run r13's figures, static, at tt and the workload's power. The
+analysis held the met5 straps ideal over their whole length, so the block's
+drop runs from the met5 straps down to the cells and macros, and the drop
+along the straps belongs to the chip's share. That drop has not been
+analysed. As an estimate, a strap is 4,452 um long, or 2,783 squares of the
+kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 133.9 mA spread
+evenly over the 46 ``VDD`` straps (2.9 mA each), a strap fed at both ends
+drops about 29 mV at its middle, and one fed at a single end about 115 mV.
+Straps fed only at their ends would therefore take more than half of the
+chip's share.
+
+Cell list
+---------
+
+The chip qualifies on part of sky130_fd_sc_hd only. ``restrict_cells.py``
+derives the approved views from an installed sky130A kit by removal only, so
+the kit's decks, layouts and models apply unchanged. It needs Python 3.8
+or later and is run with the kit's root and an output folder.
+
+::
+
+    python3 restrict_cells.py --pdk-root $PDK_ROOT --out views
+
+It reads the kit's sky130_fd_sc_hd Liberty at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 and its cell LEF, and writes into the output folder:
+
+* the three Liberty files under the kit's names, less the excluded cells
+* ``sky130_fd_sc_hd_restricted.lef``, the kit's LEF less the excluded macros
+* ``approved_cells.txt``, one cell a line
+* ``excluded_cells.txt``, each excluded cell with the reasons for it
+
+A cell is removed when any of the rules below applies. On the installed kit
+the script keeps 278 cells and removes 159, each counted here under the
+first rule that removes it.
+
+============== =============================================================
+Cells removed  Rule
+============== =============================================================
+34             lpflow cells
+3              four-input muxes (``mux4``)
+82             five or more inputs
+8              drive strength above 8, judged only on cells with an output
+               because the number of a decap or fill cell is its width
+17             latches
+3              clock gates without a test enable (``dlclkp``)
+12             delay cells other than ``dlygate4sd1_1`` and ``dlygate4sd2_1``
+============== =============================================================
+
+The only latch kept is the clock gate with a test enable (``sdlclkp``).
+``dlclkp`` is removed as well, because the registers behind it would stop
+shifting whenever its functional enable is low. The script stops with an
+error when a cell is judged differently at two corners, when the corners
+hold different cells, when the LEF finds a reason that Liberty does not, when
+a Liberty cell has no LEF macro, or when an output is anything but the kit's
+file less the excluded cells. Both hand-off netlists hold only approved
+cells and the SRAMs.
+
+SRAM estimates
+--------------
+
+The SRAM macros have Liberty views at the typical corner only. The following
+rest on them and are estimates:
+
+* the timing of the paths into and out of the macros at ss and ff, where the
+  constraints derate the typical delays by 10% each way
+* the macro delays at the clock pins, whose slew lies far above the 0.04 ns
+  to which the views are characterized
+* the setup and hold of the address and mask pins, whose slew is held to
+  the design's limit of 0.75 ns instead of the macro's 0.04 ns, because their
+  tables are flat across the characterized range
+* the macro power, the total power and the supply current in Power, and the
+  IR drop computed from them
+
+No port path passes through a macro, so the port budgets, the insertion
+delays and the hand-off timing models do not rest on these views.
+
+Open items
+----------
+
+* Power and supply current were measured at tt only. Neither has been
+  measured at ss or ff.
+* The drop along the met5 straps has not been analysed, and the estimate in
+  Power assumes evenly spread current.
+* The timing models leave out the exceptions that name ``-to`` or
+  ``-through`` points, so they can be tight on the reset and crossing
+  paths. The hand-off netlist with its SPEF and SDC gives sign-off's WNS.
+* In ``shift`` the ports of chain 7 are timed against ``clk``, whose mean
+  arrival lies 0.21 ns from ``ring_clk``'s at ss.
+* The skew that the shift tolerates between the two clock pins was not
+  measured, and no capture mode was timed.
+* ``LANES`` = 2 is not implemented. The block is delivered at four lanes.
+
+.. include:: integration_pins.rst
