@@ -2,8 +2,7 @@ r11 clock trunk trial
 =====================
 
 The plan's clock structure was tried on the placement of run r10 (commit
-5feaf4f's placement, rebuilt unchanged at commit 7cb6b3c), at the clock-tree
-stage, against the tree that the tree builder grows from the pin. The
+5feaf4f), with the constraints of commit 7cb6b3c, at the clock-tree stage, against the tree that the tree builder grows from the pin. The
 distribution and its variants are in commit 05ea2c6 (``flow/clock_tree.tcl``
 and the switches in ``flow/back.mk``). None was kept.
 

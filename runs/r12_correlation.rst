@@ -5,7 +5,9 @@ The first layout with the constraints and flow of commit b78d7f4: the tree
 from the pin with its slowest leaves driven harder, 1.1 nF of decap cells
 before detailed routing, the routed stages extracting in OpenROAD as
 sign-off does, and the constraints read again on every new set of
-parasitics. The placement is run r10's, rebuilt unchanged. The flow ran from
+parasitics. The placement is run r10's. Run r13 later rebuilt the whole design
+from a clean checkout and came to exactly the figures of the working build
+of its commit, so the placement rebuilds unchanged. The flow ran from
 the clock tree to the final views in 15 min 30 s on 8 threads, and the
 sign-off command was run on the result with ``--only
 slack,clocks,electrical,sdc,constrained,exceptions,antenna,placement``.
