@@ -135,4 +135,13 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 139,481 instances with 27,671 decap cells, 60.6% utilization
+   * - r14 release 1.0: SIGNOFF PASS, record compared
+     - 54d5a5e
+     - sign-off, PASS, figures compared
+     - +0.233
+     - 0
+     - +0.067
+     - none
+     - 0 (router, KLayout deck)
+     - as r13
 
