@@ -11,9 +11,9 @@ to the approved cell list, with twelve OpenRAM macros.
 
 ![Routed layout: slot A banks and the line buffers in the north row, slot B banks in the south row, lanes, crossbar and readout in the band and the south gap](runs/layout.png)
 
-The picture is the routed design of release 1.0 (run r14, commit
-54d5a5e), without the power grid. The clock nets alone are in
-runs/clock_tree.png.
+The picture is the routed design of run r13 (commit b3cf12e), the layout
+that run r14 rebuilt for release 1.0, without the power grid. The clock nets
+alone are in runs/clock_tree.png.
 
 ## Release 1.0
 
@@ -22,8 +22,7 @@ Release 1.0 is commit 54d5a5e. `make signoff` on a clean checkout of it
 with **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
 not applicable), with runs/signoff.csv compared against the figures that run
 r13 recorded on the release candidate (commit b3cf12e): 17 of 17 figures
-came out again. Every project
-check passed in the same run: the cell list on every checkpoint, the
+came out again. Every project check passed in the same run: the cell list on every checkpoint, the
 floorplan, the clock check, the scan shift, the four-state simulation, the
 equivalence proof, and `make handoff` with `make check-handoff`. Only
 records and documents changed after the release commit.
