@@ -43,7 +43,7 @@ the integration notes (doc/integration.rst):
 
 ## Status
 
-Release 1.0 is **signed off**. The pending list (signoff/pending) is empty.
+Release 1.0 is **signed off**. The list of open items (tb/pending) is empty.
 Figures come from run r13 on a clean checkout of commit b3cf12e, whose
 layout run r14 rebuilt from the release commit with the same sign-off
 figures; the records are in runs/.
