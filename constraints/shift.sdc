@@ -44,17 +44,28 @@ if {![info exists ::sdc_scene]} {
 set core_arrival [mean_clock_arrival clk $::sdc_scene]
 set ring_arrival [mean_clock_arrival ring_clk $::sdc_scene]
 
+# scan ports
+# Chains 0 to 6 hold clk flops and chain 7 the ring_clk flops, so each chain's ports are timed on its own clock.
+set core_scan_inputs {}
+set core_scan_outputs {}
+foreach chain {0 1 2 3 4 5 6} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_inputs [get_ports {scan_in[7]}]
+set ring_scan_outputs [get_ports {scan_out[7]}]
+
 # core ports, half the tester cycle on each side
-set core_inputs [get_ports {pix_tdata* pix_tvalid pix_tuser pix_tlast hist_tready scan_in*}]
-set core_outputs [get_ports {pix_tready hist_tdata* hist_tuser* hist_tlast hist_tvalid scan_out*}]
+set core_inputs [concat [get_ports {pix_tdata* pix_tvalid pix_tuser pix_tlast hist_tready}] $core_scan_inputs]
+set core_outputs [concat [get_ports {pix_tready hist_tdata* hist_tuser* hist_tlast hist_tvalid}] $core_scan_outputs]
 set_input_delay -clock clk -max [expr {$core_arrival + $tester_period / 2}] $core_inputs
 set_input_delay -clock clk -min $core_arrival $core_inputs
 set_output_delay -clock clk -max [expr {$tester_period / 2 - $core_arrival}] $core_outputs
 set_output_delay -clock clk -min [expr {-$core_arrival}] $core_outputs
 
 # configuration ring, half the tester cycle on each side
-set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set ring_inputs [concat [get_ports {ring_in_valid ring_in_data*}] $ring_scan_inputs]
+set ring_outputs [concat [get_ports {ring_out_valid ring_out_data*}] $ring_scan_outputs]
 set_input_delay -clock ring_clk -max [expr {$ring_arrival + $tester_period / 2}] $ring_inputs
 set_input_delay -clock ring_clk -min $ring_arrival $ring_inputs
 set_output_delay -clock ring_clk -max [expr {$tester_period / 2 - $ring_arrival}] $ring_outputs
