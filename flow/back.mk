@@ -90,46 +90,61 @@ CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 ECO_DIR := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
-BACK_SCRIPTS := flow/load.tcl flow/corners.tcl flow/extract.tcl $(BACK_HOOKS) flow/back.mk $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+BACK_SCRIPTS := flow/load.tcl flow/corners.tcl flow/extract.tcl $(PNR_HOOKS) $(BACK_HOOKS) $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+
+# Every back-end stage is keyed on the settings of the stages before it and on every setting that this file
+# exports. The names are read from the export lines, so that a setting added to one needs no second list.
+BACK_SETTINGS := $(filter-out EXTRACT_THREADS,$(shell sed -n 's/^export //p' flow/back.mk))
+BACK_KEYED := $(PLACE_KEYED) $(BACK_SETTINGS)
+
+# flow/clock_tree.tcl is sourced by flow/cts.tcl where it exists
+CTS_SCRIPTS := flow/cts.tcl $(wildcard flow/clock_tree.tcl)
 
 .PHONY: cts global_route route eco finish gds
 
 cts: $(CTS_DIR)/cts.odb
 
-$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb flow/cts.tcl $(BACK_SCRIPTS)
+$(CTS_DIR)/cts.odb: $(PLACE_DIR)/place.odb \
+  $$(call stage_key,cts,$(CTS_SCRIPTS) $(BACK_SCRIPTS),$(BACK_KEYED))
 	mkdir -p $(CTS_DIR)
 	STAGE_DIR=$(CTS_DIR) INPUT_DB=$< $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 global_route: $(ROUTE_DIR)/global_route.odb
 
-$(ROUTE_DIR)/global_route.odb: $(CTS_DIR)/cts.odb flow/global_route.tcl $(BACK_SCRIPTS)
+$(ROUTE_DIR)/global_route.odb: $(CTS_DIR)/cts.odb \
+  $$(call stage_key,global_route,flow/global_route.tcl $(BACK_SCRIPTS),$(BACK_KEYED))
 	mkdir -p $(ROUTE_DIR)
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$< $(PNR) flow/global_route.tcl 2>&1 | tee $(ROUTE_DIR)/global_route.log; test $${PIPESTATUS[0]} -eq 0
 
 route: $(ROUTE_DIR)/route.odb
 
-$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/global_route.odb flow/detail_route.tcl $(BACK_SCRIPTS)
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/global_route.odb \
+  $$(call stage_key,route,flow/detail_route.tcl $(BACK_SCRIPTS),$(BACK_KEYED))
 	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$< $(PNR) flow/detail_route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 eco: $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb flow/eco.tcl flow/antenna_check.tcl $(BACK_SCRIPTS)
+$(ECO_DIR)/eco.odb: $(ROUTE_DIR)/route.odb \
+  $$(call stage_key,eco,flow/eco.tcl flow/antenna_check.tcl $(BACK_SCRIPTS),$(BACK_KEYED))
 	mkdir -p $(ECO_DIR)
 	STAGE_DIR=$(ECO_DIR) INPUT_DB=$< $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 finish: $(FINAL_DIR)/tideway_hog.odb
 
-$(FINAL_DIR)/tideway_hog.odb: $(ECO_DIR)/eco.odb flow/finish.tcl flow/load.tcl flow/back.mk
+$(FINAL_DIR)/tideway_hog.odb: $(ECO_DIR)/eco.odb \
+  $$(call stage_key,finish,flow/finish.tcl flow/load.tcl $(PNR_HOOKS),$(BACK_KEYED))
 	mkdir -p $(FINAL_DIR)
 	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$< $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 gds: $(FINAL_DIR)/tideway_hog.gds $(FINAL_DIR)/layout.png
 
-$(FINAL_DIR)/tideway_hog.gds: $(FINAL_DIR)/tideway_hog.odb flow/gds.py
+$(FINAL_DIR)/tideway_hog.gds: $(FINAL_DIR)/tideway_hog.odb \
+  $$(call stage_key,gds,flow/gds.py,GDS_TECH FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS CELL_GDS MACRO_GDS)
 	python3 flow/gds.py --def $(FINAL_DIR)/tideway_hog.def --tech $(GDS_TECH) --top tideway_hog --out $@ \
 	  $(addprefix --lef ,$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) \
 	  2>&1 | tee $(FINAL_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FINAL_DIR)/layout.png: $(FINAL_DIR)/tideway_hog.odb flow/final_image.tcl
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/tideway_hog.odb \
+  $$(call stage_key,final_image,flow/final_image.tcl,IMAGE_TOOL IMAGE_WIDTH FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	IMAGE_DEF=$(FINAL_DIR)/tideway_hog.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/final_image.tcl 2>&1 | tail -5
 	test -s $@

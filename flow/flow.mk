@@ -49,12 +49,20 @@ PLACE_DENSITY ?= 0.62
 PLACE_ROUTABILITY ?= 0
 PLACE_PADDING ?= 1
 
-export FLOW_NETLIST FLOW_SDC FLOW_TECH_LEF FLOW_RC_TCL FLOW_CELL_LEF FLOW_MACRO_LEFS FLOW_SLOW_LIBS
-export FLOW_THREADS PNR_HOOKS
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN EDGE_CHANNEL MACRO_CHANNEL SOUTH_GAP MACRO_HALO GCELL_PITCH GCELL_OFFSET
-export LANE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS PIN_HOR_LAYER PIN_VER_LAYER
-export SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCKS SCAN_RESETS SCAN_RESET_CYCLES
-export PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING
+# settings by stage
+FLOW_SETTINGS := PNR_HOOKS FLOW_NETLIST FLOW_SDC FLOW_TECH_LEF FLOW_RC_TCL FLOW_CELL_LEF FLOW_MACRO_LEFS FLOW_SLOW_LIBS
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN EDGE_CHANNEL MACRO_CHANNEL SOUTH_GAP MACRO_HALO GCELL_PITCH \
+  GCELL_OFFSET LANE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS PIN_HOR_LAYER PIN_VER_LAYER
+SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCKS SCAN_RESETS SCAN_RESET_CYCLES
+PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING
+
+export FLOW_THREADS $(FLOW_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
+
+# A stage is keyed on the settings of its own group and of the groups before it. The thread count
+# is not keyed, so a run with fewer threads keeps the stages that it finds.
+FLOORPLAN_KEYED := PNR $(FLOW_SETTINGS) $(FLOORPLAN_SETTINGS)
+SCAN_KEYED := $(FLOORPLAN_KEYED) $(SCAN_SETTINGS)
+PLACE_KEYED := $(SCAN_KEYED) $(PLACE_SETTINGS)
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
@@ -69,19 +77,22 @@ scan: $(SCAN_DIR)/scan.odb
 place: $(PLACE_DIR)/place.odb $(PLACE_DIR)/layout.png
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOW_NETLIST) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(FLOW_SLOW_LIBS) \
-  $(FLOORPLAN_SCRIPTS) $(PNR_HOOKS) flow/flow.mk
+  $$(call stage_key,floorplan,$(FLOORPLAN_SCRIPTS) $(PNR_HOOKS),$(FLOORPLAN_KEYED))
 	mkdir -p $(FLOORPLAN_DIR)
 	STAGE_DIR=$(FLOORPLAN_DIR) $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(SCAN_DIR)/scan.odb: $(FLOORPLAN_DIR)/floorplan.odb flow/scan.tcl
+$(SCAN_DIR)/scan.odb: $(FLOORPLAN_DIR)/floorplan.odb \
+  $$(call stage_key,scan,flow/load.tcl flow/scan.tcl $(PNR_HOOKS),$(SCAN_KEYED))
 	mkdir -p $(SCAN_DIR)
 	STAGE_DIR=$(SCAN_DIR) INPUT_DB=$< $(PNR) flow/scan.tcl 2>&1 | tee $(SCAN_DIR)/scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PLACE_DIR)/place.odb: $(SCAN_DIR)/scan.odb flow/place.tcl flow/stitch.tcl flow/pins.tcl $(FLOW_SDC)
+$(PLACE_DIR)/place.odb: $(SCAN_DIR)/scan.odb \
+  $$(call stage_key,place,flow/load.tcl flow/place.tcl flow/stitch.tcl flow/pins.tcl $(PNR_HOOKS) $(FLOW_SDC),$(PLACE_KEYED))
 	mkdir -p $(PLACE_DIR)
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$< $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PLACE_DIR)/layout.png: $(PLACE_DIR)/place.odb flow/image.tcl
+$(PLACE_DIR)/layout.png: $(PLACE_DIR)/place.odb \
+  $$(call stage_key,place_image,flow/image.tcl,IMAGE_TOOL FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	IMAGE_DEF=$(PLACE_DIR)/place.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/image.tcl 2>&1 | tail -5
 	test -s $@
 

@@ -38,8 +38,10 @@ HANDOFF_CLOCK_PORTS ?= clk ring_clk
 SIGNOFF_REPORT ?= $(BUILD)/signoff/tideway_hog/report.json
 HANDOFF_WNS_TOLERANCE ?= 0.010
 
-export HANDOFF_THREADS HANDOFF_LVS_OMITTED_CELLS HANDOFF_OBSTRUCTION_LAYERS HANDOFF_SUPPLY_LAYER
-export HANDOFF_NORTH_PORTS HANDOFF_SOUTH_PORTS HANDOFF_WEST_PORTS HANDOFF_EAST_PORTS
+# every exported setting but the thread count is keyed
+HANDOFF_SETTINGS := HANDOFF_LVS_OMITTED_CELLS HANDOFF_OBSTRUCTION_LAYERS HANDOFF_SUPPLY_LAYER \
+  HANDOFF_NORTH_PORTS HANDOFF_SOUTH_PORTS HANDOFF_WEST_PORTS HANDOFF_EAST_PORTS
+export HANDOFF_THREADS $(HANDOFF_SETTINGS)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, tideway_hog.gds tideway_hog.v tideway_hog_power.v tideway_hog.lef \
   restrict_cells.py README.rst) \
@@ -60,30 +62,34 @@ $(HANDOFF_DIR)/tideway_hog.v: $(FINAL_DIR)/tideway_hog.odb
 	mkdir -p $(@D)
 	cp $(FINAL_DIR)/tideway_hog.v $@
 
-$(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog_power.v &: $(FINAL_DIR)/tideway_hog.odb flow/handoff_views.tcl
+$(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog_power.v &: $(FINAL_DIR)/tideway_hog.odb \
+  $$(call stage_key,handoff_views,flow/handoff_views.tcl,PNR $(HANDOFF_SETTINGS))
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_INPUT_DB=$< HANDOFF_LEF=$(HANDOFF_DIR)/tideway_hog.lef HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/tideway_hog_power.v \
 	  $(PNR) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	grep '^abstract:' $(HANDOFF_WORK)/views.log
 
-$(HANDOFF_DIR)/restrict_cells.py: scripts/restrict_cells.py
+$(HANDOFF_DIR)/restrict_cells.py: $$(call stage_key,handoff_restrict_cells,scripts/restrict_cells.py,)
 	mkdir -p $(@D)
-	cp $< $@
+	cp scripts/restrict_cells.py $@
 
-$(HANDOFF_DIR)/README.rst: flow/handoff_readme.py $(filter-out $(HANDOFF_DIR)/README.rst,$(HANDOFF_VIEWS))
+$(HANDOFF_DIR)/README.rst: $(filter-out $(HANDOFF_DIR)/README.rst,$(HANDOFF_VIEWS)) \
+  $$(call stage_key,handoff_readme,flow/handoff_readme.py,HANDOFF_MODES HANDOFF_CORNERS $(HANDOFF_CORNERS:%=HANDOFF_RULES_%))
 	python3 flow/handoff_readme.py --folder $(HANDOFF_DIR) --arrivals $(HANDOFF_WORK) $(HANDOFF_MODES:%=--mode %) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(notdir $(HANDOFF_RULES_$(corner))))
 
 # Parasitics and clock arrivals come from OpenROAD, which sign-off runs. On the layout of run r10 the router's
 # own extraction gave 6% more wire capacitance at the max rules, and its timer read setup 32 ps apart on the
 # same parasitics. OpenROAD takes the layout as DEF, not as the router's database.
-$(HANDOFF_WORK)/layout.odb: $(FINAL_DIR)/tideway_hog.odb flow/handoff_layout.tcl
+$(HANDOFF_WORK)/layout.odb: $(FINAL_DIR)/tideway_hog.odb \
+  $$(call stage_key,handoff_layout,flow/handoff_layout.tcl,FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	mkdir -p $(@D)
 	HANDOFF_DEF=$(FINAL_DIR)/tideway_hog.def HANDOFF_LAYOUT_DB=$@ \
 	  openroad -exit -no_init flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 
 # parasitics, extracted as the flow's routed stages extract them
-$(HANDOFF_DIR)/tideway_hog_%.spef: $(FINAL_DIR)/tideway_hog.odb flow/extract.tcl
+$(HANDOFF_DIR)/tideway_hog_%.spef: $(FINAL_DIR)/tideway_hog.odb \
+  $$(call stage_key,handoff_spef_$$*,flow/extract.tcl,HANDOFF_RULES_$$* KIT_TECH_LEF FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	EXTRACT_DEF=$(FINAL_DIR)/tideway_hog.def EXTRACT_RULES=$(HANDOFF_RULES_$*) EXTRACT_SPEF=$@ EXTRACT_THREADS=$(HANDOFF_THREADS) \
 	  openroad -exit -no_init flow/extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 \
@@ -92,14 +98,15 @@ $(HANDOFF_DIR)/tideway_hog_%.spef: $(FINAL_DIR)/tideway_hog.odb flow/extract.tcl
 
 # mean clock arrivals and constraints, one mode and corner at a time
 define handoff_constraints
-$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF_WORK)/layout.odb $(HANDOFF_DIR)/tideway_hog_$(2).spef $(HANDOFF_SDC_$(1)) \
-  flow/handoff_arrival.tcl
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(HANDOFF_WORK)/layout.odb $(HANDOFF_DIR)/tideway_hog_$(2).spef \
+  $$$$(call stage_key,handoff_arrival_$(1)_$(2),flow/handoff_arrival.tcl $(HANDOFF_SDC_$(1)),HANDOFF_LIBS_$(2))
 	HANDOFF_LAYOUT_DB=$(HANDOFF_WORK)/layout.odb HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$(2).spef \
 	  HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_ARRIVAL=$$@ openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff_arrival.tcl \
 	  > $(HANDOFF_WORK)/arrival_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/arrival_$(1)_$(2).log; exit 1; }
 	cat $$@
 
-$(HANDOFF_DIR)/tideway_hog_$(1)_$(2).sdc: $(HANDOFF_WORK)/arrival_$(1)_$(2).txt $(HANDOFF_SDC_$(1)) scripts/handoff_sdc.py
+$(HANDOFF_DIR)/tideway_hog_$(1)_$(2).sdc: $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
+  $$$$(call stage_key,handoff_sdc_$(1)_$(2),scripts/handoff_sdc.py $(HANDOFF_SDC_$(1)),)
 	python3 scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_$(1)) --arrivals $(HANDOFF_WORK)/arrival_$(1)_$(2).txt \
 	  --mode $(1) --corner $(2) --out $$@
 endef
@@ -109,15 +116,15 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # Each corner is written in a session of its own from constraints without driving cells, because a driving
 # cell on the clock port would be counted into every arc and several corners in one session would give
 # every model the slow corner's clock-to-output.
-$(HANDOFF_WORK)/liberty_%.sdc: $(HANDOFF_WORK)/arrival_$(HANDOFF_LIBERTY_MODE)_%.txt $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)) \
-  scripts/handoff_sdc.py
+$(HANDOFF_WORK)/liberty_%.sdc: $(HANDOFF_WORK)/arrival_$(HANDOFF_LIBERTY_MODE)_%.txt \
+  $$(call stage_key,handoff_liberty_sdc_$$*,scripts/handoff_sdc.py $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)),HANDOFF_LIBERTY_MODE)
 	python3 scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)) --arrivals $< \
 	  --mode $(HANDOFF_LIBERTY_MODE) --corner $* --no-driving-cells --out $@
 
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/liberty_%.sdc)
 
 $(HANDOFF_DIR)/tideway_hog_%.lib: $(FINAL_DIR)/tideway_hog.odb $(HANDOFF_DIR)/tideway_hog_%.spef $(HANDOFF_WORK)/liberty_%.sdc \
-  flow/handoff_liberty.tcl
+  $$(call stage_key,handoff_liberty_$$*,flow/handoff_liberty.tcl,PNR HANDOFF_LIBS_$$*)
 	HANDOFF_INPUT_DB=$< HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
 	  HANDOFF_LIBERTY_SDC=$(HANDOFF_WORK)/liberty_$*.sdc HANDOFF_LIBRARY=tideway_hog_$* HANDOFF_LIBERTY=$@ \
 	  $(PNR) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
@@ -147,7 +154,7 @@ check-handoff-liberty: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib) $(H
 
 # Each corner is timed in a session of its own, from the hand-off views alone.
 $(HANDOFF_CHECK_DIR)/timing_%.txt: $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_%.spef \
-  $(HANDOFF_DIR)/tideway_hog_func_%.sdc scripts/check_handoff_timing.tcl
+  $(HANDOFF_DIR)/tideway_hog_func_%.sdc $$(call stage_key,handoff_timing_$$*,scripts/check_handoff_timing.tcl,STA HANDOFF_LIBS_$$*)
 	mkdir -p $(@D)
 	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$(HANDOFF_DIR)/tideway_hog.v CHECK_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
 	  CHECK_SDC=$(HANDOFF_DIR)/tideway_hog_func_$*.sdc CHECK_RESULT=$@ \

@@ -29,7 +29,8 @@ scan_verdict = grep -E '^(PASS|FAIL|scan shift|xcheck)' $(1); grep -q '^$(2): [0
 
 .PHONY: scan-shift scan-shift-fault xcheck xcheck-fault
 
-$(SCAN_NETLIST): $(SCAN_LAYOUT_DB) scripts/scan_shift.tcl
+$(SCAN_NETLIST): $(SCAN_LAYOUT_DB) \
+  $$(call stage_key,scan_netlist,scripts/scan_shift.tcl,SCAN_LAYOUT_DEF SCAN_PHYSICAL_CELLS FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	mkdir -p $(@D)
 	NETLIST_DEF=$(SCAN_LAYOUT_DEF) NETLIST_FILE=$@ NETLIST_PHYSICAL_CELLS="$(SCAN_PHYSICAL_CELLS)" \
 	  openroad -exit -no_init scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }

@@ -15,10 +15,10 @@ SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
 
 views: $(CELL_LIBS) $(CELL_LEF) $(APPROVED_CELLS) $(SRAM_LEFS) $(SRAM_LIBS)
 
-$(CELL_LIBS) $(CELL_LEF) $(APPROVED_CELLS) &: scripts/restrict_cells.py
+$(CELL_LIBS) $(CELL_LEF) $(APPROVED_CELLS) &: $$(call stage_key,cell_views,scripts/restrict_cells.py,PDK_ROOT)
 	python3 scripts/restrict_cells.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
 
-$(SRAM_LEFS) $(SRAM_LIBS) &: scripts/sram_views.py
+$(SRAM_LEFS) $(SRAM_LIBS) &: $$(call stage_key,sram_views,scripts/sram_views.py,PDK_ROOT)
 	python3 scripts/sram_views.py --pdk-root $(PDK_ROOT) --out $(VIEWS)
 
 # the synthesized netlist and every layout stage that the build holds

@@ -16,7 +16,8 @@ $(TB_BUILD)/%.v: $(TB_SRAM_SOURCE)/%.v
 TB_TOP_SOURCES := $(TB_RTL) $(TB_MODELS) tb/hog_model_pkg.sv tb/tideway_hog_tb.sv
 TB_TOP := $(TB_BUILD)/top/Vtideway_hog_tb
 
-$(TB_TOP): $(TB_TOP_SOURCES)
+$(TB_TOP): $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES)) \
+  $$(call stage_key,tb_top,$(filter-out $(TB_BUILD)/%,$(TB_TOP_SOURCES)),TB_VERILATOR)
 	mkdir -p $(@D)
 	$(TB_VERILATOR) --top-module tideway_hog_tb -Mdir $(@D) $(TB_TOP_SOURCES) > $(TB_BUILD)/top.build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/top.build.log; exit 1; }
@@ -24,7 +25,7 @@ $(TB_TOP): $(TB_TOP_SOURCES)
 TB_LANE_SOURCES := rtl/hog_pkg.sv rtl/hog_lane.sv tb/hog_model_pkg.sv tb/hog_lane_tb.sv
 TB_LANE := $(TB_BUILD)/lane/Vhog_lane_tb
 
-$(TB_LANE): $(TB_LANE_SOURCES)
+$(TB_LANE): $$(call stage_key,tb_lane,$(TB_LANE_SOURCES),TB_VERILATOR)
 	mkdir -p $(@D)
 	$(TB_VERILATOR) --top-module hog_lane_tb -Mdir $(@D) $(TB_LANE_SOURCES) > $(TB_BUILD)/lane.build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/lane.build.log; exit 1; }
