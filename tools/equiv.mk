@@ -22,7 +22,7 @@ EQUIV_PHYSICAL_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* s
 
 # references
 
-$(EQUIV_DIR)/%/in/ref.v: design.json $(EQUIV_SOURCES) $(EQUIV_LIBERTY)
+$(EQUIV_DIR)/%/in/ref.v: $(EQUIV_LIBERTY) $$(call stage_key,equiv_ref_$$*,design.json $(EQUIV_SOURCES),EQUIV_TOP EQUIV_REMOVED)
 	mkdir -p $(@D)
 	gatesyn ref --top $(EQUIV_TOP) $(EQUIV_LIBERTY:%=--lib %) $(EQUIV_REMOVED:%=--remove-port %) \
 	  -o $@ --findings $(EQUIV_DIR)/$*/findings.txt $(EQUIV_SOURCES) > $(EQUIV_DIR)/$*/ref.log 2>&1 \
@@ -33,7 +33,9 @@ $(EQUIV_DIR)/synth/in/net.v: $(EQUIV_SYNTH_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(EQUIV_DIR)/layout/in/net.v: $(or $(EQUIV_LAYOUT_NETLIST),$(EQUIV_LAYOUT_DB)) scripts/drop_outputs.py
+$(EQUIV_DIR)/layout/in/net.v: $(or $(EQUIV_LAYOUT_NETLIST),$(EQUIV_LAYOUT_DB)) \
+  $$(call stage_key,equiv_layout_netlist,scripts/drop_outputs.py,EQUIV_TOP EQUIV_LAYOUT_NETLIST EQUIV_LAYOUT_DEF EQUIV_LEFS \
+  EQUIV_PHYSICAL_CELLS EQUIV_SCAN_OUTPUTS)
 	mkdir -p $(@D)
 ifeq ($(EQUIV_LAYOUT_NETLIST),)
 	printf '%s\n' $(EQUIV_LEFS:%='read_lef %') 'read_def $(EQUIV_LAYOUT_DEF)' \
@@ -59,7 +61,8 @@ equiv-synth: $(EQUIV_DIR)/synth/in/ref.v $(EQUIV_DIR)/synth/in/net.v tools/equiv
 # The layout netlist is compared with the synthesized one, register by register, and equiv-synth
 # proves that one equal to the RTL. A direct proof against the RTL ended without an answer once the
 # repairs after routing had rebuilt the lanes' arithmetic and copied the readout's clock gates.
-$(EQUIV_DIR)/layout/in/synth.v: $(EQUIV_SYNTH_NETLIST) scripts/drop_outputs.py
+$(EQUIV_DIR)/layout/in/synth.v: $(EQUIV_SYNTH_NETLIST) \
+  $$(call stage_key,equiv_synth_netlist,scripts/drop_outputs.py,EQUIV_TOP EQUIV_SCAN_OUTPUTS)
 	mkdir -p $(@D)
 	python3 scripts/drop_outputs.py --top $(EQUIV_TOP) $< $@ $(EQUIV_SCAN_OUTPUTS)
 

@@ -9,7 +9,8 @@ SYNTH_VIEWS := $(addprefix $(BUILD)/views/,sky130_fd_sc_hd__ss_100C_1v60.lib sky
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST) $(SYNTH)/cells.txt &: tools/synth.tcl constraints/func.sdc design.json $(SYNTH_SOURCES) $(SYNTH_VIEWS)
+$(SYNTH_NETLIST) $(SYNTH)/cells.txt &: $(SYNTH_VIEWS) \
+  $$(call stage_key,synth,tools/synth.tcl constraints/func.sdc design.json $(SYNTH_SOURCES),TECH_LEF)
 	mkdir -p $(SYNTH)
 	gatesyn tools/synth.tcl $(SYNTH) $(BUILD)/views $(TECH_LEF) constraints/func.sdc $(SYNTH_SOURCES) > $(SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH)/synth.log; exit 1; }
