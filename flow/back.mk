@@ -94,7 +94,8 @@ BACK_SCRIPTS := flow/load.tcl flow/corners.tcl flow/extract.tcl $(PNR_HOOKS) $(B
 
 # Every back-end stage is keyed on the settings of the stages before it and on every setting that this file
 # exports. The names are read from the export lines, so that a setting added to one needs no second list.
-BACK_SETTINGS := $(filter-out EXTRACT_THREADS,$(shell sed -n 's/^export //p' flow/back.mk))
+# The thread count and the picture's width are left out, and the picture keys its width on its own.
+BACK_SETTINGS := $(filter-out EXTRACT_THREADS IMAGE_WIDTH,$(shell sed -n 's/^export //p' flow/back.mk))
 BACK_KEYED := $(PLACE_KEYED) $(BACK_SETTINGS)
 
 # flow/clock_tree.tcl is sourced by flow/cts.tcl where it exists
