@@ -154,3 +154,19 @@ proc extract_scenes {dir} {
   }
   read_constraints
 }
+
+# clock arrival at the registers
+# The constraints' last reading holds the arrival of every register of each
+# clock in each scene, midway between early and late, so the mean and the
+# spread of clk's registers come without timing them again.
+proc clock_arrival_summary {channel} {
+  if {![dict exists $::arrival_cache clk]} {
+    error "no clock arrivals from the constraints' last reading"
+  }
+  dict for {scene pins} [dict get $::arrival_cache clk] {
+    set times [lsort -real [dict values $pins]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $channel [format "%-9s clk arrival mean %.3f ns, registers %.3f to %.3f ns, spread %.3f ns" $scene \
+      $mean [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+}

@@ -77,6 +77,7 @@ foreach scene $scenes {
     [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] [worst_slack -scene $scene -min]]
 }
 puts $summary "antenna violations: [check_antennas]"
+clock_arrival_summary $summary
 close $summary
 puts [exec cat $dir/global_route.txt]
 report_checks -path_delay max -scenes $slow_scenes -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
