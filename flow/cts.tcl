@@ -44,154 +44,130 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_buffers
 puts "port buffers: [llength $port_buffers] kept from the repairs"
 
-# clock trees
-# clk gets the designed distribution of flow/clock_tree.tcl. ring_clk, with
-# about a hundred registers at the west end, gets the tree builder's tree
-# from its pin, built first so that the builder never sees the clk tree.
-if {$::env(CLOCK_STRUCTURE) eq "designed"} {
-  clock_tree_synthesis -clk_nets ring_clk \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -apply_ndr $::env(CTS_NDR) \
-    {*}[run_hook cts_options]
-  source flow/clock_tree.tcl
-  global_connect
-  detailed_placement
-} elseif {$::env(CLOCK_STRUCTURE) eq "leaves"} {
-  source flow/clock_tree.tcl
-  global_connect
-  detailed_placement
-  clock_tree_synthesis -clk_nets {clk ring_clk} \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -apply_ndr $::env(CTS_NDR) \
-    {*}[run_hook cts_options]
-} else {
-  # clock gate copies
-  # A readout entry's gate drives 160 flops that spread across the whole gap,
-  # so the 32 gated trees overlapped over 2 mm and held half of all clock
-  # buffers. Each gate whose flops spread wider than the reach is copied, and
-  # every copy drives the flops of one strip, so that the gated trees stay
-  # local. The edge channels above the north row and below the south row are
-  # zones of their own: a strip that held flops both in the channel under a
-  # macro and beside it was wired round the macro's corner, at two to three
-  # times its placed length, and broke the slew limit there.
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {$::env(CLOCK_GATE_REACH) * $dbu}]
-  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-  set south_bottom inf
-  set north_top -inf
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      if {[$box yMin] < $core_middle} {
-        set south_bottom [expr {min($south_bottom, [$box yMin])}]
-      } else {
-        set north_top [expr {max($north_top, [$box yMax])}]
-      }
+# clock gate copies
+# A readout entry's gate drives 160 flops that spread across the whole gap,
+# so the 32 gated trees overlapped over 2 mm and held half of all clock
+# buffers. Each gate whose flops spread wider than the reach is copied, and
+# every copy drives the flops of one strip, so that the gated trees stay
+# local. The edge channels above the north row and below the south row are
+# zones of their own: a strip that held flops both in the channel under a
+# macro and beside it was wired round the macro's corner, at two to three
+# times its placed length, and broke the slew limit there.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_GATE_REACH) * $dbu}]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set south_bottom inf
+set north_top -inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < $core_middle} {
+      set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    } else {
+      set north_top [expr {max($north_top, [$box yMax])}]
     }
   }
-  proc gate_zone {y} {
-    upvar south_bottom south_bottom north_top north_top
-    if {$y < $south_bottom} {
-      return south
-    } elseif {$y > $north_top} {
-      return north
-    }
-    return middle
-  }
-  set gate_copies 0
-  foreach gate [$block getInsts] {
-    set output [$gate findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set gated [$output getNet]
-    array unset zone_loads
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        lappend zone_loads([gate_zone $load_y]) [list $load_x $iterm]
-      }
-    }
-    set groups {}
-    foreach zone [lsort [array names zone_loads]] {
-      set loads [lsort -integer -index 0 $zone_loads($zone)]
-      set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
-      set strips [expr {max(1, int(ceil(double($span) / $reach)))}]
-      set size [expr {int(ceil(double([llength $loads]) / $strips))}]
-      for {set strip 0} {$strip < $strips} {incr strip} {
-        set members [lrange $loads [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-        if {[llength $members]} {
-          lappend groups $members
-        }
-      }
-    }
-    if {[llength $groups] < 2} {
-      continue
-    }
-    lassign [$gate getLocation] gate_x gate_y
-    set own 0
-    set nearest inf
-    set index 0
-    foreach members $groups {
-      set x 0
-      set y 0
-      foreach member $members {
-        lassign [[[lindex $member 1] getInst] getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-      }
-      set distance [expr {abs($x / [llength $members] - $gate_x) + abs($y / [llength $members] - $gate_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set own $index
-      }
-      incr index
-    }
-
-    # the gate keeps the strip nearest to it
-    set strip 0
-    foreach members $groups {
-      incr strip
-      if {$strip - 1 == $own || [llength $members] == 0} {
-        continue
-      }
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$strip"]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$gated getName]_copy$strip"]
-      [$copy findITerm GCLK] connect $net
-      set x 0
-      set y 0
-      foreach member $members {
-        set iterm [lindex $member 1]
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-      $copy setPlacementStatus PLACED
-      incr gate_copies
-    }
-  }
-  global_connect
-  detailed_placement
-  puts "clock gates: $gate_copies copies"
-
-  # clock trees
-  # One tree per clock, built from its pin. The SRAM clock pins are sinks of
-  # the same tree as the flops, so the macros are clocked with the registers
-  # that read and write them.
-  clock_tree_synthesis \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -apply_ndr $::env(CTS_NDR) \
-    {*}[run_hook cts_options]
 }
+proc gate_zone {y} {
+  upvar south_bottom south_bottom north_top north_top
+  if {$y < $south_bottom} {
+    return south
+  } elseif {$y > $north_top} {
+    return north
+  }
+  return middle
+}
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set gated [$output getNet]
+  array unset zone_loads
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend zone_loads([gate_zone $load_y]) [list $load_x $iterm]
+    }
+  }
+  set groups {}
+  foreach zone [lsort [array names zone_loads]] {
+    set loads [lsort -integer -index 0 $zone_loads($zone)]
+    set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+    set strips [expr {max(1, int(ceil(double($span) / $reach)))}]
+    set size [expr {int(ceil(double([llength $loads]) / $strips))}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set members [lrange $loads [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+      if {[llength $members]} {
+        lappend groups $members
+      }
+    }
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set own 0
+  set nearest inf
+  set index 0
+  foreach members $groups {
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set distance [expr {abs($x / [llength $members] - $gate_x) + abs($y / [llength $members] - $gate_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set own $index
+    }
+    incr index
+  }
+
+  # the gate keeps the strip nearest to it
+  set strip 0
+  foreach members $groups {
+    incr strip
+    if {$strip - 1 == $own || [llength $members] == 0} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$strip"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_copy$strip"]
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach member $members {
+      set iterm [lindex $member 1]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+global_connect
+detailed_placement
+puts "clock gates: $gate_copies copies"
+
+# clock trees
+# One tree per clock, built from its pin. The SRAM clock pins are sinks of
+# the same tree as the flops, so the macros are clocked with the registers
+# that read and write them.
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -apply_ndr $::env(CTS_NDR) \
+  {*}[run_hook cts_options]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -207,7 +183,7 @@ estimate_parasitics -placement
 set largest [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)]
 set grown 0
 set copied 0
-foreach net [expr {$::env(CLOCK_STRUCTURE) eq "designed" ? {} : [$block getNets]}] {
+foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -268,21 +244,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "leaf slew: $grown leaves grown, $copied leaves copied"
-
-# taps to one arrival
-if {$::env(CLOCK_STRUCTURE) eq "designed"} {
-  foreach scene $scenes {
-    set_mode $scene
-    set_propagated_clock [all_clocks]
-  }
-  set_scene func_ss
-  set trimmed [trim_taps]
-  attach_taps
-  set pads [pad_taps]
-  detailed_placement
-  estimate_parasitics -placement
-  puts "tap padding: $pads pad cells, $trimmed cells made smaller inside the taps"
-}
 
 # ring tree delay
 # In shift the tester drives both clock ports with one clock, so the paths
