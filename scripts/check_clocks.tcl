@@ -23,14 +23,25 @@ set buffers_max [dict create {*}$::env(CLOCK_BUFFERS_MAX)]
 set sink_slew_max $::env(CLOCK_SINK_SLEW_MAX)
 set tree_slew_max $::env(CLOCK_TREE_SLEW_MAX)
 
+# Figures listed in CLOCK_OPEN (figure and clock) were missed after the
+# attempts that the run records give. They are reported as OPEN, not as
+# passes, and the report says so.
 set report [open $::env(CLOCK_REPORT) w]
 set passed 0
 set failed 0
+set open_items 0
+set open_figures {}
+foreach {figure clock} $::env(CLOCK_OPEN) {
+  lappend open_figures "$figure $clock"
+}
 proc verdict {ok figure clock text} {
-  global report corner passed failed
+  global report corner passed failed open_items open_figures
   if {$ok} {
     set line "PASS $figure $clock $corner: $text"
     incr passed
+  } elseif {"$figure $clock" in $open_figures} {
+    set line "OPEN $figure $clock $corner: $text, listed as open"
+    incr open_items
   } else {
     set line "FAIL $figure $clock $corner: $text"
     incr failed
@@ -285,7 +296,7 @@ if {[dict size $untraced_srams]} {
 verdict [expr {$sram_count > 0 && ![dict size $untraced_srams]}] network sram $text
 
 # closing line, which an unfinished session lacks
-set line "clock check $corner: $passed passed, $failed failed"
+set line "clock check $corner: $passed passed, $failed failed, $open_items open"
 puts $report $line
 puts $line
 close $report

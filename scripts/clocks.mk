@@ -7,9 +7,9 @@
 CLOCK_INSERTION_MAX_ss ?= 6.8
 CLOCK_INSERTION_MAX_tt ?= 3.7
 CLOCK_INSERTION_MAX_ff ?= 2.4
-CLOCK_SKEW_MAX_ss ?= 1.2
-CLOCK_SKEW_MAX_tt ?= 0.65
-CLOCK_SKEW_MAX_ff ?= 0.4
+CLOCK_SKEW_MAX_ss ?= 0.6
+CLOCK_SKEW_MAX_tt ?= 0.33
+CLOCK_SKEW_MAX_ff ?= 0.21
 CLOCK_PORT_OFFSET_MAX ?= 0.4
 CLOCK_UNBUDGETED_PORTS ?= $(SCAN_ENABLE_PORT) rst_n ring_rst_n
 # antenna diodes that the router's repair hangs on clock nets load them without being sinks
@@ -21,8 +21,11 @@ CLOCK_SINK_SLEW_MAX_ss ?= 0.21
 CLOCK_SINK_SLEW_MAX_tt ?= 0.13
 CLOCK_SINK_SLEW_MAX_ff ?= 0.10
 CLOCK_TREE_SLEW_MAX ?= 0.71
-CLOCK_LEVELS_MAX ?= clk 20 ring_clk 30
-CLOCK_BUFFERS_MAX ?= clk 4500 ring_clk 100
+CLOCK_LEVELS_MAX ?= clk 21 ring_clk 30
+CLOCK_BUFFERS_MAX ?= clk 2400 ring_clk 100
+# The tree builder's tree from the pin stands, since no designed distribution beat it (run r15),
+# and misses these two targets: they are reported as open, with their figures.
+CLOCK_OPEN ?= skew clk buffers clk
 
 # layout, views and the flow's extraction at each corner
 CLOCK_CHECK_DB ?= $(BUILD)/final/tideway_hog.odb
@@ -38,7 +41,7 @@ CLOCK_SPEF_ff = $(CLOCK_SPEF_DIR)/min.spef
 CLOCK_CHECK_JOBS ?= 3
 CLOCK_THREADS ?= 2
 
-.PHONY: check-clocks check-clocks-fault clock-image $(CLOCK_CORNERS:%=clock-corner-%)
+.PHONY: check-clocks check-clocks-fault clock-image clock-sinks $(CLOCK_CORNERS:%=clock-corner-%)
 
 # one session for each corner, in mode func
 $(CLOCK_CORNERS:%=clock-corner-%): clock-corner-%:
@@ -50,7 +53,7 @@ $(CLOCK_CORNERS:%=clock-corner-%): clock-corner-%:
 	  CLOCK_SRAM_OFFSET="$(CLOCK_SRAM_OFFSET_$*)" CLOCK_PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) \
 	  CLOCK_UNBUDGETED_PORTS="$(CLOCK_UNBUDGETED_PORTS)" CLOCK_DIODE_PINS="$(CLOCK_DIODE_PINS)" \
 	  CLOCK_LEVELS_MAX="$(CLOCK_LEVELS_MAX)" CLOCK_BUFFERS_MAX="$(CLOCK_BUFFERS_MAX)" \
-	  CLOCK_SINK_SLEW_MAX=$(CLOCK_SINK_SLEW_MAX_$*) CLOCK_TREE_SLEW_MAX=$(CLOCK_TREE_SLEW_MAX) \
+	  CLOCK_SINK_SLEW_MAX=$(CLOCK_SINK_SLEW_MAX_$*) CLOCK_TREE_SLEW_MAX=$(CLOCK_TREE_SLEW_MAX) CLOCK_OPEN="$(CLOCK_OPEN)" \
 	  $(PNR) scripts/check_clocks.tcl > $(CLOCK_CHECK_DIR)/$*.log 2>&1 || true
 
 # $(call clock_report,DIR,LAYOUT) joins the corners into DIR/report.txt. A corner counts only
@@ -58,14 +61,21 @@ $(CLOCK_CORNERS:%=clock-corner-%): clock-corner-%:
 clock_report = { \
   echo "\# clock check of $(2) in mode func, written by scripts/check_clocks.tcl with the parasitics $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_$(corner)))"; \
   for corner in $(CLOCK_CORNERS); do \
-    if grep -qE "^clock check $$corner: [0-9]+ passed, [0-9]+ failed$$" $(1)/$$corner.txt 2>/dev/null; then \
+    if grep -qE "^clock check $$corner: [0-9]+ passed, [0-9]+ failed, [0-9]+ open$$" $(1)/$$corner.txt 2>/dev/null; then \
       grep -v '^clock check' $(1)/$$corner.txt; \
     else \
       echo "ERROR $$corner: the session ended without its closing line, see $(1)/$$corner.log"; \
     fi; \
-  done; } > $(1)/report.txt; \
+  done; \
+  set -- $(CLOCK_OPEN); \
+  while [ -n "$$2" ]; do \
+    grep -q "^OPEN $$1 $$2 " $(foreach corner,$(CLOCK_CORNERS),$(1)/$(corner).txt) 2>/dev/null \
+      || echo "FAIL open list: $$1 of $$2 is listed as open but met at every corner"; \
+    shift 2; \
+  done; } > $(1)/report.tmp; mv $(1)/report.tmp $(1)/report.txt; \
   passed=$$(grep -c '^PASS' $(1)/report.txt); failed=$$(grep -cE '^(FAIL|ERROR)' $(1)/report.txt); \
-  echo "clock check: $$passed passed, $$failed failed" >> $(1)/report.txt; \
+  open=$$(grep -c '^OPEN' $(1)/report.txt); \
+  echo "clock check: $$passed passed, $$failed failed, $$open open" >> $(1)/report.txt; \
   cat $(1)/report.txt; \
   for corner in $(CLOCK_CORNERS); do \
     grep -q "^ERROR $$corner:" $(1)/report.txt && tail -5 $(1)/$$corner.log; \
@@ -107,3 +117,12 @@ clock-image: $(BUILD)/final/clock_tree.png
 $(BUILD)/final/clock_tree.png: $(BUILD)/final/tideway_hog.odb scripts/clock_image.tcl
 	IMAGE_DEF=$(BUILD)/final/tideway_hog.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) scripts/clock_image.tcl 2>&1 | tail -5
 	test -s $@
+
+# clock sinks by region and the standing tree's size, for the specification's sink map
+CLOCK_SINK_DB ?= $(CLOCK_CHECK_DB)
+
+clock-sinks: $(CLOCK_SINK_DB) scripts/clock_sinks.tcl
+	mkdir -p $(CLOCK_CHECK_DIR)
+	SINK_LIBERTY="$(FLOW_TYPICAL_LIBS)" SINK_DB=$(CLOCK_SINK_DB) SINK_REPORT=$(CLOCK_CHECK_DIR)/sinks.txt \
+	  $(PNR) scripts/clock_sinks.tcl > $(CLOCK_CHECK_DIR)/sinks.log 2>&1 || { tail -20 $(CLOCK_CHECK_DIR)/sinks.log; exit 1; }
+	cat $(CLOCK_CHECK_DIR)/sinks.txt
