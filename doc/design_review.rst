@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, S1 to S5 from a second
-review, and K1 to K11 from the reviews of the clock distribution. Bench runs are named as in the testbench (``+test=NAME``).
+review, and K1 to K17 from the reviews of the clock distribution. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -279,4 +279,98 @@ installed Liberty views without wires.
      - low
      - The counts are taken from the latest synthesis and stitching.
      - the synthesis and scan reports named in the run records
+
+Designed distribution
+---------------------
+
+K12 to K17 come from a review of the analysis of the designed distribution
+(specification, section Designed distribution), made before it was built.
+The reviewer worked the readout's gated groups, the far east banks, the
+SRAM clock pins, hold at ff with OCV, the ring clock's string and shift at
+25 MHz through it, with the installed views at ss, tt and ff. The
+distribution was then tried in three attempts (run r15) and not kept, so
+several fixes below are the analysis's corrections and the trials'
+findings rather than changes to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K12
+     - Skew inside one tap: two registers under three node levels of 120
+       fF and a 65 fF leaf against 40 fF and a 20 fF leaf differ by 0.79 ns
+       at ss (0.56 ns over two levels) and 0.32 ns at ff, so the skew sum
+       comes to 0.94 to 1.25 ns against the aim of 0.6 ns, and padding at
+       the taps cannot remove it.
+     - high
+     - The analysis now states that the aim holds only with the loads on
+       each level matched within about 10 fF. Attempt C grouped the levels
+       by equal count and sized early cells inside each tap; the routed
+       spread inside the lanes' and readout's taps stayed at 0.6 to 1.0 ns.
+       The distribution was not kept, and the skew target stands open.
+     - run r15 (tap-by-tap spread of attempt B routed), the clock check's
+       skew figure (open)
+   * - K13
+     - The wire and power estimates were low: the analysis's own formula
+       gives at least 548 mm under the branch ends against the 406 mm
+       stated, and a ``clkbuf_8`` draws 9.1 uW at tt with every edge
+       counted. The 30 mW outcome depends on how often the readout's gates
+       are open.
+     - medium
+     - The power paragraph is restated in sign-off's terms, calibrated on
+       release 1.0's reported figures, with the routed wire of attempt B
+       (481.5 mm): about 33 mW. The proposed entry-row placement of the
+       readout is named as the step that would meet the 2,000 buffer and
+       30 mW aims, and is not taken in release 1.1 because the readout's
+       read path is the critical path.
+     - run r15 (routed clock wire of attempts B and C), sign-off's power
+       check on the release run
+   * - K14
+     - The sink map placed the SRAM clock pins at the macros' origins.
+       ``clk1`` of the east banks lies near x = 4,356 um, 247 um beyond the
+       last register, and a full leaf that takes it in reaches 0.33 ns of
+       slew at ss.
+     - medium
+     - scripts/clock_sinks.tcl reads each pin's own shape and the table is
+       corrected. The designed leaves were clustered on the pins' shapes;
+       in attempt B such a leaf still reached 0.52 ns at ss, a finding of
+       the trial. The tree that stands keeps the SRAM pins within their
+       slew and offset targets.
+     - the clock check's sink slew and SRAM offset at each corner, run
+       r15
+   * - K15
+     - The insertion figures cancelled errors: the branch ends are reached
+       in 3.5 ns, not 4.5, the deepest taps add 3.2 ns, not 2.0, and the
+       middle zones' clock ran 1.95 mm out and back.
+     - medium
+     - Deep taps hang on legs from higher branches. The insertion target
+       stays at the distance bound of 6.8 ns at ss, and the release's
+       measured figures are handed to integration.
+     - the clock check's insertion at each corner; attempt B routed at
+       5.90 ns, attempt C at 6.13 ns (run r15)
+   * - K16
+     - Hold at ff across column seams was not analysed: registers either
+       side of a seam share 0.63 of 2.39 ns of clock path, so a direct hop
+       with 0.21 ns of skew is left at -0.11 to -0.15 ns, and every scan
+       chain crosses the seams.
+     - medium
+     - None in a structure that was not kept. The trials bore it out: hold
+       repair at the tree stage took 283 and 700 cells in attempts B and C
+       against 158 in release 1.0.
+     - run r15 (hold cell counts), sign-off's hold at ff in both modes on
+       the release run
+   * - K17
+     - The clock section still ended with the old trunk trial's sentence
+       that the tree from the pin is kept, gave the edge-channel taps one
+       node level and none in two places, and used 0.45 ns a node where
+       the views give 0.59 to 0.72 ns at 120 to 200 fF.
+     - low
+     - The section is rewritten: the trials and the decision are in one
+       place, and the node delays are taken from the views.
+     - none, documentation only
 

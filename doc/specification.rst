@@ -627,7 +627,10 @@ Clock distribution
 tree builder from its pin out of ``clkbuf_8`` at the root and ``clkbuf_4``
 and ``clkbuf_8`` below, on met3 and met4. The tree reaches every register
 clock pin, every clock gate and the 24 SRAM clock pins, and balances the
-gated branches of the readout against the rest.
+gated branches of the readout against the rest. A designed distribution
+(a trunk, column taps and clustered leaves) was analysed and tried for
+release 1.1 and did not beat this tree (section Designed distribution), so
+the tree from the pin stands and two of the targets below are open.
 
 The readout's 32 clock gates each serve one FIFO entry of 161 flops that
 spread across the whole south gap. Each gate is therefore copied once for
@@ -641,55 +644,173 @@ and write them. No read or write path needs an offset: the read data leave
 cycle later, and the address, mask and write data are launched from
 registers beside the macro's pins.
 
-Derived targets
-~~~~~~~~~~~~~~~
+Sink map
+~~~~~~~~
 
-The insertion delay is bounded by distance. The farthest ``clk`` sinks, the
-east banks' write registers and clock pins, lie about 5.0 mm of route from
-the pin (4.4 mm along the strip and up to 0.7 mm across it). A buffered
-trunk of ``buf_8`` with a repeater every 446 um carried the clock 4.2 mm in
-3.45 ns at ss, or 0.82 ns per mm (run r11), and the leaf levels add about
-1.5 ns. With ``clkbuf_8`` at the root, which is slower than ``buf_8``, about
-6.0 to 6.5 ns at ss follows, and about 0.53 and 0.35 of that at tt and ff.
+The sinks of ``clk`` on release 1.0's routed layout (run r14), by region,
+with the spread of their pins and their clock pin capacitance at tt. Area is
+the area of the 50 um squares that hold at least one sink. The band lies
+between y = 450 and 813 um, the south gap between x = 1,656 and 3,356 um,
+and the edge channels below y = 53 um and above y = 1,229 um.
 
-Sign-off limits the slew at register clock pins to 0.15 ns at tt, and the
-tree is held to 0.13 ns there, which leaves 0.02 ns for the difference
-between the flow's extraction and sign-off's. Leaf slew scales from ss to
-tt by 0.62 to 0.64, so 0.13 ns at tt is about 0.21 ns at ss, and 0.10 ns at
-ff. The tree builder leaves a few leaves up to 0.25 ns at ss, so after the
-tree is built every leaf whose sinks see more than 0.19 ns at ss on the
-placement's wire estimates is driven harder: a ``clkbuf_4`` grows to
-``clkbuf_8``, and a ``clkbuf_8`` gets a copy on the same input net that
-takes the half of its sinks farthest from it. Building the whole tree to
-0.20 ns instead took a quarter more clock buffers, 0.4 ns more insertion and
-cost the readout's read path 0.6 ns of setup at global route. The skew that the tree leaves among the registers is
-measured rather than built to: the tree builder balances to its own estimate
-of about 0.5 ns at ss, and routing, the gated branches and repair add to it.
-It is the spread of the registers' mean arrivals and bounds no path by
-itself. Hold on every path is mended by the flow's repair and judged by
-sign-off.
+========================================== ====== ============== ============ ========== =========
+Region                                     Sinks  x (um)         y (um)       Area (mm2) Cap (pF)
+========================================== ====== ============== ============ ========== =========
+bank slices along the band                 4,567  73 to 4,109    83 to 1,228  0.760      8.485
+lanes                                      3,824  1,470 to 2,975 507 to 755   0.460      7.105
+crossbar                                   2,580  1,467 to 3,330 126 to 798   0.455      4.794
+readout, behind the 32 entry gates         4,416  1,464 to 3,185 56 to 496    0.390      8.205
+readout, free                              57     2,778 to 3,281 56 to 572    0.052      0.106
+write registers in the edge channels       1,569  94 to 3,947    7 to 1,269   0.395      2.915
+control, pixel input, gradients, line      1,203  301 to 3,954   317 to 826   0.468      2.235
+buffer
+SRAM clock pins (two on each macro)        24     105 to 4,357   53 to 1,229  0.060      0.165
+clock gates of the readout                 228    908 to 3,113   12 to 320    0.220      0.899
+========================================== ====== ============== ============ ========== =========
+
+A register clock pin is 1.86 fF and an SRAM clock pin 6.9 fF. The table is
+written by ``make clock-sinks`` (scripts/clock_sinks.tcl), which also sizes
+the standing tree: release 1.0 has 3,656 clock buffers on both clocks (3,585
+on ``clk``), 511 of its 3,886 clock nets with one load, and 515.9 mm of
+routed clock wire.
+
+Designed distribution
+~~~~~~~~~~~~~~~~~~~~~
+
+The distribution analysed for release 1.1 has a ``buf_8`` trunk along the
+middle of the band (y = 631 um) from the pin to the middle of the block, and
+a binary tree of equal branches to the middle of each of eight columns, so
+that every branch end is 4.2 mm of wire from the pin. Below each branch end
+each zone of the column (the band with the macro rows and the south gap,
+and an edge channel beside a macro row) has a tap. Under a tap the
+registers are clustered into leaves, the leaves into nodes, and the nodes
+into equal-count levels up to the tap. Every readout gate is sized to
+``sdlclkp_4`` and copied once for each node-sized group of its leaves, so a
+gate takes the place of a node. The taps are brought to one arrival: a tap
+far deeper than the median hangs on a leg from a branch higher up its
+column's path, and every earlier tap gets ``clkbuf_2`` pad cells at its
+input. The sizes follow from the sink map, the slew targets and the views
+at ss, with wires at 0.20 pF per mm (the flow's estimate for met3 and met4;
+sign-off's extraction gave release 1.0's clock nets 0.16 pF per mm at tt).
+
+Leaves. ``clkbuf_8`` gives 0.195 ns of output slew at ss into 65 fF, and the
+sink slew target is 0.21 ns at ss (0.13 ns at tt), so a leaf drives at most
+65 fF of pins and wire. A group's wire is estimated from its box (w by h)
+and count n as the larger of w + h and 0.8 sqrt(n w h) + 0.2 (w + h), which
+matched the median of release 1.0's 3,375 routed clock nets of three or
+more pins within 1%. At the sink map's densities a leaf holds 16 registers
+in the lanes, 15 in the bank slices and the crossbar, 13 in the edge
+channels and 12 in the control area, so the free registers need about 940
+leaves. A readout entry's 140 to 161 registers are one in 32 of the gap's,
+and a leaf serves one gate only, so it reaches about 5 of them: the gated
+registers need about 880 leaves. The leaves alone thus come to about 1,820,
+and the structure counted 2,300 to 2,500 buffers with its nodes, taps,
+trunk and pads, against the aim of 2,000. Placing each entry as one row of
+the gap, with a bit at the same x in every entry, would make the gated
+leaves as dense as the lanes' (about 320 leaves) and bring the count under
+2,000; the readout's placement is left as it is in release 1.1, because its
+read path is the block's critical path at ss.
+
+Nodes and skew. Nodes of ``clkbuf_8`` within 120 fF give 0.34 ns of slew at
+ss, and a stage's delay runs from 0.30 ns at 40 fF to 0.46 ns at 120 fF, and
+to 0.72 ns at 200 fF. Three node levels whose loads lie at the two ends of
+that range already differ by 0.5 to 0.8 ns at ss, which the padding at the
+taps cannot remove, so the aim of 0.6 ns holds only if the loads on each
+level are matched to within about 10 fF. Added in full, the differences
+that the structure leaves are one pad (0.17 ns), the node levels (0.48 to
+0.79 ns unmatched), the leaves (0.12 ns), a gate against a node (0.15 ns)
+and the wire along a leaf (0.02 ns).
+
+Power. Sign-off's power check counts the clock nets' switching as half of
+C V2 f: release 1.0's 128.7 pF of clock pins, buffer inputs and extracted
+wire gives 20.8 mW, and it reported 22.1 mW of switching and 13.2 mW of the
+buffers' internal power, 36.0 mW in all. At 1.8 V and 100 MHz, 34.0 pF of
+register and SRAM clock pins count 5.5 mW, each 100 mm of wire at 0.16 pF
+per mm 2.6 mW, and each ``clkbuf_8`` about 5 uW of internal power on top of
+its 3.9 fF input. With about 2,400 buffers and 480 mm of wire (attempt B
+routed 481.5 mm) the clock comes to about 33 mW, since the gates' and
+leaves' loads do not shrink: the aim of 30 mW needs the shorter gated
+leaves that an entry-row placement would give.
+
+Insertion and levels. The branch ends are reached in 3.5 to 4.5 ns at ss
+and the deepest taps add up to 3.2 ns, so the mean stays within the
+distance bound of 6.8 ns at ss (3.7 at tt, 2.4 at ff). Trunk and branches
+are 7 levels, a tap, up to three nodes and a leaf make 12, and pads take a
+shallow tap to at most 21 levels.
+
+Trials
+~~~~~~
+
+Three attempts were built on release 1.0's placement and compared with its
+tree (run r15). Figures are from the clock check on each routed trial with
+the flow's extraction, and those of release 1.0 from run r14.
+
+============================ ============= ============= ============= =============
+Figure, ``clk`` at ss        release 1.0   attempt A     attempt B     attempt C
+============================ ============= ============= ============= =============
+mean insertion               6.15 ns       8.0 to 9.2    5.90 ns       6.13 ns
+                                           (estimate)
+skew among the registers     1.126 ns      1.18 ns       1.139 ns      2.014 ns
+                                           (estimate)
+buffers and inverters        3,585         about 2,950   2,354         2,490
+routed clock wire            515.9 mm      not routed    481.5 mm      495.1 mm
+hold cells at the tree stage 158           913           283           700
+============================ ============= ============= ============= =============
+
+Attempt A kept the designed leaves and gates and let the tree builder build
+the tree above them from the pin. The builder padded everything to the
+slowest pre-built branch: 8.0 to 9.2 ns and 1.18 ns of skew at the tree
+stage, and it was not routed. Attempt B was the designed distribution with
+nodes grouped by load. Routed, its skew equalled release 1.0's, its taps
+that padding had brought within 0.17 ns on the placement's estimates came
+out 0.72 ns apart, leaves that had joined a far SRAM clock pin reached
+0.52 ns of slew, and its hold repair after routing found no room for its
+cells. Attempt C added equal-count node levels, gates as leaves where a
+gate could drive one leaf's registers, legs for the far taps and sizing of
+early cells inside each tap. On the routed layout its sparse readout leaves
+ran round the crowded gap to 0.34 ns of slew at ss and up to 1.2 ns late,
+and the skew doubled. A variant of C with lighter leaves and nodes (40 and
+50 fF) reached 1.772 ns with 3,797 buffers. The plan's trunk with the
+tree builder under eight column taps (run r11) had given 1.5 ns.
+
+None of the attempts beat release 1.0 on skew with fewer buffers and timing
+closed, so the tree from the pin stands. What limits the designed
+distribution on this placement is the readout: its gated leaves are sparse
+and, once routed through the gap, slow. The entry-row placement above is
+the step that would change that.
+
+Targets
+~~~~~~~
 
 The targets below are held by the project's clock check on the routed
 design, one corner at a time in mode ``func`` with the flow's extraction.
-Insertion is the mean arrival at the registers, midway between early and
-late, as the port budgets count it. Port registers are those on paths from
-the inputs or to the outputs that have a port budget. The SRAM offset is
-each SRAM clock pin's arrival less the registers' mean. Sink slew is at the
-register and SRAM clock pins, tree slew at every other pin of the tree.
+They are the ones that the analysis derived. The tree that stands misses
+two of them, skew and the buffer count, which the check reports as open
+with their figures (``CLOCK_OPEN``). Insertion is the mean arrival at the
+registers, midway between early and late, as the port budgets count it.
+Port registers are those on paths from the inputs or to the outputs that
+have a port budget. The SRAM offset is each SRAM clock pin's arrival less
+the registers' mean. Sink slew is at the register and SRAM clock pins, tree
+slew at every other pin of the tree. Levels count buffers, inverters and
+gates from the port to a register.
 
-===================================== =========== =========== ===========
-Figure, ``clk``                       ss 100 C    tt 25 C     ff -40 C
-===================================== =========== =========== ===========
-mean insertion delay at the registers 6.8 ns      3.7 ns      2.4 ns
-skew among the registers              1.2 ns      0.65 ns     0.4 ns
-port registers from the mean          0.4 ns      0.4 ns      0.4 ns
-SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns
-sink slew                             0.21 ns     0.13 ns     0.10 ns
-tree slew                             0.71 ns     0.71 ns     0.71 ns
-levels from the pin to a register     20          20          20
-buffers and inverters                 4,500       4,500       4,500
-===================================== =========== =========== ===========
+===================================== =========== =========== =========== ======
+Figure, ``clk``                       ss 100 C    tt 25 C     ff -40 C    State
+===================================== =========== =========== =========== ======
+mean insertion delay at the registers 6.8 ns      3.7 ns      2.4 ns      met
+skew among the registers              0.6 ns      0.33 ns     0.21 ns     open
+port registers from the mean          0.4 ns      0.4 ns      0.4 ns      met
+SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns   met
+sink slew                             0.21 ns     0.13 ns     0.10 ns     met
+tree slew                             0.71 ns     0.71 ns     0.71 ns     met
+levels from the pin to a register     21          21          21          met
+buffers and inverters                 2,400       2,400       2,400       open
+===================================== =========== =========== =========== ======
 
+The skew targets at tt and ff scale the one at ss by the corners' cell
+delays (0.55 and 0.35, release 1.0's insertion ratios). The buffer target
+is the designed structure's count with 5% to spare; the job's aims of
+2,000 buffers and 30 mW of clock power at tt stand apart from the check.
 The 0.71 ns inside the tree is the constraints' limit of 0.75 ns less 5%,
 which the ECO stage also judges against. The SRAM clock pins' slew lies far
 above the 0.04 ns to which the macro views are characterized, so the macro
@@ -710,27 +831,6 @@ both sides of these paths in full, and the flow's hold repair, which times
 mode ``shift``, mends what remains. The insertion, skew, port register and
 slew targets of ``clk`` hold for ``ring_clk`` too. Its levels, counted
 through the string, may reach 30, and it may have 100 buffers.
-
-Trunk trial
-~~~~~~~~~~~
-
-A trunk and a balanced distribution from the middle of the band were tried
-first (run r11). A ``buf_8`` trunk from the pin to the middle of the band
-and a binary distribution of equal branches along the band's middle line
-reached eight column taps in 3.34 to 3.50 ns at ss, with 28 buffers. The
-tree builder, asked for trees under the taps, grew local trees of 6 to 14
-levels and 2.0 to 4.1 ns, and did not balance the gated branches against
-them. With the taps padded to one arrival the mean came to 8.9 ns at ss with
-1.5 ns of skew and 717 hold cells, and global routing ended with setup at
--0.39 ns and hold at -0.16 ns, against 6.3 ns, about 1.0 ns, 211 hold cells
-and +0.18 ns for the tree from the pin. Asked for one tree from the pin with
-the trunk in place, the builder built its own tree over the trunk (24 to 29
-levels, 8.3 to 8.9 ns). The trunk's common path saves the OCV charge on up
-to 3.4 ns of shared latency, about 0.34 ns on a setup path at ss, which is
-less than the trial lost, so the tree from the pin is kept. A tree with the
-SRAM clock pins hung on the nearest leaf instead (run r11, variant f) gave
-the same skew at a higher insertion, with one pin 490 um from its leaf, and
-was not kept either.
 
 Budgets
 -------

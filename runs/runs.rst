@@ -145,3 +145,12 @@ that were not reached are marked with a dash.
      - 0 (router, KLayout deck)
      - as r13
 
+   * - r15 designed clock distribution trials, none kept
+     - 6cc1f32
+     - detailed route (attempts B, C, C2), clock tree (A)
+     - +0.057 (B), +0.201 (C), +0.235 (C2), at route
+     - 0
+     - -0.028 (B), -0.139 (C), +0.044 (C2), before the ECO stage
+     - none
+     - 0 (router)
+     - clk skew 1.139, 2.014 and 1.772 ns at ss against 1.126 for release 1.0
