@@ -9,11 +9,13 @@ and brings its supplies out as horizontal straps on met5. It has two clocks
 (``func``) and scan shift (``shift``). Its ports and registers are specified
 in the interface manual (Tideway-HOG interface, section Ports).
 
-The figures below that depend on the layout come from run r13 (commit
-b3cf12e), whose layout is release 1.0's: the release run r14 rebuilt the same
-layout from a clean checkout and compared its sign-off figures with those
-that run r13 recorded. The views in the hand-off folder are written from
-that layout.
+The figures below that depend on the layout come from run r16 (commit
+7d4999c), the candidate of release 1.1, whose routed layout came out
+identical to release 1.0's (run r13): the same final DEF and the same
+sign-off figures. The release run r17 rebuilt it from a clean checkout of
+the release commit and compared its sign-off figures with those that run
+r16 recorded. The views in the hand-off folder are written from that
+layout, with the constraints of release 1.1.
 
 Outline and orientation
 -----------------------
@@ -109,7 +111,7 @@ block's ports at the port clock's arrival at the block's pin plus these
 figures.
 
 ========================================================== ========== ========== ==========
-Figure (run r13, commit b3cf12e)                           ss 100 C   tt 25 C    ff -40 C
+Figure (run r16, commit 7d4999c)                           ss 100 C   tt 25 C    ff -40 C
 ========================================================== ========== ========== ==========
 ``clk`` mean arrival at the registers (ns)                 6.145      3.365      2.168
 ``ring_clk`` mean arrival at the registers (ns)            6.439      3.542      2.285
@@ -123,6 +125,12 @@ The arrivals and the port register figures come from the sign-off command's
 clock check, the pin capacitances from the hand-off timing models. The
 spread of the port registers and the 5% derate on the tree are charged to
 the block's share of each port path, so the chip does not count them.
+
+Inside the block the ``clk`` registers arrive 1.126 ns apart at ss (0.600 ns
+at tt, 0.349 ns at ff), which the block's own timing covers. That spread is
+over the specification's target of 0.6 ns at ss and is open (Tideway-HOG
+specification, section Clock distribution); it does not reach the ports,
+whose registers lie within 0.22 ns of the mean.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -144,7 +152,9 @@ histograms      ``func``  ``clk``      4.5        5.5        ``hist_tdata``, ``h
 ring            both      ``ring_clk`` 20.0       20.0       ``ring_in_*``, ``ring_out_*``
 scan 0 to 6     ``func``  ``clk``      4.0        6.0        ``scan_in[6:0]``, ``scan_out[6:0]``
 scan 7          ``func``  ``ring_clk`` 20.0       20.0       ``scan_in[7]``, ``scan_out[7]``
-shift           ``shift`` ``clk``      20.0       20.0       every data port but the ring's
+shift           ``shift`` ``clk``      20.0       20.0       every data port but the ring's and
+                                                             chain 7's
+shift, chain 7  ``shift`` ``ring_clk`` 20.0       20.0       ``scan_in[7]``, ``scan_out[7]``
 =============== ========= ============ ========== ========== ==========================================
 
 With A the mean arrival of the port's clock at the corner, T the period and B
@@ -163,7 +173,7 @@ wire up to an input pin, or for its wire and setup from an output pin. For
 example the pixel inputs at ss take a maximum input delay of
 6.145 + 10.0 - 4.0 = 12.145 ns. The minimum delays leave no margin beyond the
 mean, so hold at the ports rests on the chip's clock-to-output and wire
-delays. Run r13 met hold at ff by 0.067 ns on its worst path, so a
+delays. Run r16 met hold at ff by 0.067 ns on its worst path, so a
 chip register that launches these inputs must not see its edge earlier than
 the mean arrival by more than its shortest clock-to-output and wire delay.
 
@@ -257,7 +267,7 @@ the clocks. The ``ring_clk`` flops form chain 7 alone, and ``ring_clk`` must
 carry the tester clock in shift for that chain to move.
 
 ================ ============== =============== ================ ==========================
-Chain            Clock          Input           Output           Flops (run r13, b3cf12e)
+Chain            Clock          Input           Output           Flops (run r16, 7d4999c)
 ================ ============== =============== ================ ==========================
 0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,602
 1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,602
@@ -269,7 +279,7 @@ Chain            Clock          Input           Output           Flops (run r13,
 7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106
 ================ ============== =============== ================ ==========================
 
-The lengths are the stitching's report of run r13. Counted along the scan
+The lengths are the stitching's report of run r16. Counted along the scan
 path of the routed netlist of run r10, which has the same placement, each
 chain holds an even number of inverters, so no chain inverts its data. Every chain ends on a flop that the reset sets, so no scan
 output is unknown after a reset.
@@ -303,7 +313,7 @@ edge, so a chip strap that feeds one from its end must reach into the
 outline to meet it.
 
 =========================================== ============ ============ ============
-Figure (run r13, commit b3cf12e)            ss 100 C     tt 25 C      ff -40 C
+Figure (run r16, commit 7d4999c)            ss 100 C     tt 25 C      ff -40 C
 =========================================== ============ ============ ============
 supply (V)                                  1.60         1.80         1.95
 power over the workload (mW)                not measured 241.1        not measured
@@ -334,7 +344,7 @@ Rail       Block drop (mV)  Block drop (%)   Worst place (um)                   
                                              (865.5, 251.3)
 ========== ================ ================ ==================================== ================
 
-These are run r13's figures, static, at tt and the workload's power. The
+These are run r16's figures, static, at tt and the workload's power. The
 analysis held the met5 straps ideal over their whole length, so the block's
 drop runs from the met5 straps down to the cells and macros, and the drop
 along the straps belongs to the chip's share. That drop has not been
@@ -420,8 +430,6 @@ Open items
 * The timing models leave out the exceptions that name ``-to`` or
   ``-through`` points, so they can be tight on the reset and crossing
   paths. The hand-off netlist with its SPEF and SDC gives sign-off's WNS.
-* In ``shift`` the ports of chain 7 are timed against ``clk``, whose mean
-  arrival lies 0.21 ns from ``ring_clk``'s at ss.
 * The skew that the shift tolerates between the two clock pins was not
   measured, and no capture mode was timed.
 * ``LANES`` = 2 is not implemented. The block is delivered at four lanes.

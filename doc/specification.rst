@@ -866,8 +866,9 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival at the registers, from each clock port, as the
-sign-off command measured it on the routed design of run r13 (commit
-b3cf12e), the layout of release 1.0. Chip integration places the chip's
+sign-off command measured it on the routed design of run r16 (commit
+7d4999c), the layout of release 1.1, which is identical to release 1.0's.
+Chip integration places the chip's
 clock edges against these figures, and the port budgets count from them.
 
 ============ ========== ========== ==========
@@ -879,7 +880,7 @@ Clock        ss 100 C   tt 25 C    ff -40 C
 
 The ``clk`` registers arrive between 5.70 and 6.83 ns at ss, and the 24 SRAM
 clock pins from 0.36 ns before the registers' mean to 0.27 ns after it (the
-clock check on run r13's layout). The ring tree is delayed by its string of
+clock check on run r16's layout). The ring tree is delayed by its string of
 clock buffers to the core tree's mean arrival (section Clock distribution).
 
 The figures for the SRAM paths rest on the macros' typical-only Liberty views

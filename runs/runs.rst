@@ -154,3 +154,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - clk skew 1.139, 2.014 and 1.772 ns at ss against 1.126 for release 1.0
+   * - r16 release 1.1 candidate: SIGNOFF PASS, figures recorded
+     - 7d4999c
+     - sign-off, PASS
+     - +0.233
+     - 0
+     - +0.067
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r14's; clock check 48 passed, 6 open

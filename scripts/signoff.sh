@@ -14,9 +14,10 @@ if ! make gds > "$logs/flow.log" 2>&1; then
 fi
 
 # the project's own checks
+# the clock check passes with open figures, which it names
 for target in check-cells check-floorplan check-clocks scan-shift xcheck equiv; do
   if make "$target" > "$logs/$target.log" 2>&1; then
-    echo "PASS $target"
+    echo "PASS $target$(grep -h -m1 -E '^clock check: .* [1-9][0-9]* open$' "$logs/$target.log" | sed 's/^clock check:/,/')"
   else
     echo "FAIL $target, see $logs/$target.log"
     failed+=("$target")
