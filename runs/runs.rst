@@ -163,3 +163,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - final DEF identical to r14's; clock check 48 passed, 6 open
+   * - r17 release 1.1: SIGNOFF PASS, record compared
+     - 1686f4a
+     - sign-off, PASS, figures compared
+     - +0.233
+     - 0
+     - +0.067
+     - none
+     - 0 (router, KLayout deck)
+     - as r16

@@ -17,13 +17,16 @@ identical to release 1.0's. The clock nets alone are in runs/clock_tree.png.
 
 ## Release 1.1
 
-Release 1.1 is a clock and constraints release on the signed-off design.
-The RTL and the testbench are unchanged. Its figures come from run r16,
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 7d4999c,
-which ended with **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
-levels, faults and record not applicable) in 66 minutes, every project check
-passing (the clock check with 6 open figures), and `make handoff` with
-`make check-handoff` passing on the same checkout.
+Release 1.1 is commit 1686f4a, a clock and constraints release on the
+signed-off design. The RTL and the testbench are unchanged. `make signoff`
+on a clean checkout of it (run r17, 59 minutes) rebuilt the design from its
+sources to GDS and ended with **SIGNOFF PASS** (30 checks passed; frozen,
+rebuilt, levels and faults not applicable), with runs/signoff.csv compared
+against the figures that run r16 recorded on the release candidate (commit
+7d4999c): 17 of 17 came out again. Every project check passed in the same
+run (the clock check with 6 open figures), and so did `make handoff` and
+`make check-handoff`. Only records and documents changed after the release
+commit.
 
 What changed since release 1.0 (commit 54d5a5e, run r14):
 
@@ -73,12 +76,13 @@ the integration notes (doc/integration.rst):
 
 ## Status
 
-Release 1.1's candidate is **signed off** (run r16), with three clock aims
+Release 1.1 is **signed off** (runs r16 and r17), with three clock aims
 open. The list of open items (tb/pending) is empty: the locked list admits
 only rows that name a sign-off check, and the open clock figures are the
 project's own, so they stand here, in the specification and in the clock
 check's report. Figures come from run r16 on a clean checkout of commit
-7d4999c; the records are in runs/.
+7d4999c, whose layout run r17 rebuilt from the release commit with the same
+sign-off figures; the records are in runs/.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -118,7 +122,7 @@ constraints for both modes; the flow from synthesis through floorplan,
 scan, placement, clock trees, routing, the ECO stage, fill and GDS, keyed on
 content; the clock check, the scan shift and four-state simulations; the
 hand-off views and their check; `make signoff` from a clean checkout (runs
-r13, r14 and r16).
+r13, r14, r16 and r17).
 
 Open:
 
