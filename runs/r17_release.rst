@@ -19,7 +19,9 @@ final DEF is byte for byte that of run r16, so only the check excerpt
 
 Between 7d4999c (run r16) and 1686f4a the records, the documents and the
 line that ``make signoff`` prints for the clock check changed. After 1686f4a
-only records and documents changed. The same commit's ``make ci`` was not
-run on a clean checkout; on the candidate's checkout of run r16, with its
-build kept, ``make ci`` passed all 34 steps in 11 minutes, its flow stages
-reused through their content keys.
+only records and documents changed. ``bash .ci/run`` on a clean checkout of
+ff07b80 (this record's commit, which differs from 1686f4a in records and
+documents only) with an empty HOME passed all 34 steps of ``make ci`` in 40
+minutes. On the candidate's checkout of run r16, with its build kept,
+``make ci`` passed all 34 steps in 11 minutes, its flow stages reused
+through their content keys.

@@ -150,8 +150,10 @@ Known weaknesses, listed and left alone:
   macro delays at their clock pins are extrapolated beyond the views'
   characterized slew.
 * Power, current and IR drop were measured at tt only.
-* CI takes about 36 minutes, over its 30-minute aim, because of the
-  hand-off views and the extraction in OpenROAD.
+* CI takes about 40 minutes on a clean checkout (a dry run of `bash
+  .ci/run` on commit ff07b80 passed all 34 steps in 40 minutes), over its
+  30-minute aim, because of the hand-off views and the extraction in
+  OpenROAD. Over a kept build/ the content keys bring it to about 11.
 
 ## Documents
 
@@ -174,7 +176,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, about 36 minutes): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, the hand-off views and their check, each of the project's own checks also seen to fail on a bad input |
+| `make ci` | the test command (CI runs it through `.ci/run`, about 40 minutes on a clean checkout): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, the hand-off views and their check, each of the project's own checks also seen to fail on a bad input |
 | `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list on every checkpoint, floorplan, clock check, scan shift, four-state simulation, equivalence), `signoff run signoff/tideway_hog.toml` with every check, both modes and all three corners, and then `make handoff` and `make check-handoff`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv (about an hour) |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run |
 | `make bench` | every run of the top-level testbench in Verilator |
