@@ -600,6 +600,116 @@ cross every macro's met4 supply stripes, so each macro joins the grid
 through via4 at the crossings. The static IR drop limit is 3% per rail
 (54 mV), shared between the block and the chip.
 
+Consumption
+~~~~~~~~~~~
+
+Release 1.1 draws 241.1 mW at tt over the workload (sign-off run r16, layout
+of commit 7d4999c). The figure is the sign-off power check's: every
+instance's power from the timer at tt, with the workload's activity on 100%
+of 261,700 pins and extracted parasitics, plus 5 mW for each of the twelve
+macros, which the specification allows for IR analysis and sign-off adds to
+the macros' own views. ``make power-breakdown`` sums the check's instance
+table by unit and kind. A cell whose name does not carry its unit (logic
+that synthesis flattened, and the router's repair buffers) is counted with
+the unit whose register or macro it feeds.
+
+======================== ======== ====== ======= ======= ======= ======== ========
+Unit                     Cells    Regs   Logic   Repair  Clock   Macro    Total
+======================== ======== ====== ======= ======= ======= ======== ========
+clock network            3,884                           35.96            35.96
+``hog_xbar``             14,646   11.23  2.22    4.69                     18.15
+``hog_linebuf``          1,109    2.07   0.27    1.51            11.16    15.00
+``hog_lane``, each       5,006    5.49   2.13    0.46                     8.09
+``hog_bank``, each       996      1.50   0.17    0.28            3.86     5.81
+``hog_slot``, each       1,338    3.95   0.01    0.39                     4.34
+``hog_readout``          13,269   1.97   0.19    1.95                     4.11
+``hog_ctrl``             1,805    2.08   0.31    0.33                     2.72
+``hog_grad``             898      1.39   0.44    0.21                     2.04
+port buffers             1,274           0.03    1.80                     1.83
+``hog_pix_in``           852      0.84   0.16    0.17                     1.16
+``hog_ring``             878      0.35   0.03    0.58                     0.95
+macro allowance                                                  60.00    60.00
+total                                                                     241.07
+======================== ======== ====== ======= ======= ======= ======== ========
+
+Figures are in mW. By kind, registers take 58.8 mW of internal power and
+6.0 mW of switching, logic 5.8 and 8.1, repair buffers 2.8 and 13.8, the
+clock network 13.8 and 22.2, and the macros 49.4 of internal power from their
+views. Leakage is 0.13 mW in all.
+
+Three facts carry most of the figure. First, a register's clock pin costs
+about 4.4 uW whether or not it loads, and 13,170 of the 18,322 registers
+are clocked in every cycle, so registers draw 64.3 mW while their outputs
+change in only 4 to 16% of cycles (0.04 toggles per cycle in the crossbar,
+0.16 in the lanes). The 5,152 readout entries behind their clock gates draw
+0.47 mW. Second, the macros' views charge 9.6 pJ for every edge at each clock
+pin, read or not, so each bank draws 3.86 mW and each line-buffer macro
+5.58 mW, while a bank's write port is selected in 85% of cycles and its
+read port in 45%, and a line-buffer macro's write port in 46%. Third, the
+long buses pay in repair buffers: the crossbar's update buses to the slots
+(0.05 to 0.08 toggles per cycle on 160 bits) and the return of emitted words
+(0.085 toggles per cycle on 160 bits, though a word is emitted in only 2.9%
+of cycles) cross millimetres.
+
+The first estimate of 150 mW (a design review finding of the plan) took the
+macros at the 5 mW each that the specification gives for IR analysis and the
+logic at 90 mW from its registers' clock pins. Sign-off counts both the
+macros' own views (49.8 mW) and the 60 mW allowance, so 50 mW of the
+difference is macro power counted twice by design. The rest is logic and
+clock: 131.3 mW against 90, because the estimate left out the clock
+network (36.0 mW), the repair buffers (16.6 mW) and the data switching.
+
+Recovery
+~~~~~~~~
+
+The changes below stop clocks that load nothing. Each gate is an instance of
+the clock-gate wrapper, whose test enable is ``scan_en``, so every register
+and macro port is clocked in shift as before. No output changes in any
+cycle: every gate's enable is true in each cycle whose load an output or a
+later valid operation can see. Savings are estimated from the breakdown at
+5.0 uW for each register whose clock stops (clock pin and leaf wire), less
+2.7 uW for each gate (the readout's gates in run r16).
+
+==== ============================================== ========== ======== ==================================================
+Item Change                                         Share      Saving   Cost
+==== ============================================== ========== ======== ==================================================
+P1   a gate on each macro port, enabled by that     45 to 92%  16.8 mW  24 gates. The macro clock pins arrive a gate delay
+     port's select (csb0 or csb1 low)                                   later unless the tree absorbs it, which the read
+                                                                        path (dout1 to the read register in half a cycle)
+                                                                        and the macro input hold feel
+P2   the emission return in each slot: each bank's  2.9%,      4.5 mW   22 gates, enabled by the valid bits of the emission
+     two return stages by the emission's valid at   about 10%           No timing path lengthens
+     that stage, and the emission fields while an
+     emission is in flight
+P3   each bank's old-word register, loaded only by  about 4%   1.5 mW   10 gates and one flop a bank
+     a first touch in the data stage
+P4   the readout's spare register, loaded only when 5.8%       0.75 mW  one gate. hist_tready stays off the gate, so it
+     it is empty and the FIFO is read                                   still loads flops only
+P5   the crossbar's held sums, by their existing    40%        1.4 mW   4 gates, one a cell
+     enable (a stored odd word)
+==== ============================================== ========== ======== ==================================================
+
+The savings add up to 25.0 mW, so the release's power aim is 216 mW at tt
+over the workload, in sign-off's terms and with the 60 mW allowance. The
+aim is judged first with the flow's estimate at global route and then by
+sign-off.
+
+Other waste that the breakdown shows was weighed and left:
+
+* The lanes' and the crossbar's pipelines hold valid data in 92% of cycles,
+  so gating them by their valid bits saves 8% of 27 mW (about 1.7 mW) for
+  some 80 gates and their skew, and isolating their operands saves less,
+  because invalid cycles are as rare.
+* The read whose word is dropped (first touches of cell rows 0 and 1, and
+  sweeps without emission) is about 1.5% of bank reads, under 0.2 mW.
+* The histogram output register loads the FIFO head in every cycle in
+  which ``hist_tready`` is high. Stopping it would change ``hist_tdata``
+  while ``hist_tvalid`` is low, and the ports stay exactly as they are.
+* The repair buffers (16.6 mW) serve the long update and return buses,
+  whose lengths the floorplan sets. The clock network's own buffers and wire
+  were the subject of the clock trials (section Clock distribution). Both
+  fall only with the loads that the gates stop.
+
 Decoupling
 ~~~~~~~~~~
 

@@ -43,3 +43,22 @@ check-cells-fault: $(APPROVED_CELLS)
 	  if [ $$status -ne 1 ]; then echo "$$case: expected the check to fail with 1, got $$status"; exit 1; fi; \
 	done; \
 	echo "the cell check failed on every bad case, as it should"
+
+# power by unit and kind, from the sign-off power check's own instance table and activity
+SIGNOFF_DIR ?= $(BUILD)/signoff/tideway_hog
+POWER_BREAKDOWN := $(BUILD)/check/power_breakdown.tsv
+POWER_DUTY_PINS ?= 'u_slot_a\.u_bank0\.u_sram\.u_macro\.csb[01]' 'u_linebuf\.u_lb[01]\.u_macro\.csb[01]' \
+  'u_slot_a\.(delay_valid\[[056]\]|stage1_valid\[0\]).*\.Q' 'u_slot_a\.u_bank0\.(data_valid|read_valid).*\.Q' \
+  'u_xbar\.(group_valid|group_store).*\.Q' 'u_readout\.(main_valid|spare_valid).*\.Q' 'u_grad\.grad_valid.*\.Q'
+
+.PHONY: power-breakdown power-breakdown-fault
+power-breakdown:
+	mkdir -p $(dir $(POWER_BREAKDOWN))
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_DIR)/power/instances.tsv --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	  --netlist $(BUILD)/final/tideway_hog.v --report $(SIGNOFF_DIR)/report.json $(POWER_DUTY_PINS:%=--duty %) --out $(POWER_BREAKDOWN)
+
+# a sign-off total that the instance table does not add up to must fail
+power-breakdown-fault:
+	mkdir -p $(dir $(POWER_BREAKDOWN))
+	! python3 scripts/power_breakdown.py --instances $(SIGNOFF_DIR)/power/instances.tsv --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	  --netlist $(BUILD)/final/tideway_hog.v --report tests/cases/power_report_bad.json --out $(POWER_BREAKDOWN).bad
