@@ -62,3 +62,16 @@ power-breakdown-fault:
 	mkdir -p $(dir $(POWER_BREAKDOWN))
 	! python3 scripts/power_breakdown.py --instances $(SIGNOFF_DIR)/power/instances.tsv --activity $(SIGNOFF_DIR)/activity/activity.tcl \
 	  --netlist $(BUILD)/final/tideway_hog.v --report tests/cases/power_report_bad.json --out $(POWER_BREAKDOWN).bad
+
+# the specification's power aims against the sign-off run's figures; an aim on the open list is reported
+# as open while it is missed, and fails once it is met
+POWER_AIMS ?= power=power_mw:216 clock-power=clock_power_mw:30
+POWER_CHECK := python3 scripts/check_power.py --pending tb/pending $(POWER_AIMS:%=--aim %)
+
+.PHONY: check-power check-power-fault
+check-power:
+	$(POWER_CHECK) --report $(SIGNOFF_DIR)/report.json
+
+check-power-fault:
+	! $(POWER_CHECK) --report tests/cases/power_report_bad.json
+	! $(POWER_CHECK) --report tests/cases/power_report_met.json
