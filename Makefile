@@ -38,3 +38,4 @@ signoff:
 -include scripts/scan.mk
 -include scripts/clocks.mk
 -include flow/handoff.mk
+-include flow/power.mk
