@@ -37,7 +37,7 @@ POWER_MACRO_MW = $(shell awk '/^\[/ {table = $$1} table == "[power.macro_mw]" &&
 
 export POWER_STAGE POWER_DB POWER_SPEF POWER_DIR POWER_SAIF POWER_SCOPE POWER_MIN_ANNOTATED POWER_MIN_PARASITICS
 
-.PHONY: power
+.PHONY: power power-fault
 
 power: $(POWER_DIR)/power.rpt
 
@@ -75,3 +75,15 @@ $(POWER_DIR)/power.rpt: $(POWER_DB) $(POWER_SAIF) $(POWER_SPEF) $(FLOW_TYPICAL_L
 	grep -E '^(activity:|power |Error)' $(POWER_DIR)/power.log; \
 	[ $$status -eq 0 ] && [ -s $@ ] || { echo "the power estimate failed (exit $$status), see $(POWER_DIR)/power.log"; exit 1; }
 
+# An activity file of another netlist must fail on its annotation, not on anything else.
+POWER_FAULT_SAIF := tests/cases/power_other_netlist.saif
+POWER_FAULT_DIR := $(BUILD)/power/fault
+
+power-fault: $(POWER_DB) $(POWER_FAULT_SAIF)
+	rm -rf $(POWER_FAULT_DIR)
+	@if $(MAKE) --no-print-directory $(POWER_FAULT_DIR)/power.rpt POWER_DIR=$(POWER_FAULT_DIR) POWER_SAIF=$(POWER_FAULT_SAIF); then \
+	  echo "the power estimate passed with $(POWER_FAULT_SAIF)"; exit 1; \
+	fi; \
+	grep -q 'annotates [0-9]* of [0-9]* pins' $(POWER_FAULT_DIR)/power.log \
+	  || { echo "the power estimate failed, but not on the annotation"; exit 1; }; \
+	echo "the power estimate failed on the activity of another netlist, as it should"
