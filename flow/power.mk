@@ -29,7 +29,8 @@ POWER_SRAM_MODELS := $(TB_SRAMS:%=$(TB_BUILD)/%.v)
 POWER_BENCH := tb/hog_model_pkg.sv tb/tideway_hog_tb.sv flow/power_activity.sv
 POWER_SCOPE := power_activity_tb/bench/dut
 
-# sign-off takes at least 95% of the pins annotated
+# coverage
+# Sign-off takes at least 95% of the pins annotated, and the nets' parasitics are held to the same share.
 POWER_MIN_ANNOTATED := 95
 POWER_MIN_PARASITICS := 95
 POWER_LIMITS := signoff/tideway_hog.limits.toml
