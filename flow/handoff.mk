@@ -45,7 +45,8 @@ export HANDOFF_THREADS $(HANDOFF_SETTINGS)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, tideway_hog.gds tideway_hog.v tideway_hog_power.v tideway_hog.lef \
   restrict_cells.py README.rst) \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.spef) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_boundary_%.sdc) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_$(mode)_%.sdc))
 
 .PHONY: handoff check-handoff check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-cells \
@@ -128,6 +129,23 @@ $(HANDOFF_DIR)/tideway_hog_%.lib: $(FINAL_DIR)/tideway_hog.odb $(HANDOFF_DIR)/ti
 	HANDOFF_INPUT_DB=$< HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
 	  HANDOFF_LIBERTY_SDC=$(HANDOFF_WORK)/liberty_$*.sdc HANDOFF_LIBRARY=tideway_hog_$* HANDOFF_LIBERTY=$@ \
 	  $(PNR) flow/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1; }
+
+# boundary constraints of the timing models
+# The figures are measured on the hand-off views themselves, with the timer that checks them.
+$(HANDOFF_WORK)/boundary_%.txt: $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_%.spef \
+  $(HANDOFF_DIR)/tideway_hog_$(HANDOFF_LIBERTY_MODE)_%.sdc $$(call stage_key,handoff_boundary_$$*,flow/handoff_boundary.tcl,STA HANDOFF_LIBS_$$*)
+	mkdir -p $(@D)
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_NETLIST=$(HANDOFF_DIR)/tideway_hog.v HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
+	  HANDOFF_MODE_SDC=$(HANDOFF_DIR)/tideway_hog_$(HANDOFF_LIBERTY_MODE)_$*.sdc HANDOFF_BOUNDARY_FIGURES=$@ \
+	  $(STA) -threads $(HANDOFF_THREADS) flow/handoff_boundary.tcl > $(HANDOFF_WORK)/boundary_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/boundary_$*.log; exit 1; }
+	cat $@
+
+.SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/boundary_%.txt)
+
+$(HANDOFF_DIR)/tideway_hog_boundary_%.sdc: $(HANDOFF_WORK)/boundary_%.txt \
+  $$(call stage_key,handoff_boundary_sdc_$$*,scripts/handoff_boundary.py $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)),HANDOFF_LIBERTY_MODE)
+	python3 scripts/handoff_boundary.py --sdc $(HANDOFF_SDC_$(HANDOFF_LIBERTY_MODE)) --figures $< --corner $* --out $@
 
 # integration notes
 # LAYOUT_RUN names the run whose layout the table is written from, for example 'run r10 (commit 5feaf4f)'.

@@ -7,7 +7,7 @@ from pathlib import Path
 
 
 def paragraph(text):
-    return textwrap.fill(" ".join(text.split()), 78) + "\n"
+    return textwrap.fill(" ".join(text.split()), 78, break_on_hyphens=False) + "\n"
 
 
 def table(header, rows, last_width=60):
@@ -55,6 +55,7 @@ def main():
     corners = dict(entry.split("=", 1) for entry in args.corner)
     modes = args.mode
     expected = [f"tideway_hog_{corner}{suffix}" for corner in corners for suffix in (".lib", ".spef")]
+    expected += [f"tideway_hog_boundary_{corner}.sdc" for corner in corners]
     expected += [f"tideway_hog_{mode}_{corner}.sdc" for mode in modes for corner in corners]
     if missing := [name for name in expected if not (args.folder / name).exists()]:
         sys.exit(f"error: {args.folder} lacks {' '.join(missing)}")
@@ -81,6 +82,7 @@ def main():
         ("``tideway_hog.lef``", f"abstract: outline, signal pins on {' and '.join(signal_layers)}, supply pins "
                                 f"{supply_text}, obstructions on {' to '.join([obstructed[0], obstructed[-1]])}"),
         ("``tideway_hog_CORNER.lib``", "timing model of the block in mode func at the corner"),
+        ("``tideway_hog_boundary_CORNER.sdc``", "boundary constraints that chip timing reads with the corner's model"),
         ("``tideway_hog_CORNER.spef``", "parasitics of the routed layout at the corner"),
         ("``tideway_hog_MODE_CORNER.sdc``", "constraints of the mode, with the corner's clock arrivals as figures"),
         ("``restrict_cells.py``", "the cell-list script"),
@@ -108,7 +110,12 @@ def main():
             table(("Mode", "Corner", "clk", "ring_clk"), arrival_rows),
             paragraph("""The timing models were written one corner at a time from the func constraints without
                 their driving cells, because a driving cell on the clock port would be counted into every arc.
-                Paths that end in an exception with -to or -through are not relaxed in the models."""),
+                Chip timing reads each model with the boundary constraints of its corner. They set the block's
+                derate on the model's clock-to-output arcs, which are written without it, and bound the
+                asynchronous resets (rst_n and ring_rst_n) to the block's one core cycle from the pin, less the
+                clock's arrival at their synchronizers, which the model's setup arcs already take off. No port is
+                timed against the other clock, so the crossings between clk and ring_clk need nothing at the
+                chip."""),
             "Cell list\n---------\n",
             paragraph("""The chip qualifies on part of sky130_fd_sc_hd only. ``restrict_cells.py`` derives the
                 approved views from the installed kit by removal only, so that the kit's own decks apply unchanged,
