@@ -49,8 +49,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, tideway_hog.gds tideway_hog.v tide
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_$(mode)_%.sdc))
 
-.PHONY: handoff check-handoff check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-cells \
-  check-handoff-fault pin-table
+.PHONY: handoff check-handoff check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-ports \
+  check-handoff-cells check-handoff-fault pin-table
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -154,7 +154,7 @@ pin-table: $(HANDOFF_DIR)/tideway_hog.lef
 	python3 scripts/pin_table.py --lef $< --run "$(LAYOUT_RUN)" --out doc/integration_pins.rst
 
 # checks
-check-handoff: check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-cells
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-ports check-handoff-cells
 	@echo "the hand-off views passed every check"
 
 HANDOFF_LEF_CHECK = $(PNR) scripts/check_handoff_lef.tcl
@@ -171,11 +171,13 @@ check-handoff-liberty: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib) $(H
 	$(HANDOFF_LIBERTY_CHECK) --netlist $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.lib)
 
 # Each corner is timed in a session of its own, from the hand-off views alone.
-$(HANDOFF_CHECK_DIR)/timing_%.txt: $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_%.spef \
-  $(HANDOFF_DIR)/tideway_hog_func_%.sdc $$(call stage_key,handoff_timing_$$*,scripts/check_handoff_timing.tcl,STA HANDOFF_LIBS_$$*)
+$(HANDOFF_CHECK_DIR)/timing_%.txt $(HANDOFF_CHECK_DIR)/ports_%.txt: $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_%.spef \
+  $(HANDOFF_DIR)/tideway_hog_func_%.sdc \
+  $$(call stage_key,handoff_timing_$$*,scripts/check_handoff_timing.tcl scripts/check_handoff_ports.tcl,STA HANDOFF_LIBS_$$*)
 	mkdir -p $(@D)
 	CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_NETLIST=$(HANDOFF_DIR)/tideway_hog.v CHECK_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
-	  CHECK_SDC=$(HANDOFF_DIR)/tideway_hog_func_$*.sdc CHECK_RESULT=$@ \
+	  CHECK_SDC=$(HANDOFF_DIR)/tideway_hog_func_$*.sdc CHECK_RESULT=$(HANDOFF_CHECK_DIR)/timing_$*.txt \
+	  CHECK_PORTS=$(HANDOFF_CHECK_DIR)/ports_$*.txt \
 	  $(STA) -threads $(HANDOFF_THREADS) scripts/check_handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK_DIR)/timing_$*.log; exit 1; }
 
@@ -185,6 +187,45 @@ HANDOFF_TIMING_CHECK = python3 scripts/check_handoff.py timing --mode func --tol
 check-handoff-timing: $(HANDOFF_TIMING_RESULTS)
 	$(HANDOFF_TIMING_CHECK) --report $(SIGNOFF_REPORT) $(foreach corner,$(HANDOFF_CORNERS),--result $(corner)=$(HANDOFF_CHECK_DIR)/timing_$(corner).txt)
 
+# the models in a chip
+# A chip top holds one instance of the model. Its constraints are the hand-off SDC of the mode that the
+# models were written in, without the block's derates and exceptions, and the boundary constraints.
+$(HANDOFF_CHECK_DIR)/chip.v: $(HANDOFF_DIR)/tideway_hog.v $$(call stage_key,handoff_chip_top,scripts/check_handoff.py,)
+	mkdir -p $(@D)
+	python3 scripts/check_handoff.py wrapper --netlist $< --out $@
+
+$(HANDOFF_CHECK_DIR)/chip_%.sdc: $(HANDOFF_DIR)/tideway_hog_$(HANDOFF_LIBERTY_MODE)_%.sdc \
+  $$(call stage_key,handoff_chip_sdc_$$*,scripts/check_handoff.py,HANDOFF_LIBERTY_MODE)
+	mkdir -p $(@D)
+	python3 scripts/check_handoff.py chip-sdc --sdc $< --out $@
+
+HANDOFF_MODEL_TIMING = CHECK_LIBS="$(HANDOFF_LIBS_$(1))" CHECK_MODEL=$(HANDOFF_DIR)/tideway_hog_$(1).lib \
+  CHECK_WRAPPER=$(HANDOFF_CHECK_DIR)/chip.v CHECK_TOP=tideway_hog_chip CHECK_SDC=$(HANDOFF_CHECK_DIR)/chip_$(1).sdc \
+  CHECK_BOUNDARY=$(2) CHECK_PORTS=$(3) $(STA) scripts/check_handoff_model.tcl
+
+.SECONDARY: $(HANDOFF_CHECK_DIR)/chip.v $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/chip_%.sdc)
+
+$(HANDOFF_CHECK_DIR)/model_ports_%.txt: $(HANDOFF_DIR)/tideway_hog_%.lib $(HANDOFF_DIR)/tideway_hog_boundary_%.sdc \
+  $(HANDOFF_CHECK_DIR)/chip.v $(HANDOFF_CHECK_DIR)/chip_%.sdc \
+  $$(call stage_key,handoff_model_timing_$$*,scripts/check_handoff_model.tcl scripts/check_handoff_ports.tcl,STA HANDOFF_LIBS_$$*)
+	$(call HANDOFF_MODEL_TIMING,$*,$(HANDOFF_DIR)/tideway_hog_boundary_$*.sdc,$@) > $(HANDOFF_CHECK_DIR)/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK_DIR)/model_$*.log; exit 1; }
+
+# The models are written in one mode, so only that mode is compared. A model gives each arc at seven
+# slews and lumps each port's net into a pin capacitance, so a port timed through it lands some tens
+# of ps off the block's own timing. On the layout of run r17 (release 1.1) the ring ports, whose clock
+# pin sees 0.42 ns of slew between the tables' points at 0.22 and 0.63 ns, came out up to 37 ps apart
+# at ss. The faults that the check is for are far larger: the derate missing on an output is 5% of
+# about 7 ns. scan_en is held constant, and the constraints check no hold on the resets.
+HANDOFF_PORT_TOLERANCE ?= 0.050
+HANDOFF_UNTIMED_CHECKS ?= setup:$(SCAN_ENABLE_PORT) hold:$(SCAN_ENABLE_PORT) hold:rst_n hold:ring_rst_n
+HANDOFF_PORTS_CHECK = python3 scripts/check_handoff.py ports --netlist $(HANDOFF_DIR)/tideway_hog.v --mode $(HANDOFF_LIBERTY_MODE) \
+  --tolerance $(HANDOFF_PORT_TOLERANCE) $(HANDOFF_CLOCK_PORTS:%=--clock %) $(HANDOFF_UNTIMED_CHECKS:%=--untimed %)
+
+check-handoff-ports: $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/ports_%.txt) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/model_ports_%.txt)
+	$(HANDOFF_PORTS_CHECK) $(foreach corner,$(HANDOFF_CORNERS),\
+	  --corner $(corner) $(HANDOFF_CHECK_DIR)/ports_$(corner).txt $(HANDOFF_CHECK_DIR)/model_ports_$(corner).txt)
+
 check-handoff-cells: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_power.v
 	$(CELL_CHECK) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_DIR)/tideway_hog_power.v
 
@@ -193,7 +234,15 @@ HANDOFF_LEF_FAULTS := outline ports edges layers supply obstructions
 HANDOFF_LIBERTY_FAULTS := ports directions capacitance clocks arcs
 HANDOFF_TIMING_FAULTS := setup/func/ss_100C_1v60 hold/func/tt_025C_1v80 setup/func/ff_n40C_1v95 hold/func/ff_n40C_1v95
 
-check-handoff-fault: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_TIMING_RESULTS)
+# The copied boundary applies the block's own reset bound at the chip's ports and no derate to the model.
+HANDOFF_FAULT_CORNER := ss_100C_1v60
+HANDOFF_PORT_FAULTS := setup/func/ss_100C_1v60/rst_n setup/func/ss_100C_1v60/ring_rst_n setup/func/ss_100C_1v60/hist_tlast \
+  hold/func/ss_100C_1v60/hist_tlast setup/func/ss_100C_1v60/ring_out_valid
+HANDOFF_LISTING_FAULTS := ports/func/ss_100C_1v60/model setup/func/ss_100C_1v60/pix_tvalid hold/func/ss_100C_1v60/rst_n
+
+check-handoff-fault: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_TIMING_RESULTS) \
+  $(HANDOFF_CHECK_DIR)/ports_$(HANDOFF_FAULT_CORNER).txt $(HANDOFF_DIR)/tideway_hog_$(HANDOFF_FAULT_CORNER).lib \
+  $(HANDOFF_CHECK_DIR)/chip.v $(HANDOFF_CHECK_DIR)/chip_$(HANDOFF_FAULT_CORNER).sdc
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	! CHECK_LEF=tests/cases/handoff_bad.lef CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_DEF=$(FINAL_DIR)/tideway_hog.def \
 	  $(HANDOFF_LEF_CHECK) > $(HANDOFF_CHECK_DIR)/lef_bad.log 2>&1
@@ -210,4 +259,16 @@ check-handoff-fault: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_TI
 	! python3 scripts/handoff_sdc.py --sdc tests/cases/handoff_no_arrival.sdc --arrivals tests/cases/handoff_arrival.txt \
 	  --mode func --corner ss_100C_1v60 --out $(HANDOFF_CHECK_DIR)/no_arrival.sdc > $(HANDOFF_CHECK_DIR)/sdc_bad.log 2>&1
 	grep -q '^error: ' $(HANDOFF_CHECK_DIR)/sdc_bad.log
+	$(call HANDOFF_MODEL_TIMING,$(HANDOFF_FAULT_CORNER),tests/cases/handoff_boundary_copied.sdc,$(HANDOFF_CHECK_DIR)/model_ports_bad.txt) \
+	  > $(HANDOFF_CHECK_DIR)/model_bad.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/model_bad.log; exit 1; }
+	! $(HANDOFF_PORTS_CHECK) --corner $(HANDOFF_FAULT_CORNER) $(HANDOFF_CHECK_DIR)/ports_$(HANDOFF_FAULT_CORNER).txt \
+	  $(HANDOFF_CHECK_DIR)/model_ports_bad.txt > $(HANDOFF_CHECK_DIR)/ports_bad.log 2>&1
+	grep -c '^FAIL' $(HANDOFF_CHECK_DIR)/ports_bad.log
+	for fault in $(HANDOFF_PORT_FAULTS); do grep -q "^FAIL $$fault:" $(HANDOFF_CHECK_DIR)/ports_bad.log || { echo "no FAIL $$fault"; exit 1; }; done
+	! $(HANDOFF_PORTS_CHECK) --corner $(HANDOFF_FAULT_CORNER) $(HANDOFF_CHECK_DIR)/ports_$(HANDOFF_FAULT_CORNER).txt \
+	  tests/cases/handoff_model_ports.txt > $(HANDOFF_CHECK_DIR)/ports_listing.log 2>&1
+	for fault in $(HANDOFF_LISTING_FAULTS); do grep -q "^FAIL $$fault:" $(HANDOFF_CHECK_DIR)/ports_listing.log || { echo "no FAIL $$fault"; exit 1; }; done
+	$(HANDOFF_PORTS_CHECK) --corner $(HANDOFF_FAULT_CORNER) $(HANDOFF_CHECK_DIR)/ports_$(HANDOFF_FAULT_CORNER).txt \
+	  tests/cases/handoff_model_ports_unread.txt > $(HANDOFF_CHECK_DIR)/ports_unread.log 2>&1; test $$? -eq 2
+	grep -q '^error: ' $(HANDOFF_CHECK_DIR)/ports_unread.log
 	@echo "every hand-off check failed on its bad case, as it should"

@@ -61,3 +61,5 @@ foreach {side role} {max setup min hold} {
   puts "$role: worst slack $worst ns at $endpoint"
 }
 close $out
+
+source scripts/check_handoff_ports.tcl
