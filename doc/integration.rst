@@ -57,36 +57,41 @@ Hand-off views
 database of the flow, and ``make check-handoff`` checks them. The abstract
 is checked against the layout and the netlist (outline, ports, edges,
 layers, supplies, obstructions), the timing models against the netlist, the
-worst slack that the views give against the sign-off report, and both
-netlists against the approved cell list. The corners are
+worst slack that the views give against the sign-off report, every port of
+each timing model against the block's own timing (see Timing models), and
+both netlists against the approved cell list. The corners are
 ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and the modes
 ``func`` and ``shift``.
 
-================================== ================================== ==================================
-File                               Contents                           Made by
-================================== ================================== ==================================
-``tideway_hog.gds``                layout, with the layouts of the    the flow's GDS stage, which merges
-                                   cells and SRAMs merged in          the kit's cell and macro layouts
-``tideway_hog.v``                  netlist without physical-only      the flow's final netlist
-                                   cells, for timing and simulation
-``tideway_hog_power.v``            netlist for chip LVS with every    written from the final database,
-                                   supply pin connected to ``VDD``    without the fill cells, which hold
-                                   or ``VSS``                         no device
-``tideway_hog.lef``                abstract                           written from the final database
-``tideway_hog_CORNER.lib``         timing model in ``func``           one corner at a time from the
-                                                                      ``func`` constraints without their
-                                                                      driving cells, with the corner's
-                                                                      parasitics
-``tideway_hog_CORNER.spef``        parasitics of the routed layout    extracted with the kit's rules for
-                                                                      the corner (max, nom and min), as
-                                                                      sign-off extracts them
-``tideway_hog_MODE_CORNER.sdc``    constraints of the mode            the block's constraints, with the
-                                                                      corner's mean clock arrivals
-                                                                      written in as figures
-``restrict_cells.py``              the cell-list script               copied from the repository
-``README.rst``                     summary of the folder and its      generated with the views
-                                   arrivals
-================================== ================================== ==================================
+==================================== ================================== ==================================
+File                                 Contents                           Made by
+==================================== ================================== ==================================
+``tideway_hog.gds``                  layout, with the layouts of the    the flow's GDS stage, which merges
+                                     cells and SRAMs merged in          the kit's cell and macro layouts
+``tideway_hog.v``                    netlist without physical-only      the flow's final netlist
+                                     cells, for timing and simulation
+``tideway_hog_power.v``              netlist for chip LVS with every    written from the final database,
+                                     supply pin connected to ``VDD``    without the fill cells, which hold
+                                     or ``VSS``                         no device
+``tideway_hog.lef``                  abstract                           written from the final database
+``tideway_hog_CORNER.lib``           timing model in ``func``           one corner at a time from the
+                                                                        ``func`` constraints without their
+                                                                        driving cells, with the corner's
+                                                                        parasitics
+``tideway_hog_boundary_CORNER.sdc``  boundary constraints that chip     from the ``func`` constraints and
+                                     timing reads with the model of     the clock arrivals at the reset
+                                     the corner                         synchronizers, measured on the
+                                                                        hand-off views
+``tideway_hog_CORNER.spef``          parasitics of the routed layout    extracted with the kit's rules for
+                                                                        the corner (max, nom and min), as
+                                                                        sign-off extracts them
+``tideway_hog_MODE_CORNER.sdc``      constraints of the mode            the block's constraints, with the
+                                                                        corner's mean clock arrivals
+                                                                        written in as figures
+``restrict_cells.py``                the cell-list script               copied from the repository
+``README.rst``                       summary of the folder and its      generated with the views
+                                     arrivals
+==================================== ================================== ==================================
 
 The SRAMs are the kit's macros. Block LVS treated them as the kit's black
 boxes, and chip LVS needs them treated the same way.
@@ -197,10 +202,129 @@ other inputs                                 driven by ``sky130_fd_sc_hd__buf_2`
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the first stage
 of their synchronizers. The constraints bound them to one core cycle inside
-the block and leave hold unchecked. The timing models still carry a setup arc
-from each to its clock, which chip timing can set aside because the pins are
-asynchronous. ``scan_en`` is held constant
-in each mode and is not timed.
+the block and leave hold unchecked. Chip timing against the timing models
+carries that bound through the boundary constraints (see Timing models).
+``scan_en`` is held constant in each mode and is not timed.
+
+Timing models
+-------------
+
+``tideway_hog_CORNER.lib`` models the block in ``func`` at one corner. It is
+extracted from the routed layout with the corner's parasitics and the
+``func`` constraints, without their driving cells, one corner per session.
+Chip timing must read each model together with
+``tideway_hog_boundary_CORNER.sdc`` of the same corner. No model covers
+``shift``.
+
+Each data port has arcs against its own clock only. Every arc counts from
+the clock edge at the block's clock pin, so the clock's insertion delay
+inside the block is part of the arc.
+
+================================== ================ ==========================================
+Ports                              Arcs             Notes
+================================== ================ ==========================================
+data inputs                        setup, hold      include the block's 5% derate
+data outputs                       clock to output  written without the derate
+``rst_n``, ``ring_rst_n``          setup            against ``clk`` and ``ring_clk``, no hold
+                                                    arc
+``scan_en``                        none             held constant by the constraints
+``clk``, ``ring_clk``              clock tree path  insertion delay, minimum period and pulse
+                                                    width
+================================== ================ ==========================================
+
+The exceptions of the constraints reach the models as follows. The
+crossings between ``clk`` and ``ring_clk`` are bounded and false-pathed for
+hold between the two clocks. They act only on paths between registers
+inside the block, which a model does not contain, and no port is timed
+against the other clock, so nothing of the crossings reaches chip timing.
+The hold false path on the resets holds in the models, which have no hold
+arc there. The bound of one core cycle on the resets ignores clock latency,
+which a Liberty setup arc cannot express, because the arc counts from the
+clock edge at the pin. The reset arcs therefore take off the clock's arrival
+at the first stage of each synchronizer. The models also give their
+clock-to-output arcs without the derate that their setup and hold arcs
+include. Without the boundary constraints, chip timing at ss would give the
+outputs 0.35 to 0.53 ns more slack than the block's own timing, on setup and
+on hold, and ``rst_n`` 5.85 ns more.
+
+The models are handed over as extracted, and the boundary constraints carry
+both corrections. Reset arcs rewritten without the clock arrival would be
+wrong for a chip that times a reset from a register on the same clock.
+
+Boundary constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The boundary constraints find every instance of ``tideway_hog`` by its cell
+and apply the following to it. An instance derate takes precedence over a
+global one, so the block keeps its own derate whatever the chip sets for its
+own cells. Each reset is bounded with ``set_max_delay -ignore_clock_latency``
+to the block's pin, by the block's 10 ns less the clock's arrival at the
+first stage of its synchronizer. The path from the chip's reset source to
+the pin and the block's own path to the first stage must thus fit in one
+core cycle together.
+
+============================================= ============ ============ ============
+Figure (run r17 layout, release 1.1)          ss 100 C     tt 25 C      ff -40 C
+============================================= ============ ============ ============
+derate of the delay arcs, early and late      0.95, 1.05   0.95, 1.05   0.95, 1.05
+``clk`` arrival at the ``rst_n`` first stage  5.835        3.188        2.051
+(ns)
+``rst_n`` bound at the pin (ns)               4.165        6.812        7.949
+``ring_clk`` arrival at the ``ring_rst_n``    5.616        3.067        1.990
+first stage (ns)
+``ring_rst_n`` bound at the pin (ns)          4.384        6.933        8.010
+``rst_n`` slack, block's own timing (ns)      7.581        8.676        9.159
+``ring_rst_n`` slack, block's own timing (ns) 9.316        9.679        9.805
+============================================= ============ ============ ============
+
+The arrivals are counted from the first cell on the clock port's net. The
+slacks assume the ``sky130_fd_sc_hd__buf_2`` driver of the constraints at
+the pin, so they are what the chip has left for its own reset path.
+
+Agreement with the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` times each model in a chip top that holds one
+instance of it. The top is constrained by the hand-off ``func`` SDC of the
+corner without the block's derates and exceptions, which gives every port
+the specification's budget as an external delay with the assumed drivers
+and loads, and by the boundary constraints. Each corner runs in a session of
+its own. The worst setup and hold slack of every data port must agree with
+the block's own timing of the hand-off netlist with its SPEF and SDC within
+50 ps. A port that either side does not time fails, except ``scan_en`` and
+the hold of the resets.
+
+The tolerance covers what a Liberty model approximates: each arc is given
+at seven slews and read between them, and each port's net is lumped into a
+pin capacitance. The largest differences are on the ring ports, whose clock
+pin sees 0.42 ns of slew at ss, between the tables' points at 0.22 and
+0.63 ns. The faults that the check is for are an order of magnitude
+larger, as above.
+
+The table gives the worst difference in slack on the layout of run r17
+(release 1.1), model less block, in ps. A positive figure means that the
+model gives more slack.
+
+===================== ======== ======== ======== ======== ======== ========
+Ports                 ss setup ss hold  tt setup tt hold  ff setup ff hold
+===================== ======== ======== ======== ======== ======== ========
+pixel inputs          +17.0    +2.7     +9.5     +3.0     +5.9     +2.6
+``pix_tready``        -1.9     +11.4    +0.4     +5.9     +1.0     +5.2
+histogram outputs     -6.7     +12.2    -2.2     +6.5     +1.2     +5.5
+``hist_tready``       +14.7    -26.7    +7.8     -14.4    +5.0     -6.9
+ring inputs           +36.9    -4.9     +21.3    -1.5     +12.7    +2.7
+ring outputs          -12.3    +34.3    -4.9     +19.3    -3.6     +11.5
+scan 0 to 6, inputs   +17.2    +3.3     +9.9     +2.7     +5.9     +2.6
+scan 0 to 6, outputs  -2.9     +12.2    -1.8     +5.8     +1.4     +5.5
+``scan_in[7]``        +34.7    -2.3     +19.8    +0.1     +11.8    +2.0
+``scan_out[7]``       -9.6     +30.9    -6.3     +15.4    -3.5     +9.0
+``rst_n``             +13.5    untimed  +7.2     untimed  +4.4     untimed
+``ring_rst_n``        +30.0    untimed  +17.8    untimed  +10.5    untimed
+===================== ======== ======== ======== ======== ======== ========
+
+Only ``func`` was compared, at the drivers and loads that the constraints
+assume. The clock ports themselves, the models' minimum period and pulse
+width arcs and ``shift`` were not.
 
 Resets
 ------
@@ -427,9 +551,10 @@ Open items
   measured at ss or ff.
 * The drop along the met5 straps has not been analysed, and the estimate in
   Power assumes evenly spread current.
-* The timing models leave out the exceptions that name ``-to`` or
-  ``-through`` points, so they can be tight on the reset and crossing
-  paths. The hand-off netlist with its SPEF and SDC gives sign-off's WNS.
+* No timing model covers ``shift``. Chip timing in ``shift`` needs the
+  hand-off netlist with its SPEF and ``shift`` SDC.
+* The boundary constraints were checked only in a chip top with the drivers
+  and loads that the constraints assume.
 * The skew that the shift tolerates between the two clock pins was not
   measured, and no capture mode was timed.
 * ``LANES`` = 2 is not implemented. The block is delivered at four lanes.
