@@ -1,6 +1,7 @@
 module hog_bank (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        op_valid,
   input  logic        op_first,
   input  logic [7:0]  op_col,
@@ -182,6 +183,7 @@ module hog_bank (
   hog_sram_256x32 u_sram (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .rd_en   (issue_read),
     .rd_addr (issue_col),
     .rd_data (rd_data),

@@ -1,6 +1,7 @@
 module hog_linebuf (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        wr_valid,
   input  logic        wr_sel,
@@ -74,6 +75,7 @@ module hog_linebuf (
   hog_sram_512x32 u_lb0 (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .rd_en   (st_valid),
     .rd_addr (st_word),
     .rd_data (read0),
@@ -85,6 +87,7 @@ module hog_linebuf (
   hog_sram_512x32 u_lb1 (
     .clk     (clk),
     .rst     (rst),
+    .scan_en (scan_en),
     .rd_en   (st_valid),
     .rd_addr (st_word),
     .rd_data (read1),

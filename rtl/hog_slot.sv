@@ -1,6 +1,7 @@
 module hog_slot (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         op_valid,
   input  logic         op_first,
   input  logic         op_sweep,
@@ -67,6 +68,7 @@ module hog_slot (
   hog_bank u_bank0 (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .op_valid    (stage2_valid[0]),
     .op_first    (stage2_first[0]),
     .op_col      (stage2_col[0]),
@@ -79,6 +81,7 @@ module hog_slot (
   hog_bank u_bank1 (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .op_valid    (stage2_valid[1]),
     .op_first    (stage2_first[1]),
     .op_col      (stage2_col[1]),
@@ -91,6 +94,7 @@ module hog_slot (
   hog_bank u_bank2 (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .op_valid    (stage2_valid[2]),
     .op_first    (stage2_first[2]),
     .op_col      (stage2_col[2]),
@@ -103,6 +107,7 @@ module hog_slot (
   hog_bank u_bank3 (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .op_valid    (stage2_valid[3]),
     .op_first    (stage2_first[3]),
     .op_col      (stage2_col[3]),
@@ -115,6 +120,7 @@ module hog_slot (
   hog_bank u_bank4 (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .op_valid    (stage2_valid[4]),
     .op_first    (stage2_first[4]),
     .op_col      (stage2_col[4]),

@@ -168,6 +168,7 @@ module tideway_hog #(
   hog_linebuf u_linebuf (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .wr_valid     (wr_valid),
     .wr_sel       (wr_sel),
     .wr_word      (wr_word),
@@ -449,6 +450,7 @@ module tideway_hog #(
   hog_slot u_slot_a (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .op_valid     (op_a_valid),
     .op_first     (op_a_first),
     .op_sweep     (op_a_sweep),
@@ -469,6 +471,7 @@ module tideway_hog #(
   hog_slot u_slot_b (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .op_valid     (op_b_valid),
     .op_first     (op_b_first),
     .op_sweep     (op_b_sweep),

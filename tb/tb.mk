@@ -56,3 +56,22 @@ lane-bench: $(TB_LANE)
 	@failed=0; \
 	$(call tb_run,$(TB_LANE),,$(TB_BUILD)/run.lane.log,lane); \
 	exit $$failed
+
+# a read port whose clock stops right after a read leaves its row selected, and the wrappers'
+# assertion must catch the write into it
+TB_HELD_ROW := $(TB_BUILD)/held_row
+TB_HELD_ROW_TESTS := gaps workload
+
+.PHONY: bench-held-row-fault
+bench-held-row-fault: $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES))
+	rm -rf $(TB_HELD_ROW) && mkdir -p $(TB_HELD_ROW)/rtl
+	cp $(TB_RTL) $(TB_HELD_ROW)/rtl/
+	sed -i 's/(rd_en || read_last || rst)/(rd_en || rst)/' $(TB_HELD_ROW)/rtl/hog_sram_256x32.sv $(TB_HELD_ROW)/rtl/hog_sram_512x32.sv
+	! cmp -s rtl/hog_sram_256x32.sv $(TB_HELD_ROW)/rtl/hog_sram_256x32.sv
+	! cmp -s rtl/hog_sram_512x32.sv $(TB_HELD_ROW)/rtl/hog_sram_512x32.sv
+	$(TB_VERILATOR) --top-module tideway_hog_tb -Mdir $(TB_HELD_ROW)/obj $(TB_RTL:rtl/%=$(TB_HELD_ROW)/rtl/%) \
+	  $(filter-out $(TB_RTL),$(TB_TOP_SOURCES)) > $(TB_HELD_ROW)/build.log 2>&1 || { tail -n 40 $(TB_HELD_ROW)/build.log; exit 1; }
+	for test in $(TB_HELD_ROW_TESTS); do \
+	  $(TB_HELD_ROW)/obj/Vtideway_hog_tb +test=$$test +period_ns=$(TB_PERIOD_NS) > $(TB_HELD_ROW)/run.$$test.log 2>&1; \
+	  grep -m 1 'no_write_into_held_row' $(TB_HELD_ROW)/run.$$test.log || { echo "the held row was not caught in run $$test"; exit 1; }; \
+	done
