@@ -131,12 +131,43 @@ module hog_slot (
   );
 
   // transport back
+  // Each stage loads only when an emission's old word reaches it. A gate a bank keeps
+  // the gated clocks local to each return route.
+  logic [EMIT_DELAY-1:0]  delay_valid;
   logic [BANKS-1:0][31:0] return1_data;
   logic [BANKS-1:0][31:0] return2_data;
 
-  always_ff @(posedge clk) begin
-    return1_data <= old_data;
-    return2_data <= return1_data;
+  for (genvar k = 0; k < BANKS; k++) begin : g_return
+    logic return1_clock;
+    logic return2_clock;
+
+    hog_clock_gate u_gate_return1 (
+      .clk     (clk),
+      .enable  (delay_valid[TRANSPORT_STAGES+BANK_LATENCY-1]),
+      .scan_en (scan_en),
+      .gclk    (return1_clock)
+    );
+
+    hog_clock_gate u_gate_return2 (
+      .clk     (clk),
+      .enable  (delay_valid[TRANSPORT_STAGES+BANK_LATENCY]),
+      .scan_en (scan_en),
+      .gclk    (return2_clock)
+    );
+
+    logic [31:0] return1;
+    logic [31:0] return2;
+
+    always_ff @(posedge return1_clock) begin
+      return1 <= old_data[k];
+    end
+
+    always_ff @(posedge return2_clock) begin
+      return2 <= return1;
+    end
+
+    assign return1_data[k] = return1;
+    assign return2_data[k] = return2;
   end
 
   logic [32*BANKS-1:0] return_word;
@@ -146,10 +177,12 @@ module hog_slot (
   assign emit_tag = return_word[159:144];
 
   // emission fields
-  logic [EMIT_DELAY-1:0]      delay_valid;
+  // The fields shift only while an emission is in flight. A field whose valid bit is
+  // low is never read, so a stopped line loses nothing.
   logic [EMIT_DELAY-1:0][7:0] delay_row;
   logic [EMIT_DELAY-1:0][7:0] delay_col;
   logic [EMIT_DELAY-1:0]      delay_last;
+  logic                       fields_clock;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,6 +190,16 @@ module hog_slot (
     end else begin
       delay_valid <= {delay_valid[EMIT_DELAY-2:0], op_valid && op_emit};
     end
+  end
+
+  hog_clock_gate u_gate_fields (
+    .clk     (clk),
+    .enable  ((op_valid && op_emit) || (|delay_valid[EMIT_DELAY-2:0])),
+    .scan_en (scan_en),
+    .gclk    (fields_clock)
+  );
+
+  always_ff @(posedge fields_clock) begin
     delay_row <= {delay_row[EMIT_DELAY-2:0], op_emit_row};
     delay_col <= {delay_col[EMIT_DELAY-2:0], op_col};
     delay_last <= {delay_last[EMIT_DELAY-2:0], op_emit_last};
