@@ -157,6 +157,20 @@ module hog_bank (
     end
     sum_col <= data_col;
     sum_word <= next_sum;
+  end
+
+  // the old word leaves only with an emission, and only a first touch emits. A
+  // first touch is the data stage's valid operation that adds to neither term.
+  logic old_clock;
+
+  hog_clock_gate u_gate_old (
+    .clk     (clk),
+    .enable  (data_valid && !(data_add_sum || data_add_word)),
+    .scan_en (scan_en),
+    .gclk    (old_clock)
+  );
+
+  always_ff @(posedge old_clock) begin
     if (data_near) begin
       old_word <= sum_word;
     end else begin
