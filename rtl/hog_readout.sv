@@ -148,10 +148,19 @@ module hog_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!spare_valid) begin
-      spare_entry <= head;
-    end
+  // the spare register is read only after a FIFO read that the main register could not take,
+  // so it loads only on FIFO reads
+  logic spare_clock;
+
+  hog_clock_gate u_gate_spare (
+    .clk     (clk),
+    .enable  (fifo_read),
+    .scan_en (scan_en),
+    .gclk    (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_entry <= head;
   end
 
   always_ff @(posedge clk) begin
