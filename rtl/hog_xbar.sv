@@ -1,6 +1,7 @@
 module hog_xbar (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [3:0]   vote_valid,
   input  logic [15:0]  vote_bin,
@@ -171,14 +172,25 @@ module hog_xbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (group_valid && group_store) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int b = 0; b < 9; b++) begin
-          held_sum[c][b] <= group_sum[c][b][12:0];
-        end
+  for (genvar c = 0; c < 4; c++) begin : g_held
+    logic held_clock;
+
+    hog_clock_gate u_gate_held (
+      .clk     (clk),
+      .enable  (group_valid && group_store),
+      .scan_en (scan_en),
+      .gclk    (held_clock)
+    );
+
+    logic [12:0] held [9];
+
+    always_ff @(posedge held_clock) begin
+      for (int b = 0; b < 9; b++) begin
+        held[b] <= group_sum[c][b][12:0];
       end
     end
+
+    assign held_sum[c] = held;
   end
 
   // slot steering

@@ -316,6 +316,7 @@ module tideway_hog #(
   hog_xbar u_xbar (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .vote_valid      (vote_valid),
     .vote_bin        (vote_bin),
     .vote_value      (vote_value),
