@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, S1 to S5 from a second
-review, and K1 to K17 from the reviews of the clock distribution. Bench runs are named as in the testbench (``+test=NAME``).
+review, K1 to K17 from the reviews of the clock distribution, and W1 to W5 from the review of the power recovery. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -374,3 +374,74 @@ findings rather than changes to the design.
        place, and the node delays are taken from the views.
      - none, documentation only
 
+
+Power recovery
+--------------
+
+W1 to W5 come from a review of the power recovery plan (specification,
+section Recovery), made before its RTL changes. The reviewer worked the
+gated groups in shift and at the mode change, gates that are off while
+their group is in reset, the first cycle after each reset, back-pressure on
+``hist_*`` with entries in flight, the bank loop's forwarding with a gated
+register and hold on the new gated branches at ff, with the installed views
+and a transistor-level slice of one macro column from the kit's netlists.
+No fault was found in shift, in reset, under back-pressure or in the bank
+loop's forwarding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The macro latches a port's select at that port's clock edge, and a
+       selected read port keeps its row's wordline open with its bitlines
+       not precharged. With the read clock gated by the select alone, a beat
+       followed by a one-cycle gap leaves the line buffer's read port on row
+       n/4 while port 0 writes word n into it, and a bank read followed by a
+       matched operation and a gap does the same for the next writes. In
+       the column slice the written value was lost at ss and fs.
+     - high
+     - Every macro port is also clocked in the cycle after each access and
+       throughout a reset, which deselects it. The wrappers assert that no
+       write meets a row that a port left selected. The aim is restated
+       from 216 to 225 mW.
+     - the assertion in every testbench run; ``make
+       bench-held-row-fault``, in which it fires in the ``gaps`` and
+       ``workload`` runs once the deselecting edge is dropped
+   * - W2
+     - The wrapper's ``sdlclkp_1`` drives a macro clock pin from outside
+       the keep-out: 0.21, 0.13 and 0.10 ns of slew at 12 fF at ss, tt and
+       ff, exactly the clock check's sink limits, and more with longer
+       wire. Trial 1 measured 0.232 ns at ss on a bank's ``clk1``.
+     - medium
+     - The clock-tree stage sizes every gate that drives a macro clock pin
+       to ``sdlclkp_4``.
+     - the project's clock check at each corner (sink slew, SRAM offset)
+       and sign-off's clocks and electrical checks, runs r18 and r19
+   * - W3
+     - P2's saving does not follow from its own shares: 640 x 5.0 uW x
+       0.971 + 272 x 5.0 uW x 0.90 - 22 x 2.7 uW = 4.27 mW, not 4.5.
+     - low
+     - P2 is restated as 4.3 mW and the sum and aim follow.
+     - the flow's estimate and sign-off's power check, runs r18 and r19
+   * - W4
+     - The line buffer's read select is logic, not a register, so the
+       gating check on its read gates is about 0.44 ns tighter at ss than
+       the macro's own select setup, which the plan did not budget.
+     - low
+     - The path is named in the plan's costs and left to timing, since the
+       select logic is shallow.
+     - sign-off's slack at ss (clock gating checks), run r19
+   * - W5
+     - Enable terms whose only effect is extra loads make mutants that no
+       test can catch: a new ``data_first`` flop stuck at 1 in P3, and a
+       redundant ``!spare_valid`` in P4.
+     - low
+     - P3 takes its enable from the data stage's existing select terms,
+       with no new flop, and P4's enable is the FIFO read alone.
+     - sign-off's mutants (30 of 30 and 20 of 20), run r18

@@ -670,28 +670,40 @@ later valid operation can see. Savings are estimated from the breakdown at
 5.0 uW for each register whose clock stops (clock pin and leaf wire), less
 2.7 uW for each gate (the readout's gates in run r16).
 
+A macro port needs more than its select. The macro latches its select at its
+own clock edge, and a read port that stays selected keeps the last row's
+wordline open with its bitlines not precharged, so a later write into that
+row is lost (a transistor-level slice of the macro's column, at ss and fs).
+Every macro port is therefore clocked in the cycles that select it, in the
+cycle after each of them, which deselects it, and throughout a reset. The
+wrappers assert that no write meets a row that a port left selected.
+
 ==== ============================================== ========== ======== ==================================================
 Item Change                                         Share      Saving   Cost
 ==== ============================================== ========== ======== ==================================================
-P1   a gate on each macro port, enabled by that     45 to 92%  16.8 mW  24 gates. The macro clock pins arrive a gate delay
-     port's select (csb0 or csb1 low)                                   later unless the tree absorbs it, which the read
-                                                                        path (dout1 to the read register in half a cycle)
-                                                                        and the macro input hold feel
-P2   the emission return in each slot: each bank's  2.9%,      4.5 mW   22 gates, enabled by the valid bits of the emission
-     two return stages by the emission's valid at   about 10%           No timing path lengthens
+P1   a gate on each macro port, enabled by that     port busy  8.5 mW   24 gates and 24 flops. The macro clock pins arrive
+     port's select, by the select of the cycle      or just             a gate delay later unless the tree absorbs it. The
+     before and by the reset                        left                line buffer's read select comes from logic, so its
+                                                                        gating check is about 0.4 ns tighter at ss than
+                                                                        the macro's own select setup
+P2   the emission return in each slot: each bank's  2.9%,      4.3 mW   22 gates, enabled by the valid bits of the emission
+     two return stages by the emission's valid at   about 10%           line. No timing path lengthens
      that stage, and the emission fields while an
      emission is in flight
-P3   each bank's old-word register, loaded only by  about 4%   1.5 mW   10 gates and one flop a bank
-     a first touch in the data stage
+P3   each bank's old-word register, loaded only by  about 4%   1.5 mW   10 gates, enabled by a valid operation that adds
+     a first touch in the data stage                                    to neither select term
 P4   the readout's spare register, loaded only when 5.8%       0.75 mW  one gate. hist_tready stays off the gate, so it
-     it is empty and the FIFO is read                                   still loads flops only
+     the FIFO is read                                                   still loads flops only
 P5   the crossbar's held sums, by their existing    40%        1.4 mW   4 gates, one a cell
      enable (a stored odd word)
 ==== ============================================== ========== ======== ==================================================
 
-The savings add up to 25.0 mW, so the release's power aim is 216 mW at tt
-over the workload, in sign-off's terms and with the 60 mW allowance. The
-aim is judged first with the flow's estimate at global route and then by
+P1's saving is what the ports' idle cycles leave once the deselecting
+edges are kept: 2.9 mW on the banks' write ports, 3.0 mW on the line
+buffer's, 2.3 mW on the banks' read ports and 0.4 mW on the line buffer's.
+The savings add up to 16.4 mW, so the release's power aim is 225 mW at tt
+over the workload, in sign-off's terms and with the 60 mW allowance. The aim
+is judged first with the flow's estimate at global route and then by
 sign-off.
 
 Other waste that the breakdown shows was weighed and left:

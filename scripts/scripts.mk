@@ -65,7 +65,7 @@ power-breakdown-fault:
 
 # the specification's power aims against the sign-off run's figures; an aim on the open list is reported
 # as open while it is missed, and fails once it is met
-POWER_AIMS ?= power=power_mw:216 clock-power=clock_power_mw:30
+POWER_AIMS ?= power=power_mw:225 clock-power=clock_power_mw:30
 POWER_CHECK := python3 scripts/check_power.py --pending tb/pending $(POWER_AIMS:%=--aim %)
 
 .PHONY: check-power check-power-fault
