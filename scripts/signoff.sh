@@ -28,8 +28,8 @@ done
 # SIGNOFF_ARGS adds options, such as --record after a change that moves the figures
 signoff run signoff/tideway_hog.toml -j 6 ${SIGNOFF_ARGS:-} || failed+=(signoff)
 
-# the hand-off views, checked against this sign-off run
-for target in handoff check-handoff; do
+# the hand-off views, checked against this sign-off run, and their check seen to fail on bad views
+for target in handoff check-handoff check-handoff-fault; do
   if make "$target" > "$logs/$target.log" 2>&1; then
     echo "PASS $target"
   else
