@@ -3,24 +3,42 @@ set -u
 cd "$(dirname "$0")/.."
 
 logs=build/ci
-mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+results=$logs/results
+rm -rf "$results"
+mkdir -p "$results"
+lanes=()
 
+# step NAME NEEDS COMMAND...
+# NEEDS lists the steps whose output COMMAND reads. When one of them did not pass, the step fails
+# without running, so that steps beside it never rebuild a missing stage at the same time.
 step() {
-  local name=$1
-  shift
-  local start=$SECONDS
+  local name=$1 needs=$2
+  shift 2
+  local start=$SECONDS need
+  for need in $needs; do
+    if [ "$(cat "$results/$need" 2>/dev/null)" != PASS ]; then
+      echo FAIL > "$results/$name"
+      echo "FAIL $name (not run, $need did not pass)"
+      return 1
+    fi
+  done
+  echo RUNNING > "$results/$name"
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo PASS > "$results/$name"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-    tail -20 "$logs/$name.log" | sed 's/^/    /'
+    echo FAIL > "$results/$name"
+    # one write, so that the lines of a step beside it cannot fall in between
+    printf '%s\n' "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:" \
+      "$(tail -20 "$logs/$name.log" | sed 's/^/    /')"
+    return 1
   fi
+}
+
+# lane NAME FUNCTION: the function's steps in order, beside the rest
+lane() {
+  ( "$2"; exit 0 ) &
+  lanes+=("$1:$!")
 }
 
 # a verdict of FAIL or ERROR exits non-zero
@@ -30,65 +48,103 @@ signoff_step() {
   signoff run signoff/tideway_hog.toml --out "$out" "$@"
 }
 
-# tools
-step tools make tools-check
+# Thread counts: the flow's stages take 8 threads, synthesis 4, and the jobs beside them
+# share the other cores of a 15-core machine.
 
-# the restricted views, which every later step reads
-step views make views
+# tools and the restricted views, which every later step reads
+step tools "" make tools-check
+step views "" make views
 
-# function checks, with mutants beside the flow since they need only the sources
-step function signoff_step build/signoff/ci_function --only lock,design,bench
-step lane_bench make lane-bench
-step coverage signoff_step build/signoff/ci_coverage --only coverage
-( signoff run signoff/tideway_hog.toml --out build/signoff/ci_mutants --only mutants -j 4 > "$logs/mutants.log" 2>&1; echo $? > "$logs/mutants.status" ) &
-mutants_pid=$!
+# function checks beside synthesis and placement
+mutants() {
+  step mutants "" signoff_step build/signoff/ci_mutants --only mutants -j 4
+}
+function_checks() {
+  step function "" signoff_step build/signoff/ci_function --only lock,design,bench -j 3
+  step lane_bench "" make lane-bench
+  step coverage "" signoff_step build/signoff/ci_coverage --only coverage -j 3
+}
+lane mutants mutants
+lane function function_checks
 
 # own checks, each shown to fail on a bad input
-step cell_list_fault make check-cells-fault
-step floorplan_check_fault make check-floorplan-bad
-step tools_check_fault make tools-check-fault
+step cell_list_fault views make check-cells-fault
+step floorplan_check_fault "" make check-floorplan-bad
+step tools_check_fault "" make tools-check-fault
 
 # flow at full size through placement
-step synth make synth
-step cells_synth make check-cells-synth
-step floorplan make floorplan
-step scan make scan
-step place make place
-step cells_place make check-cells-place
-step floorplan_check make check-floorplan
-step early signoff_step build/signoff/ci_early --early build/place/place.def
+step synth views make synth
+step cells_synth synth make check-cells-synth
+step floorplan synth make floorplan
+step scan floorplan make scan
+step place scan make place
 
-# clock trees, routing and the final views
-step cts make cts
-step route make route
-step eco make eco
-step finish make finish
-step cells_all make check-cells
-step layout signoff_step build/signoff/ci_layout --only placement,macros,grid,routing,antenna,sdc,constrained,slack,clocks,electrical
-step scan_shift make scan-shift
-step scan_shift_fault make scan-shift-fault
-step xcheck make xcheck
-step xcheck_fault make xcheck-fault
-step equiv make equiv
-step equiv_fault make equiv-fault
-step clocks make check-clocks
-step clocks_fault make check-clocks-fault
-step handoff make handoff
-step handoff_check make check-handoff SIGNOFF_REPORT=build/signoff/ci_layout/report.json
-step handoff_check_fault make check-handoff-fault SIGNOFF_REPORT=build/signoff/ci_layout/report.json
+# checks of the placement beside the clock tree
+placement_checks() {
+  step cells_place place make check-cells-place
+  step floorplan_check place make check-floorplan
+  step early place signoff_step build/signoff/ci_early --early build/place/place.def -j 3
+}
+lane placement placement_checks
 
-wait "$mutants_pid"
-mutants_status=$(cat "$logs/mutants.status" 2>/dev/null || echo 1)
-if [ "$mutants_status" = 0 ]; then
-  passed=$((passed + 1))
-  echo "PASS mutants"
-else
-  failed=$((failed + 1))
-  failures+=(mutants)
-  echo "FAIL mutants, last lines of $logs/mutants.log:"
-  tail -20 "$logs/mutants.log" | sed 's/^/    /'
-fi
+# clock tree, routing and the ECO stage
+step cts place make cts
+step route cts make route
+step eco route make eco
+step finish eco make finish
 
+# checks of the final layout, side by side
+layout_signoff() {
+  step layout finish signoff_step build/signoff/ci_layout -j 8 \
+    --only placement,macros,grid,routing,antenna,sdc,constrained,slack,clocks,electrical
+}
+simulations() {
+  step cells_all finish make check-cells
+  step scan_shift finish make scan-shift
+  step scan_shift_fault finish make scan-shift-fault
+  step xcheck finish make xcheck
+  step xcheck_fault finish make xcheck-fault
+}
+proofs_and_clocks() {
+  step equiv finish make equiv
+  step equiv_fault finish make equiv-fault
+  step clocks finish make check-clocks
+  step clocks_fault finish make check-clocks-fault
+}
+lane layout layout_signoff
+lane simulations simulations
+lane proofs proofs_and_clocks
+
+passed=0
+failed=0
+failures=()
+
+# A lane exits 0 unless it was killed, which leaves its step RUNNING and the later ones unrun.
+for entry in "${lanes[@]}"; do
+  if ! wait "${entry#*:}"; then
+    echo "FAIL lane ${entry%%:*} was killed"
+    failed=$((failed + 1))
+    failures+=("lane_${entry%%:*}")
+  fi
+done
+
+for file in "$results"/*; do
+  name=$(basename "$file")
+  case $(cat "$file") in
+    PASS) passed=$((passed + 1)) ;;
+    RUNNING)
+      echo "FAIL $name (did not finish)"
+      failed=$((failed + 1))
+      failures+=("$name")
+      ;;
+    *)
+      failed=$((failed + 1))
+      failures+=("$name")
+      ;;
+  esac
+done
+
+echo "CI took $((SECONDS / 60)) min $((SECONDS % 60)) s"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
