@@ -94,8 +94,10 @@ step eco route make eco
 step finish eco make finish
 
 # checks of the final layout, side by side
+# The layout run gets 10 cores, because its routing check runs its tiles one after another and waited
+# for a free core behind the timing sessions at 8. The proofs take 4 and the simulations 1.
 layout_signoff() {
-  step layout finish signoff_step build/signoff/ci_layout -j 8 \
+  step layout finish signoff_step build/signoff/ci_layout -j 10 \
     --only placement,macros,grid,routing,antenna,sdc,constrained,slack,clocks,electrical
 }
 simulations() {
