@@ -94,11 +94,14 @@ step eco route make eco
 step finish eco make finish
 
 # checks of the final layout, side by side
-# The layout run gets 10 cores, because its routing check runs its tiles one after another and waited
-# for a free core behind the timing sessions at 8. The proofs take 4 and the simulations 1.
+# The sign-off command's layout and timing checks run as two commands. In one command they waited for
+# each other's memory allowance, which holds about six sessions on the routed database, so the routing
+# check's tiles, which run one after another, started late.
 layout_signoff() {
-  step layout finish signoff_step build/signoff/ci_layout -j 10 \
-    --only placement,macros,grid,routing,antenna,sdc,constrained,slack,clocks,electrical
+  step layout finish signoff_step build/signoff/ci_layout -j 5 --only placement,macros,grid,routing,antenna
+}
+timing_signoff() {
+  step timing finish signoff_step build/signoff/ci_timing -j 6 --only sdc,constrained,slack,clocks,electrical
 }
 simulations() {
   step cells_all finish make check-cells
@@ -114,6 +117,7 @@ proofs_and_clocks() {
   step clocks_fault finish make check-clocks-fault
 }
 lane layout layout_signoff
+lane timing timing_signoff
 lane simulations simulations
 lane proofs proofs_and_clocks
 
