@@ -62,6 +62,7 @@ mutants() {
 function_checks() {
   step function "" signoff_step build/signoff/ci_function --only lock,design,bench -j 3
   step lane_bench "" make lane-bench
+  step held_row_fault "" make bench-held-row-fault
   step coverage "" signoff_step build/signoff/ci_coverage --only coverage -j 3
 }
 lane mutants mutants
@@ -71,6 +72,7 @@ lane function function_checks
 step cell_list_fault views make check-cells-fault
 step floorplan_check_fault "" make check-floorplan-bad
 step tools_check_fault "" make tools-check-fault
+step power_check_fault "" make check-power-fault
 
 # flow at full size through placement
 step synth views make synth

@@ -28,6 +28,17 @@ done
 # SIGNOFF_ARGS adds options, such as --record after a change that moves the figures
 signoff run signoff/tideway_hog.toml -j 6 ${SIGNOFF_ARGS:-} || failed+=(signoff)
 
+# the power aims against this sign-off run, and the power breakdown from its instance table, each also
+# seen to fail on a bad input
+for target in check-power check-power-fault power-breakdown power-breakdown-fault; do
+  if make "$target" > "$logs/$target.log" 2>&1; then
+    echo "PASS $target$(grep -h -m1 -E '^power check: .* [1-9][0-9]* open$' "$logs/$target.log" | sed 's/^power check:/,/')"
+  else
+    echo "FAIL $target, see $logs/$target.log"
+    failed+=("$target")
+  fi
+done
+
 # the hand-off views, checked against this sign-off run, and their check seen to fail on bad views
 for target in handoff check-handoff check-handoff-fault; do
   if make "$target" > "$logs/$target.log" 2>&1; then
