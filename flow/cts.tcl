@@ -159,6 +159,30 @@ global_connect
 detailed_placement
 puts "clock gates: $gate_copies copies"
 
+# macro clock gates
+# A gate that clocks a macro port drives that pin alone, from outside the
+# macro's keep-out, and the weakest gate left 0.232 ns of slew at ss there
+# (trial 1 of the power recovery). Each such gate takes the strongest
+# approved clock gate and is kept from the repairs, which sized all 24 back
+# down to spare load on their enables (trial 2). The tree builder then
+# drives each macro pin through a clock buffer of its own below the gate.
+set macro_gate [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+set macro_gates {}
+foreach gate [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $gate swapMaster $macro_gate
+      lappend macro_gates [get_cells [string map {[ \\[ ] \\]} [$gate getName]]]
+      break
+    }
+  }
+}
+set_dont_touch $macro_gates
+puts "macro clock gates: [llength $macro_gates] sized to $::env(MACRO_CLOCK_GATE) and kept"
+
 # clock trees
 # One tree per clock, built from its pin. The SRAM clock pins are sinks of
 # the same tree as the flops, so the macros are clocked with the registers
@@ -188,7 +212,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {__(clkbuf|sdlclkp)_\d+$} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set sinks {}
@@ -209,9 +233,26 @@ foreach net [$block getNets] {
     continue
   }
   set leaf [$driver getInst]
+
+  # a clock gate that drives registers itself grows to the strongest gate,
+  # which the repairs then keep
+  if {[regexp {__sdlclkp_} [[$leaf getMaster] getName]]} {
+    if {[$leaf getMaster] ne $macro_gate} {
+      $leaf swapMaster $macro_gate
+      set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$leaf getName]]]
+      incr grown
+    }
+    continue
+  }
   if {[$leaf getMaster] ne $largest} {
     $leaf swapMaster $largest
     incr grown
+    continue
+  }
+
+  # a leaf with one sink, such as the buffer under a macro's clock gate,
+  # has no half to give away
+  if {[llength $sinks] < 2} {
     continue
   }
   lassign [$leaf getLocation] leaf_x leaf_y
@@ -249,12 +290,14 @@ puts "leaf slew: $grown leaves grown, $copied leaves copied"
 # In shift the tester drives both clock ports with one clock, so the paths
 # between the domains are timed there. Clock buffers in front of the ring
 # tree's root delay the whole tree to the mean arrival of the core tree, and
-# these paths then need no hold cells.
+# these paths then need no hold cells. The target leads the core tree's
+# estimate by RING_DELAY_LEAD, because routing speeds the long core tree up
+# and slows the string of co-placed delay cells down.
 set ring_net [$block findNet ring_clk]
 set ring_root [[lindex [$ring_net getITerms] 0] getInst]
 lassign [$ring_root getLocation] root_x root_y
 set delay_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
-set core_arrival [mean_clock_arrival clk func_ss]
+set core_arrival [expr {[mean_clock_arrival clk func_ss] - $::env(RING_DELAY_LEAD)}]
 set gap [expr {$core_arrival - [mean_clock_arrival ring_clk func_ss]}]
 set step 0.0
 set delay_cells {}

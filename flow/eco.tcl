@@ -241,6 +241,63 @@ while {[llength $failing] && $round < $::env(ANTENNA_ECO_ROUNDS)} {
   set failing [antenna_nets $dir antenna_round$round]
   puts "antenna nets after round $round: [llength $failing]"
 }
+
+# clock leaves after the reroutes
+# The reroutes round the changed cells can lead a clock leaf net the long
+# way: a leaf of three registers went from 28 to 68 fF of wire, and their
+# clock slew from 0.18 to 0.35 ns at ss (trials 4 to 7 of the power
+# recovery). The driver of each clock net whose register or macro clock
+# pins see more than ECO_CLOCK_SLEW at the slow scene grows within its
+# family, and its nets are routed again.
+extract_scenes $dir
+set_scene [lindex $slow_scenes 0]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && ([$master findMTerm SCD] ne "NULL" || [$master isBlock])} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  set larger [larger_master [[$driver getInst] getMaster]]
+  if {$worst > $::env(ECO_CLOCK_SLEW) && $larger ne "NULL"} {
+    puts "eco: [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] -> [$larger getName] for [format %.3f $worst] ns of clock slew"
+    replace_cell [[$driver getInst] getName] [$larger getName]
+    lappend leaves [$driver getInst]
+  }
+}
+if {[llength $leaves]} {
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $leaves && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $leaves {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $dir/eco_drc_clock.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+puts "eco: [llength $leaves] clock leaves grown"
+
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
 write_stage eco
