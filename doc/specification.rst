@@ -748,8 +748,8 @@ Clock distribution
 ``ring_clk`` just above it (y = 786 um). Each clock has one tree, built by the
 tree builder from its pin out of ``clkbuf_8`` at the root and ``clkbuf_4``
 and ``clkbuf_8`` below, on met3 and met4. The tree reaches every register
-clock pin, every clock gate and the 24 SRAM clock pins, and balances the
-gated branches of the readout against the rest. A designed distribution
+clock pin, every clock gate and, through their gates, the 24 SRAM clock
+pins, and balances the gated branches against the rest. A designed distribution
 (a trunk, column taps and clustered leaves) was analysed and tried for
 release 1.1 and did not beat this tree (section Designed distribution), so
 the tree from the pin stands and two of the targets below are open.
@@ -760,11 +760,25 @@ every 400 um strip that its flops occupy, and once more for the edge
 channel, and every copy drives only its own strip, so that the gated trees
 stay local.
 
-The SRAM clock pins are sinks of the same tree as the registers that read
-and write them. No read or write path needs an offset: the read data leave
-``dout1`` after the falling edge and are registered beside the macro half a
-cycle later, and the address, mask and write data are launched from
-registers beside the macro's pins.
+The gates of the power recovery (section Recovery) serve smaller groups:
+a bank's return stage, a slot's emission fields, a bank's old word, a cell's
+held sums, the readout's spare register and each macro port. They are copied
+by strip in the same way. A gate that drives registers itself and leaves
+them more than ``CLOCK_LEAF_SLEW`` of slew at the tree stage grows to
+``sdlclkp_4``, and a leaf with one sink is never copied.
+
+Each SRAM clock pin is driven by a gate of its own. The tree-stage script
+sizes these 24 gates to ``sdlclkp_4`` and keeps them from the repairs, which
+otherwise size them down to spare load on their enables. The tree builder
+drives about half of the pins from the gate itself and the rest through a
+clock buffer below the gate, and balances the pins with the registers that
+read and write them. It does so coarsely: the line buffer's write ports
+arrive up to 0.58 ns after the registers' mean at ss, and one bank's write
+port sees 0.248 ns of slew from a buffer placed across the macro from its
+pin (run r18), so these two targets are open. No read or write path
+needs an offset: the read data leave ``dout1`` after the falling edge and
+are registered beside the macro half a cycle later, and the address, mask
+and write data are launched from registers beside the macro's pins.
 
 Sink map
 ~~~~~~~~
@@ -922,8 +936,8 @@ Figure, ``clk``                       ss 100 C    tt 25 C     ff -40 C    State
 mean insertion delay at the registers 6.8 ns      3.7 ns      2.4 ns      met
 skew among the registers              0.6 ns      0.33 ns     0.21 ns     open
 port registers from the mean          0.4 ns      0.4 ns      0.4 ns      met
-SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns   met
-sink slew                             0.21 ns     0.13 ns     0.10 ns     met
+SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns   open
+sink slew                             0.21 ns     0.13 ns     0.10 ns     open
 tree slew                             0.71 ns     0.71 ns     0.71 ns     met
 levels from the pin to a register     21          21          21          met
 buffers and inverters                 2,400       2,400       2,400       open
@@ -934,7 +948,10 @@ delays (0.55 and 0.35, release 1.0's insertion ratios). The buffer target
 is the designed structure's count with 5% to spare; the job's aims of
 2,000 buffers and 30 mW of clock power at tt stand apart from the check.
 The 0.71 ns inside the tree is the constraints' limit of 0.75 ns less 5%,
-which the ECO stage also judges against. The SRAM clock pins' slew lies far
+which the ECO stage also judges against. After its reroutes the ECO stage
+also grows the driver of any clock net whose register or macro clock pins
+see more than 0.20 ns at ss, because a reroute round a changed cell once
+led a leaf net the long way (run r18). The SRAM clock pins' slew lies far
 above the 0.04 ns to which the macro views are characterized, so the macro
 delays at these pins are extrapolated from flat tables, on top of being
 typical only.
@@ -946,7 +963,11 @@ In mode ``shift`` the tester drives both clock ports with one clock, so the
 paths between ``clk`` and ``ring_clk`` are timed there with hold. The ring
 tree itself needs only about 3.8 ns at ss. A string of ``clkbuf_2`` at its
 root delays it to the core tree's mean arrival, measured after the core tree
-is built, so the string follows whatever arrival the core tree has. Without
+is built, so the string follows whatever arrival the core tree has. The
+string aims 0.35 ns ahead of that estimate (``RING_DELAY_LEAD``), because
+routing speeds the long core tree up and slows the co-placed string down:
+routed, the ring tree arrived 0.30 ns after the core tree in release 1.1 and
+0.45 ns after it in the first power recovery trial (run r18). Without
 it the paths from ``ring_clk`` into ``clk`` would need about 3 ns of hold
 delay each at ss. The two trees share no clock path, so OCV still charges
 both sides of these paths in full, and the flow's hold repair, which times

@@ -23,9 +23,9 @@ CLOCK_SINK_SLEW_MAX_ff ?= 0.10
 CLOCK_TREE_SLEW_MAX ?= 0.71
 CLOCK_LEVELS_MAX ?= clk 21 ring_clk 30
 CLOCK_BUFFERS_MAX ?= clk 2400 ring_clk 100
-# The open list's rows clock-skew and clock-buffers name the targets of clk that the tree misses. They are
-# reported as open, with their figures, and a listed target that is met fails.
-CLOCK_OPEN ?= $(shell sed -n 's/^clock-\(skew\|buffers\)[[:space:]].*/\1 clk/p' tb/pending)
+# The open list's rows clock-skew, clock-buffers, clock-sram_offset and clock-sink_slew name the targets
+# of clk that the tree misses. They are reported as open, with their figures, and a listed target that is met fails.
+CLOCK_OPEN ?= $(shell sed -n 's/^clock-\(skew\|buffers\|sram_offset\|sink_slew\)[[:space:]].*/\1 clk/p' tb/pending)
 
 # layout, views and the flow's extraction at each corner
 CLOCK_CHECK_DB ?= $(BUILD)/final/tideway_hog.odb

@@ -72,6 +72,7 @@ the integration notes (doc/integration.rst):
 | tideway_hog_CORNER.lib | timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in mode func |
 | tideway_hog_CORNER.spef | parasitics at each corner, extracted as sign-off extracts them |
 | tideway_hog_MODE_CORNER.sdc | constraints for func and shift, with the mean clock arrival written as a figure |
+| tideway_hog_boundary_CORNER.sdc | boundary constraints that chip timing reads with each timing model: the 5% derate on the model's arcs and the resets' one-cycle bound at the pin |
 | restrict_cells.py, README.rst | the cell-list script and a note on running it against an installed kit |
 
 ## Status
@@ -144,8 +145,9 @@ Known weaknesses, listed and left alone:
 * sign-off's rtl check rests 56 of 56,416 compare points on random
   simulation rather than a proof; the project's own proof covers them
   through the synthesized netlist.
-* The hand-off timing models leave out exceptions with -to or -through
-  points, so they may be tight on the reset and crossing paths.
+* The timing models cover mode func only; shift is timed on the hand-off
+  netlist with its SPEF and SDC. The boundary constraints were checked only
+  at the drivers and loads that the constraints assume.
 * The SRAM timing and power rest on the macros' typical-only views, and the
   macro delays at their clock pins are extrapolated beyond the views'
   characterized slew.
@@ -176,9 +178,11 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, about 40 minutes on a clean checkout): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, the hand-off views and their check, each of the project's own checks also seen to fail on a bad input |
-| `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list on every checkpoint, floorplan, clock check, scan shift, four-state simulation, equivalence), `signoff run signoff/tideway_hog.toml` with every check, both modes and all three corners, and then `make handoff` and `make check-handoff`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv (about an hour) |
-| `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run |
+| `make ci` | the test command (CI runs it through `.ci/run`, about 23 minutes on a clean checkout): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
+| `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list on every checkpoint, floorplan, clock check, scan shift, four-state simulation, equivalence), `signoff run signoff/tideway_hog.toml` with every check, both modes and all three corners, then the power check and the power breakdown against that run, and `make handoff`, `make check-handoff` and `make check-handoff-fault`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv (about an hour) |
+| `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run, which includes a chip-level timing of each model with its boundary constraints against the block's own timing of every port |
+| `make power`, `make power POWER_STAGE=final` | the flow's power estimate of the global-route or final database, with the workload's activity simulated on that netlist |
+| `make power-breakdown`, `make check-power` | the last sign-off run's power by unit and kind, and its power figures against the specification's aims |
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make lane-bench` | the lane unit bench |
 | `make model` | the two Murphi protocol models (outside CI) |
