@@ -23,10 +23,13 @@ stage and were rebuilt from there.
 * Trial 5: as trial 4, with each macro gate moved beside its pin so that it
   drives the pin without a buffer, and a clock gate that drives registers
   grown by the leaf-slew step like a clock buffer.
-* Trials 6 to 8: trial 4 with the gate growth of trial 5 (trial 6), with
-  clock nets held to their length in the ECO stage's reroute (trial 7), and
-  with the ECO stage growing the driver of a clock net whose sinks see more
-  than 0.20 ns of slew at ss after its reroutes (trial 8).
+* Trials 6 to 10: trial 4 with the gate growth of trial 5 (trial 6); with
+  clock nets held to their length in the ECO stage's reroute (trial 7);
+  with the ECO stage growing, after its reroutes, the driver of any clock
+  net with a pin over 0.20 ns of slew at ss (trial 8, stopped because it
+  grew 192 tree buffers) or of a net whose register or macro clock pins are
+  over it (trial 9); and trial 9 with each buffer below a macro gate moved
+  beside its pin (trial 10).
 
 Results
 -------
@@ -98,12 +101,27 @@ routing and 0.351 ns after the ECO stage, whose reroute round two grown
 cells took its net from 28 to 68 fF of wire. Holding the clock nets to
 their length in that reroute (trial 7) changed nothing.
 
-TRIAL8_TEXT
+Trial 9 grew the two leaves whose registers read over 0.20 ns after the
+ECO stage's reroutes, including the one of trials 4 and 6, and its routed
+design is the release candidate's: setup +0.120 ns at ss and hold +0.035 ns
+at ff after the ECO stage, no router or antenna violation, 3,220 clock
+buffers and 302 clock gates, insertion 6.557 ns at ss and skew 1.214 ns.
+Its clock check failed only on two targets at the macro pins: the line
+buffer's write ports arrived up to 0.575 ns after the mean at ss, and slot
+B bank 2's write clock pin saw 0.248 ns of slew (0.152 ns at tt), from the
+buffer below its gate, which the tree builder had placed in the channel
+across the macro from the pin. Trial 10 moved the 12 such buffers beside
+their pins; its routed hold then missed by up to 0.010 ns at ff, and the ECO
+stage's 40 delay cells found no room (DPL-0036). The two targets are listed
+as open (tb/pending) with trial 9's figures. Sign-off's own slew check
+judges the register clock pins, which trial 9 keeps within the targets.
 
 What was not run
 ----------------
 
 The trials were judged by the flow's estimate and the project's clock
 check; the sign-off command ran only on the release candidate (run r19).
-Trial 2's final power was not estimated, because trial 3 was started on the
-same build.
+The final power of trials 2, 9 and 10 was not estimated, because the next
+trial was started on the same build; trial 9's layout up to the ECO stage
+is trial 4's (trial 6 repeated it to the byte), whose final estimate was
+220.87 mW.

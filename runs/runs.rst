@@ -172,3 +172,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - as r16
+   * - r18 power recovery trials 1 to 10
+     - fe53715 (trial 9)
+     - final views (trials 1 to 4, 6, 7, 9); ECO placement failed (5, 10)
+     - +0.278 (1), +0.580 (2), +0.259 (3), +0.131 (4), +0.120 (9), after the ECO stage
+     - 0
+     - +0.064 (1), +0.024 (2), +0.048 (3), +0.034 (4), +0.035 (9), at ff
+     - none
+     - 0 (router)
+     - power estimate 211.4 (1), 220.8 (3), 220.9 (4) mW against 241.6 for release 1.1; trial 1's macro gates unsafe (review W1)

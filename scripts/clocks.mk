@@ -86,7 +86,8 @@ check-clocks: $(CLOCK_CHECK_DB) scripts/check_clocks.tcl
 	$(MAKE) --no-print-directory -j$(CLOCK_CHECK_JOBS) $(CLOCK_CORNERS:%=clock-corner-%)
 	@$(call clock_report,$(CLOCK_CHECK_DIR),$(CLOCK_CHECK_DB))
 
-# Drive-8 buffers of the trees turned into drive 1 must break these figures of clk at every corner.
+# Drive-8 buffers of the trees turned into drive 1 must break these figures of clk at every corner, judged
+# with no open list.
 CLOCK_FAULT_DIR := $(CLOCK_CHECK_DIR)/fault
 CLOCK_FAULT_FIGURES ?= insertion sink_slew tree_slew
 
@@ -97,7 +98,7 @@ check-clocks-fault: $(CLOCK_CHECK_DB) scripts/check_clocks.tcl tests/cases/clock
 	  || { tail -20 $(CLOCK_FAULT_DIR)/weak_buffers.log; exit 1; }
 	grep '^swapped' $(CLOCK_FAULT_DIR)/weak_buffers.log
 	$(MAKE) --no-print-directory -j$(CLOCK_CHECK_JOBS) $(CLOCK_CORNERS:%=clock-corner-%) \
-	  CLOCK_CHECK_DB=$(CLOCK_FAULT_DIR)/tideway_hog.odb CLOCK_CHECK_DIR=$(CLOCK_FAULT_DIR)
+	  CLOCK_CHECK_DB=$(CLOCK_FAULT_DIR)/tideway_hog.odb CLOCK_CHECK_DIR=$(CLOCK_FAULT_DIR) CLOCK_OPEN=
 	@( $(call clock_report,$(CLOCK_FAULT_DIR),$(CLOCK_FAULT_DIR)/tideway_hog.odb) ) > /dev/null; status=$$?; \
 	grep -E '^(FAIL|ERROR)' $(CLOCK_FAULT_DIR)/report.txt; \
 	if [ $$status -eq 0 ] || grep -q '^ERROR' $(CLOCK_FAULT_DIR)/report.txt; then \
