@@ -722,6 +722,37 @@ Other waste that the breakdown shows was weighed and left:
   were the subject of the clock trials (section Clock distribution). Both
   fall only with the loads that the gates stop.
 
+Result
+~~~~~~
+
+Release 1.2 draws 220.6 mW at tt over the workload (sign-off run r19), 20.5
+mW below release 1.1 and inside the aim of 225 mW. The gates stop the
+clocks of 7,013 of the 18,346 registers in the cycles that load nothing,
+against 5,152 before.
+
+======================== ============ ============ ============
+Figure (mW)              release 1.1  release 1.2  change
+======================== ============ ============ ============
+registers                64.81        57.58        -7.23
+logic                    13.90        14.61        +0.71
+repair buffers           16.60        13.92        -2.68
+clock network            35.97        33.57        -2.40
+macros, own views        49.79        40.93        -8.86
+macro allowance          60.00        60.00
+total                    241.07       220.60       -20.47
+======================== ============ ============ ============
+
+The macro ports' gates saved 8.9 mW against the plan's 8.5, and the
+registers behind the other gates 7.2 mW against 7.9. The rest came from
+what the plan did not count: the return of emitted words and the spare
+register no longer switch their long wires in every cycle (2.7 mW of
+repair-buffer switching), and the clock network drives fewer active loads
+(2.4 mW). The clock network still takes 33.6 mW against the aim of 30 mW,
+which stays open. By unit, the line buffer fell from 15.0 to 11.7 mW, each
+bank from 5.8 to 5.2 mW, each slot from 4.3 to 2.3 mW, the readout from 4.1
+to 1.5 mW and the crossbar from 18.2 to 17.0 mW; the lanes are unchanged at
+8.1 mW each.
+
 Decoupling
 ~~~~~~~~~~
 
@@ -990,9 +1021,10 @@ cells                               52,993 synthesized at four lanes (run r10)
 flops                               18,322: 18,216 on ``clk`` in seven chains of
                                     2,602 or 2,603, and 106 on ``ring_clk`` in
                                     chain 7
-power at the typical corner         241 mW (134 mA at 1.8 V) over the workload, of
-                                    which macros 110 mW and the clock network 36 mW
-                                    (run r13). The first estimate was 150 mW
+power at the typical corner         220.6 mW (122.6 mA at 1.8 V) over the workload,
+                                    of which macros 100.9 mW with the allowance and
+                                    the clock network 33.6 mW (run r19). Release 1.1
+                                    drew 241.1 mW, and the first estimate was 150 mW
 static IR drop                      3% per rail (54 mV)
 throughput                          one beat per cycle with frames of one size back
                                     to back
