@@ -2,20 +2,18 @@ Tideway-HOG integration notes
 =============================
 
 Tideway-HOG is handed to chip integration as one flat hardened block of
-4,460.87 x 1,274.54 um. It holds sky130_fd_sc_hd cells from the approved
+4,459.69 x 1,274.20 um. It holds sky130_fd_sc_hd cells from the approved
 cell list and twelve OpenRAM SRAM macros, routes its signals on met1 to met4
 and brings its supplies out as horizontal straps on met5. It has two clocks
 (``clk`` and ``ring_clk``), a reset for each and two modes, function
 (``func``) and scan shift (``shift``). Its ports and registers are specified
 in the interface manual (Tideway-HOG interface, section Ports).
 
-The figures below that depend on the layout come from run r16 (commit
-7d4999c), the candidate of release 1.1, whose routed layout came out
-identical to release 1.0's (run r13): the same final DEF and the same
-sign-off figures. The release run r17 rebuilt it from a clean checkout of
-the release commit and compared its sign-off figures with those that run
-r16 recorded. The views in the hand-off folder are written from that
-layout, with the constraints of release 1.1.
+The figures below that depend on the layout come from run r19 (commit
+fe53715), the candidate of release 1.2. The release run r20 rebuilt it from
+a clean checkout of the release commit and compared its sign-off figures
+with those that run r19 recorded. The views in the hand-off folder are
+written from that layout, with the constraints of release 1.2.
 
 Outline and orientation
 -----------------------
@@ -29,7 +27,7 @@ it would set its met5 straps vertical.
 ===================================== ==============================================
 Item                                  Value
 ===================================== ==============================================
-outline                               4,460.870 x 1,274.540 um (5.69 mm2, aspect 3.50)
+outline                               4,459.690 x 1,274.200 um (5.68 mm2, aspect 3.50)
 origin                                south-west corner
 pixel pins (``pix_*``)                north edge, met2
 histogram pins (``hist_*``)           south edge, met2
@@ -116,14 +114,14 @@ block's ports at the port clock's arrival at the block's pin plus these
 figures.
 
 ========================================================== ========== ========== ==========
-Figure (run r16, commit 7d4999c)                           ss 100 C   tt 25 C    ff -40 C
+Figure (run r19, commit fe53715)                           ss 100 C   tt 25 C    ff -40 C
 ========================================================== ========== ========== ==========
-``clk`` mean arrival at the registers (ns)                 6.145      3.365      2.168
-``ring_clk`` mean arrival at the registers (ns)            6.439      3.542      2.285
-``clk`` port register farthest from the mean (ns)          0.220      0.125      0.079
-``ring_clk`` port register farthest from the mean (ns)     0.206      0.116      0.055
-``clk`` pin capacitance (pF)                               0.0782     0.0777     0.0719
-``ring_clk`` pin capacitance (pF)                          0.1565     0.1514     0.1385
+``clk`` mean arrival at the registers (ns)                 6.557      3.581      2.295
+``ring_clk`` mean arrival at the registers (ns)            6.125      3.370      2.177
+``clk`` port register farthest from the mean (ns)          0.352      0.204      0.124
+``ring_clk`` port register farthest from the mean (ns)     0.009      0.005      0.005
+``clk`` pin capacitance (pF)                               0.0701     0.0655     0.0615
+``ring_clk`` pin capacitance (pF)                          0.1242     0.1207     0.1114
 ========================================================== ========== ========== ==========
 
 The arrivals and the port register figures come from the sign-off command's
@@ -131,11 +129,11 @@ clock check, the pin capacitances from the hand-off timing models. The
 spread of the port registers and the 5% derate on the tree are charged to
 the block's share of each port path, so the chip does not count them.
 
-Inside the block the ``clk`` registers arrive 1.126 ns apart at ss (0.600 ns
-at tt, 0.349 ns at ff), which the block's own timing covers. That spread is
+Inside the block the ``clk`` registers arrive 1.214 ns apart at ss (0.604 ns
+at tt, 0.344 ns at ff), which the block's own timing covers. That spread is
 over the specification's target of 0.6 ns at ss and is open (Tideway-HOG
 specification, section Clock distribution); it does not reach the ports,
-whose registers lie within 0.22 ns of the mean.
+whose registers lie within 0.36 ns of the mean.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -176,9 +174,9 @@ The far side is thus taken to be a register clocked at the block's mean
 arrival. A chip register placed there has T - B for its clock-to-output and
 wire up to an input pin, or for its wire and setup from an output pin. For
 example the pixel inputs at ss take a maximum input delay of
-6.145 + 10.0 - 4.0 = 12.145 ns. The minimum delays leave no margin beyond the
+6.557 + 10.0 - 4.0 = 12.557 ns. The minimum delays leave no margin beyond the
 mean, so hold at the ports rests on the chip's clock-to-output and wire
-delays. Run r16 met hold at ff by 0.067 ns on its worst path, so a
+delays. Run r19 met hold at ff by 0.034 ns on its worst path, so a
 chip register that launches these inputs must not see its edge earlier than
 the mean arrival by more than its shortest clock-to-output and wire delay.
 
@@ -391,21 +389,21 @@ the clocks. The ``ring_clk`` flops form chain 7 alone, and ``ring_clk`` must
 carry the tester clock in shift for that chain to move.
 
 ================ ============== =============== ================ ==========================
-Chain            Clock          Input           Output           Flops (run r16, 7d4999c)
+Chain            Clock          Input           Output           Flops (run r19, fe53715)
 ================ ============== =============== ================ ==========================
-0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,602
-1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,602
-2                ``clk``        ``scan_in[2]``  ``scan_out[2]``  2,602
-3                ``clk``        ``scan_in[3]``  ``scan_out[3]``  2,603
-4                ``clk``        ``scan_in[4]``  ``scan_out[4]``  2,602
-5                ``clk``        ``scan_in[5]``  ``scan_out[5]``  2,602
-6                ``clk``        ``scan_in[6]``  ``scan_out[6]``  2,603
+0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,605
+1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,606
+2                ``clk``        ``scan_in[2]``  ``scan_out[2]``  2,606
+3                ``clk``        ``scan_in[3]``  ``scan_out[3]``  2,605
+4                ``clk``        ``scan_in[4]``  ``scan_out[4]``  2,606
+5                ``clk``        ``scan_in[5]``  ``scan_out[5]``  2,606
+6                ``clk``        ``scan_in[6]``  ``scan_out[6]``  2,606
 7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106
 ================ ============== =============== ================ ==========================
 
-The lengths are the stitching's report of run r16. Counted along the scan
-path of the routed netlist of run r10, which has the same placement, each
-chain holds an even number of inverters, so no chain inverts its data. Every chain ends on a flop that the reset sets, so no scan
+The lengths are the stitching's report of run r19, and the project's scan
+shift simulation of that run shifts a pattern through every chain of the
+routed netlist. Every chain ends on a flop that the reset sets, so no scan
 output is unknown after a reset.
 
 In shift the data ports have half the tester cycle on each side, and the
@@ -424,7 +422,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its grid is described
 in the Tideway-HOG specification, section Power. The met5 straps of that
 grid are the block's supply pins. They run horizontally over the whole
 block, macros included, and ``VSS`` and ``VDD`` alternate 13.6 um apart with
-``VSS`` lowest and highest. Their count, width, pitch and first and last
+``VSS`` lowest and ``VDD`` highest. Their count, width, pitch and first and last
 positions are given in the supply table of the section Tideway-HOG pin
 positions.
 
@@ -437,14 +435,14 @@ edge, so a chip strap that feeds one from its end must reach into the
 outline to meet it.
 
 =========================================== ============ ============ ============
-Figure (run r16, commit 7d4999c)            ss 100 C     tt 25 C      ff -40 C
+Figure (run r19, commit fe53715)            ss 100 C     tt 25 C      ff -40 C
 =========================================== ============ ============ ============
 supply (V)                                  1.60         1.80         1.95
-power over the workload (mW)                not measured 241.1        not measured
-of which SRAM macros (mW)                   not measured 109.8        not measured
-of which clock network (mW)                 not measured 36.0         not measured
+power over the workload (mW)                not measured 220.6        not measured
+of which SRAM macros (mW)                   not measured 100.9        not measured
+of which clock network (mW)                 not measured 33.6         not measured
 of which leakage (mW)                       not measured 0.13         not measured
-supply current (mA)                         not measured 133.9        not measured
+supply current (mA)                         not measured 122.6        not measured
 =========================================== ============ ============ ============
 
 The power was measured by the sign-off command at tt only, on the testbench's
@@ -453,8 +451,8 @@ workload (frames of one size back to back at one beat per cycle) in mode
 activity comes from a simulation without cell delays, so glitch power is
 left out. The macro power takes the macros' typical Liberty views plus the
 5 mW per macro that the block's sign-off limits add for IR analysis, and is
-an estimate. The measured power is well above the plan's first estimate
-of about 150 mW (85 mA).
+an estimate. Release 1.1 drew 241.1 mW; the power recovery of release 1.2
+is described in the Tideway-HOG specification, section Power.
 
 The static IR drop limit is 3% per rail (54 mV), shared between the block and
 the chip, whose drops add.
@@ -462,20 +460,20 @@ the chip, whose drops add.
 ========== ================ ================ ==================================== ================
 Rail       Block drop (mV)  Block drop (%)   Worst place (um)                     Left to the chip
 ========== ================ ================ ==================================== ================
-``VDD``    0.916            0.051            ``u_linebuf.u_lb1.u_macro``          53.1 mV (2.949%)
-                                             (2332.5, 1021.0)
-``VSS``    0.794            0.044            ``u_slot_b.u_bank1.u_sram.u_macro``  53.2 mV (2.956%)
-                                             (865.5, 251.3)
+``VDD``    0.741            0.041            ``u_slot_a.u_bank0.u_sram.u_macro``  53.3 mV (2.959%)
+                                             (330.1, 1023.7)
+``VSS``    0.793            0.044            ``u_linebuf.u_lb0.u_macro``          53.2 mV (2.956%)
+                                             (1563.4, 1014.2)
 ========== ================ ================ ==================================== ================
 
-These are run r16's figures, static, at tt and the workload's power. The
+These are run r19's figures, static, at tt and the workload's power. The
 analysis held the met5 straps ideal over their whole length, so the block's
 drop runs from the met5 straps down to the cells and macros, and the drop
 along the straps belongs to the chip's share. That drop has not been
 analysed. As an estimate, a strap is 4,452 um long, or 2,783 squares of the
-kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 133.9 mA spread
-evenly over the 46 ``VDD`` straps (2.9 mA each), a strap fed at both ends
-drops about 29 mV at its middle, and one fed at a single end about 115 mV.
+kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 122.6 mA spread
+evenly over the 46 ``VDD`` straps (2.7 mA each), a strap fed at both ends
+drops about 26 mV at its middle, and one fed at a single end about 105 mV.
 Straps fed only at their ends would therefore take more than half of the
 chip's share.
 

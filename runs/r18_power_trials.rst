@@ -114,7 +114,8 @@ across the macro from the pin. Trial 10 moved the 12 such buffers beside
 their pins; its routed hold then missed by up to 0.010 ns at ff, and the ECO
 stage's 40 delay cells found no room (DPL-0036). The two targets are listed
 as open (tb/pending) with trial 9's figures. Sign-off's own slew check
-judges the register clock pins, which trial 9 keeps within the targets.
+judges the register clock pins, which read 140 ps at tt on trial 9's layout
+(run r19), inside its 150 ps.
 
 What was not run
 ----------------
