@@ -603,7 +603,7 @@ through via4 at the crossings. The static IR drop limit is 3% per rail
 Consumption
 ~~~~~~~~~~~
 
-Release 1.1 draws 241.1 mW at tt over the workload (sign-off run r16, layout
+Release 1.1 drew 241.1 mW at tt over the workload (sign-off run r16, layout
 of commit 7d4999c). The figure is the sign-off power check's: every
 instance's power from the timer at tt, with the workload's activity on 100%
 of 261,700 pins and extracted parasitics, plus 5 mW for each of the twelve
@@ -1017,9 +1017,9 @@ usable setup time at ss, 1.60 V,    10.0 ns less 0.3 ns uncertainty and 5% derat
 bank loop                           about 5 ns, local to one bank
 SRAM read to register               half a cycle less 0.5 ns of macro delay with its
                                     10% derate, so about 4 ns of wire and no logic
-cells                               52,993 synthesized at four lanes (run r10)
-flops                               18,322: 18,216 on ``clk`` in seven chains of
-                                    2,602 or 2,603, and 106 on ``ring_clk`` in
+cells                               52,427 synthesized at four lanes (run r19)
+flops                               18,346: 18,240 on ``clk`` in seven chains of
+                                    2,605 or 2,606, and 106 on ``ring_clk`` in
                                     chain 7
 power at the typical corner         220.6 mW (122.6 mA at 1.8 V) over the workload,
                                     of which macros 100.9 mW with the allowance and
@@ -1041,22 +1041,23 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival at the registers, from each clock port, as the
-sign-off command measured it on the routed design of run r16 (commit
-7d4999c), the layout of release 1.1, which is identical to release 1.0's.
-Chip integration places the chip's
+sign-off command measured it on the routed design of run r19 (commit
+fe53715), the layout of release 1.2. Chip integration places the chip's
 clock edges against these figures, and the port budgets count from them.
 
 ============ ========== ========== ==========
 Clock        ss 100 C   tt 25 C    ff -40 C
 ============ ========== ========== ==========
-``clk``      6.14 ns    3.37 ns    2.17 ns
-``ring_clk`` 6.44 ns    3.54 ns    2.29 ns
+``clk``      6.56 ns    3.58 ns    2.30 ns
+``ring_clk`` 6.12 ns    3.37 ns    2.18 ns
 ============ ========== ========== ==========
 
-The ``clk`` registers arrive between 5.70 and 6.83 ns at ss, and the 24 SRAM
-clock pins from 0.36 ns before the registers' mean to 0.27 ns after it (the
-clock check on run r16's layout). The ring tree is delayed by its string of
-clock buffers to the core tree's mean arrival (section Clock distribution).
+The ``clk`` registers arrive between 6.08 and 7.29 ns at ss, and the 24 SRAM
+clock pins from 0.40 ns before the registers' mean to 0.58 ns after it (the
+clock check on run r19's layout). The mean rose by 0.41 ns at ss from
+release 1.1 with the macro gates' level. The ring tree is delayed by its
+string of clock buffers to about the core tree's mean arrival, and arrives
+0.43 ns before it at ss (section Clock distribution).
 
 The figures for the SRAM paths rest on the macros' typical-only Liberty views
 and are estimates.
