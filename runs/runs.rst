@@ -181,3 +181,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - power estimate 211.4 (1), 220.8 (3), 220.9 (4) mW against 241.6 for release 1.1; trial 1's macro gates unsafe (review W1)
+   * - r19 release 1.2 candidate: SIGNOFF PASS, figures recorded
+     - fe53715
+     - sign-off, PASS
+     - +0.120
+     - 0
+     - +0.034
+     - none
+     - 0 (router, KLayout deck)
+     - 52,427 cells synthesized, 61.0% routed; power 220.6 mW against 241.1 (r16); clock check 42 passed, 12 open
