@@ -279,6 +279,11 @@ The arrivals are counted from the first cell on the clock port's net. The
 slacks assume the ``sky130_fd_sc_hd__buf_2`` driver of the constraints at
 the pin, so they are what the chip has left for its own reset path.
 
+On release 1.2's layout (run r19) the bounds follow its own arrivals:
+``rst_n`` 3.774, 6.622 and 7.853 ns and ``ring_rst_n`` 4.422, 6.951 and
+8.039 ns at ss, tt and ff, as the hand-off folder's boundary files give
+them.
+
 Agreement with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -299,9 +304,12 @@ pin sees 0.42 ns of slew at ss, between the tables' points at 0.22 and
 0.63 ns. The faults that the check is for are an order of magnitude
 larger, as above.
 
-The table gives the worst difference in slack on the layout of run r17
-(release 1.1), model less block, in ps. A positive figure means that the
-model gives more slack.
+On release 1.2's layout (run r19) the check passed at every corner, with
+every one of the 284 ports timed on both sides. The worst difference was
++24.1 ps (setup, ``ring_in_data[14]``) and -23.4 ps (hold, ``pix_tvalid``)
+at ss, +14.3 ps at tt and +8.8 ps at ff. The table gives the worst
+difference by group on the layout of run r17 (release 1.1), model less
+block, in ps. A positive figure means that the model gives more slack.
 
 ===================== ======== ======== ======== ======== ======== ========
 Ports                 ss setup ss hold  tt setup tt hold  ff setup ff hold
