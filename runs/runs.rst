@@ -190,3 +190,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 52,427 cells synthesized, 61.0% routed; power 220.6 mW against 241.1 (r16); clock check 42 passed, 12 open
+   * - r20 release 1.2: SIGNOFF PASS, record compared
+     - c20f4ab
+     - sign-off, PASS, figures compared
+     - +0.120
+     - 0
+     - +0.034
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r19's; record 17 of 17

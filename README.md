@@ -11,52 +11,81 @@ to the approved cell list, with twelve OpenRAM macros.
 
 ![Routed layout: slot A banks and the line buffers in the north row, slot B banks in the south row, lanes, crossbar and readout in the band and the south gap](runs/layout.png)
 
-The picture is the routed design of run r16 (commit 7d4999c), the
-candidate of release 1.1, without the power grid; its final DEF is
-identical to release 1.0's. The clock nets alone are in runs/clock_tree.png.
+The picture is the routed design of run r19 (commit fe53715), the
+candidate of release 1.2, without the power grid. The clock nets alone are
+in runs/clock_tree.png.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 1686f4a, a clock and constraints release on the
-signed-off design. The RTL and the testbench are unchanged. `make signoff`
-on a clean checkout of it (run r17, 59 minutes) rebuilt the design from its
-sources to GDS and ended with **SIGNOFF PASS** (30 checks passed; frozen,
-rebuilt, levels and faults not applicable), with runs/signoff.csv compared
-against the figures that run r16 recorded on the release candidate (commit
-7d4999c): 17 of 17 came out again. Every project check passed in the same
-run (the clock check with 6 open figures), and so did `make handoff` and
-`make check-handoff`. Only records and documents changed after the release
+Release 1.2 is commit c20f4ab, a power release of the signed-off design.
+`make signoff` on a clean checkout of it (run r20, 54 minutes to the end
+of the sign-off command) rebuilt the design from its sources to GDS, with a
+final DEF byte for byte that of the candidate, and ended with **SIGNOFF
+PASS** (30 checks passed; frozen, rebuilt, levels and faults not
+applicable), with runs/signoff.csv compared against the figures that run
+r19 recorded on the release candidate (commit fe53715): 17 of 17 came out
+again. Every project check passed in the same run (the clock check with 12
+open figures named, the power check with 1), and so did the power
+breakdown, `make handoff`, `make check-handoff` and `make
+check-handoff-fault`. Only records and documents changed after the release
 commit.
 
-What changed since release 1.0 (commit 54d5a5e, run r14):
+The block draws 220.6 mW at tt over the workload (run r19), against
+241.1 mW in release 1.1 and the aim of 225 mW that the recovery plan
+derived from its savings. What changed since release 1.1 (commit 1686f4a,
+run r17), and why:
 
-* The sign-off testbench and a list of open items are now locked. The
-  project's list moved from signoff/pending to tb/pending, which is empty,
-  and `signoff lock` passes.
-* A designed clock distribution (a trunk, column taps, clustered leaves and
-  nodes, the readout's gates copied as nodes, balance at the taps) was
-  analysed, reviewed before it was built and tried in three attempts (run
-  r15). None beat the tree builder's tree from the pin on skew with fewer
-  buffers, so that tree stays. The specification's section Clock
-  distribution holds the sink map, the analysis, the trials and the
-  reason, and the review table holds findings K12 to K17.
-* The clock check holds the targets that the analysis derived, and reports
-  the standing tree's skew and buffer count as open, with their figures.
-* In mode shift, chain 7's scan ports are timed on ring_clk, the clock of
-  its flops, in constraints/shift.sdc and in the hand-off SDC.
-* Every stage of the Makefile is keyed on the content of its inputs and
-  settings, so a checkout laid anew over a kept build/ redoes only what
-  changed.
+* Power breakdown. `make power-breakdown` sums the sign-off power check's
+  instance table by unit and kind. Of release 1.1's 241.1 mW, 60 mW was the
+  specification's IR allowance of 5 mW per macro, which sign-off adds to the
+  macros' own 49.8 mW; the registers took 64.8 mW, nearly all of it in the
+  13,170 that were clocked in every cycle, the clock network 36.0 mW and
+  the repair buffers on the long buses 16.6 mW.
+  The specification's Power section holds the breakdown, where the first
+  estimate of 150 mW went wrong, the recovery plan and its result.
+* Recovery. Five RTL changes stop clocks that load nothing, each through
+  the clock-gate wrapper with scan_en as its test enable, and each commit
+  names the line of the breakdown that gives its reason: a gate on each
+  macro port, the slots' emission return, the banks' old word, the
+  readout's spare register and the crossbar's held sums. 7,013 of the
+  18,346 registers are now gated, against 5,152. The function, the ports
+  and their cycle timing are unchanged; the locked testbench and model
+  pass, and so do mutants (30 of 30 and 20 of 20) and coverage.
+* Review. The plan was reviewed before its RTL changes (W1 to W5 in
+  doc/design_review.rst). W1 showed that a macro read port whose clock
+  stops right after a read keeps its row open and loses a later write into
+  it, so every macro port is also clocked in the cycle after each access
+  and in reset, which cost half of that item's saving, and the wrappers
+  assert against it (`make bench-held-row-fault` shows the assertion
+  firing once the edge is dropped).
+* Flow. `make power` estimates a layout's power with the workload
+  simulated on its own netlist (241.6 mW on release 1.1's final database
+  against sign-off's 241.1), and judged ten trials at global route and
+  after routing (run r18). The clock-tree stage sizes the macro gates and
+  keeps them from the repairs, grows gates that drive registers like clock
+  buffers and copies no single-sink leaf; the ring tree's delay string aims
+  0.35 ns ahead of the core tree's estimate; the ECO stage grows a clock
+  leaf whose register or macro pins exceed 0.20 ns of slew at ss after its
+  reroutes.
+* Hand-off. Each timing model comes with a boundary constraint file
+  (tideway_hog_boundary_CORNER.sdc) that restores the derate on the
+  model's arcs and bounds the resets, and `make check-handoff` times each
+  model in a chip top against the block's own timing of every port (within
+  50 ps; at most 24.1 ps on release 1.2's layout, run r19).
+* Open items. tb/pending lists the project's own open figures with their
+  cause; the clock check and `make check-power` report them as open and
+  fail once one is met.
+* CI runs its independent steps side by side and leaves the hand-off views
+  to `make signoff`.
 
-None of these changes moved the layout: the final DEF of run r16 is byte for
-byte that of run r14, and every sign-off figure but the run times is equal.
+## Previous releases
 
-## Release 1.0
-
-Release 1.0 is commit 54d5a5e, signed off by run r14 (`make signoff` on a
-clean checkout of it, SIGNOFF PASS with runs/signoff.csv compared against
-the figures of run r13). It is the previous release; its records are
-runs/r13_release_candidate.rst and runs/r14_release.rst.
+Release 1.1 is commit 1686f4a, signed off by run r17 (`make signoff` on a
+clean checkout, SIGNOFF PASS with runs/signoff.csv compared against run
+r16's figures), a clock and constraints release whose layout equalled
+release 1.0's. Release 1.0 is commit 54d5a5e, signed off by run r14. Their
+records are runs/r13_release_candidate.rst, r14_release.rst,
+r16_release_candidate.rst and r17_release.rst.
 
 ## Hand-off
 
@@ -77,63 +106,69 @@ the integration notes (doc/integration.rst):
 
 ## Status
 
-Release 1.1 is **signed off** (runs r16 and r17), with three clock aims
-open. The list of open items (tb/pending) is empty: the locked list admits
-only rows that name a sign-off check, and the open clock figures are the
-project's own, so they stand here, in the specification and in the clock
-check's report. Figures come from run r16 on a clean checkout of commit
-7d4999c, whose layout run r17 rebuilt from the release commit with the same
-sign-off figures; the records are in runs/.
+Release 1.2 is **signed off** (runs r19 and r20), with five of the
+project's own clock and power figures open. They stand in tb/pending with
+their figures and causes, and the clock check and `make check-power`
+report them as open. Figures come from run r19 on a clean checkout of
+commit fe53715, whose layout run r20 rebuilt from the release commit; the
+records are in runs/.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 100 MHz at ss, 1.60 V, 100 C, setup uncertainty 0.3 ns | setup WNS +0.233 ns, TNS 0, routed and extracted (+2.157 tt, +2.780 ff) | r16, 7d4999c | met |
-| hold at every corner with 0.05 ns uncertainty | hold WNS +0.216 ns ss, +0.104 tt, +0.067 ff | r16, 7d4999c | met |
-| ring clock 25 MHz, asynchronous | crossings structure-checked, every crossing path bounded | r16, 7d4999c | met |
-| modes func and shift | both timed at all three corners; shift setup +7.581 ns, hold as func; chain 7's ports on ring_clk | r16, 7d4999c | met |
-| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,602 or 2,603 clk flops and one of 106 ring_clk flops; a pattern shifted through each chain of the routed netlist | r16, 7d4999c | met |
-| port budgets (pixel 4.0 ns, histogram 4.5 ns, ring 20 ns) from the mean clock arrival | timed on the routed design at each corner's own mean arrival; port registers within 0.22 ns of it (at most 0.4) | r16, 7d4999c | met |
-| clock insertion delay given to integration, within its distance bound (6.8, 3.7, 2.4 ns) | clk 6.14 ns at ss, 3.37 at tt, 2.17 at ff; ring_clk 6.44, 3.54, 2.29 | r16, 7d4999c | met |
-| skew among the clk registers at most 0.6 ns at ss, 0.33 at tt, 0.21 at ff | 1.126, 0.600 and 0.349 ns; the best designed attempt routed at 1.139 ns (run r15) | r16, r15 | **open** |
-| at most 2,000 clock buffers on clk (the check holds the analysis's 2,400) | 3,585; the designed attempts counted 2,354 to 3,797, and their leaves alone about 1,820 | r16, r15 | **open** |
-| clock power at most 30 mW at tt | 36.0 mW; about 33 mW estimated for the designed distribution | r16, r15 | **open** |
-| other clock targets: SRAM clock pins within +-0.4 ns at ss, levels at most 21, sink slew 0.13 ns at tt, tree slew 0.71 ns | SRAM pins -0.36 to +0.27 ns, 12 to 17 levels, sink slew 0.121 ns at tt, tree slew 0.52 ns at ss | r16, 7d4999c | met (clock check) |
-| slew, capacitance and fanout limits | none over at any corner or mode; clock slew at registers 120.7 ps at tt (at most 150) | r16, 7d4999c | met |
-| flow timing against sign-off | WNS within 0.003 ns of sign-off's at every corner and mode | r12, r13 | met |
-| decoupling 1.1 nF before detailed routing | 27,671 decap cells, 1.1 nF | r16, 7d4999c | met |
-| static IR drop 3% per rail | 0.051%, static, with the supplies held ideal at the block's met5 pin shapes | r16, 7d4999c | met |
-| power | 241 mW at tt over the workload (macros 110 mW, clock 36 mW), against the plan's first estimate of 150 mW | r16, 7d4999c | power check passes; over the estimate |
-| no instance outside the approved cell list | none in the synthesis, floorplan, scan, placement, tree, routing, ECO and final checkpoints, nor in the hand-off netlists | r16, 7d4999c | met |
-| routing on met1 to met4, antennas, DRC, LVS | 0 router violations, no antenna violation, DRC clean, LVS clean (SRAMs as the kit's black boxes) | r16, 7d4999c | met |
-| routed netlist equal to the RTL | sign-off's equiv and rtl checks; the project's proof RTL to synthesized to routed with the equivalence checker (tools/) | r16, 7d4999c | met |
-| throughput: 1,000 beats per 1,000 cycles at four lanes | 1,000 (workload run) | r16, 7d4999c | met |
-| outline at most 5,700,000 um2, aspect 3.45 to 3.55 | 5,685,557 um2, aspect 3.500 | r16, 7d4999c | met |
-| starting utilization 55% | 55.1% at the floorplan, 60.6% routed | r16, 7d4999c | met |
-| cells within 106,000 at LANES 2 to 4 | 52,993 synthesized at LANES = 4 | r16, 7d4999c | met |
-| coverage 90% of lines and branches | 100% of lines, 99.4% of branches | r16, 7d4999c | met |
-| testbench on the RTL and the routed netlist | every run passes (bench, gatesim) | r16, 7d4999c | met |
-| mutants 85% of 30 and 70% of 20 in control | 30 of 30, 20 of 20 | r16, 7d4999c | met |
-| hand-off views | make handoff and make check-handoff pass | r16, 7d4999c | met |
+| core clock 100 MHz at ss, 1.60 V, 100 C, setup uncertainty 0.3 ns | setup WNS +0.120 ns, TNS 0, routed and extracted (+2.013 tt, +2.630 ff) | r19, fe53715 | met |
+| hold at every corner with 0.05 ns uncertainty | hold WNS +0.199 ns ss, +0.096 tt, +0.034 ff | r19, fe53715 | met |
+| ring clock 25 MHz, asynchronous | crossings structure-checked, every crossing path bounded | r19, fe53715 | met |
+| modes func and shift | both timed at all three corners; shift setup +7.458 ns, hold as func; chain 7's ports on ring_clk | r19, fe53715 | met |
+| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and one of 106 ring_clk flops; a pattern shifted through each chain of the routed netlist | r19, fe53715 | met |
+| port budgets (pixel 4.0 ns, histogram 4.5 ns, ring 20 ns) from the mean clock arrival | timed on the routed design at each corner's own mean arrival; port registers within 0.35 ns of it (at most 0.4) | r19, fe53715 | met |
+| clock insertion delay given to integration, within its distance bound (6.8, 3.7, 2.4 ns) | clk 6.56 ns at ss, 3.58 at tt, 2.30 at ff; ring_clk 6.12, 3.37, 2.18 | r19, fe53715 | met |
+| power aim of the recovery plan, 225 mW at tt over the workload | 220.6 mW (241.1 in release 1.1); clock network 33.6, macros 40.9 plus the 60 mW allowance | r19, fe53715 | met (power check) |
+| skew among the clk registers at most 0.6 ns at ss, 0.33 at tt, 0.21 at ff | 1.214, 0.604 and 0.344 ns | r19, fe53715 | **open** |
+| at most 2,000 clock buffers on clk (the check holds the analysis's 2,400) | 3,220 | r19, fe53715 | **open** |
+| clock power at most 30 mW at tt | 33.6 mW | r19, fe53715 | **open** |
+| SRAM clock pins within +-0.4 ns of the registers' mean at ss | -0.400 to +0.575 ns; the line buffer's write ports, behind their gates, arrive late | r19, fe53715 | **open** |
+| sink slew at most 0.21 ns at ss and 0.13 at tt (the clock check) | 0.248 and 0.152 ns at one bank's write clock pin; sign-off's 150 ps at tt on the registers: 140.0 ps | r19, fe53715 | **open** (clock check), met (sign-off) |
+| other clock targets: levels at most 21, tree slew 0.71 ns | 13 to 19 levels, tree slew 0.596 ns at ss | r19, fe53715 | met (clock check) |
+| slew, capacitance and fanout limits | none over at any corner or mode | r19, fe53715 | met |
+| flow timing against sign-off | WNS equal to sign-off's at ss in func (+0.120 ns), within 0.001 ns at the other corners | r19, fe53715 | met |
+| decoupling 1.1 nF before detailed routing | 27,584 decap cells, 1.1 nF | r19, fe53715 | met |
+| static IR drop 3% per rail | 0.041% VDD, 0.044% VSS, static, with the supplies held ideal at the block's met5 pin shapes | r19, fe53715 | met |
+| no instance outside the approved cell list | none in the synthesis, floorplan, scan, placement, tree, routing, ECO and final checkpoints, nor in the hand-off netlists | r19, fe53715 | met |
+| routing on met1 to met4, antennas, DRC, LVS | 0 router violations, no antenna violation, DRC clean, LVS clean (SRAMs as the kit's black boxes) | r19, fe53715 | met |
+| routed netlist equal to the RTL | sign-off's equiv and rtl checks; the project's proof RTL to synthesized to routed with the equivalence checker (tools/) | r19, fe53715 | met |
+| throughput: 1,000 beats per 1,000 cycles at four lanes | 1,000 (workload run) | r19, fe53715 | met |
+| outline at most 5,700,000 um2, aspect 3.45 to 3.55 | 5,682,537 um2, aspect 3.500 | r19, fe53715 | met |
+| starting utilization 55% | 61.0% routed | r19, fe53715 | met |
+| cells within 106,000 at LANES 2 to 4 | 52,427 synthesized at LANES = 4 | r19, fe53715 | met |
+| coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | r19, fe53715 | met |
+| testbench on the RTL and the routed netlist | every run passes (bench, gatesim) | r19, fe53715 | met |
+| mutants 85% of 30 and 70% of 20 in control | 30 of 30, 20 of 20 | r19, fe53715 | met |
+| hand-off views | make handoff, make check-handoff and make check-handoff-fault pass | r19, fe53715 | met |
 
 Closed: the specification, interface manual, review table and integration
 notes; the two protocol models (`make model`); the bit-exact reference
-model; the whole RTL at full size, frozen at commit 9584516; the testbench
-(twelve runs) and the lane bench; the cell-list script and its checker; the
-constraints for both modes; the flow from synthesis through floorplan,
-scan, placement, clock trees, routing, the ECO stage, fill and GDS, keyed on
-content; the clock check, the scan shift and four-state simulations; the
-hand-off views and their check; `make signoff` from a clean checkout (runs
-r13, r14, r16 and r17).
+model; the whole RTL at full size, with the power recovery's five changes;
+the testbench (twelve runs) and the lane bench; the cell-list script and its
+checker; the constraints for both modes; the flow from synthesis through
+floorplan, scan, placement, clock trees, routing, the ECO stage, fill and
+GDS, keyed on content; the power estimate and breakdown; the clock check,
+the power check, the scan shift and four-state simulations; the hand-off
+views, their boundary constraints and their check; `make signoff` from a
+clean checkout (runs r13, r14, r16, r17, r19 and r20).
 
 Open:
 
-* The clock aims of release 1.1: skew (1.126 ns at ss against 0.6), the
-  buffer count (3,585 against 2,000) and clock power (36.0 mW against 30).
+* The clock aims of release 1.1: skew (1.214 ns at ss against 0.6), the
+  buffer count (3,220 against 2,000) and clock power (33.6 mW against 30).
   What limits them is the readout: each FIFO entry's registers are one in 32
   of the south gap's, so its gated leaves are sparse, and once routed
-  through the gap they are slow (run r15). Placing each entry as one row of
-  the gap is the step that the analysis names; it changes the readout's
-  read path, the block's critical path at ss, and was not taken.
+  through the gap they are slow (run r15).
+* Two clock check targets at the macro pins, since the power recovery's
+  macro gates: the line buffer's write ports arrive 0.575 ns after the
+  registers' mean at ss, and one bank's write clock pin sees 0.248 ns of
+  slew from a buffer that the tree builder placed across the macro. Moving
+  those buffers to their pins cost the ECO stage its hold cells' placement
+  (run r18, trial 10). Sign-off's own checks pass.
 * LANES = 2 is not implemented (the top stops at elaboration for any value
   but 4).
 
@@ -142,7 +177,7 @@ Known weaknesses, listed and left alone:
 * Against the synthesized netlist, the equivalence checker ends a swapped
   pair of outputs in the layout netlist as no answer (exit 2) rather than a
   difference; the check fails either way (`make equiv-fault`).
-* sign-off's rtl check rests 56 of 56,416 compare points on random
+* sign-off's rtl check rests 64 of 18,900 registers' next states on random
   simulation rather than a proof; the project's own proof covers them
   through the synthesized netlist.
 * The timing models cover mode func only; shift is timed on the hand-off
@@ -150,12 +185,19 @@ Known weaknesses, listed and left alone:
   at the drivers and loads that the constraints assume.
 * The SRAM timing and power rest on the macros' typical-only views, and the
   macro delays at their clock pins are extrapolated beyond the views'
-  characterized slew.
+  characterized slew. The macro gates' saving rests on those views, which
+  charge every clock edge whether a port is selected or not.
 * Power, current and IR drop were measured at tt only.
-* CI takes about 40 minutes on a clean checkout (a dry run of `bash
-  .ci/run` on commit ff07b80 passed all 34 steps in 40 minutes), over its
-  30-minute aim, because of the hand-off views and the extraction in
-  OpenROAD. Over a kept build/ the content keys bring it to about 11.
+* The old-word select for a first touch that matches an operation in
+  flight (rtl/hog_bank.sv, two lines) is never reached at the legal widths,
+  so line coverage is 99.8%.
+* The flow's clock tree varies with small changes: across the trials the
+  SRAM pin offset ranged from +0.29 to +1.39 ns and the routed hold from
+  -0.051 to +0.064 ns at ff, and two trials stopped in the ECO stage's
+  placement (run r18).
+* CI took 22 min 31 s in a dry run of `bash .ci/run` on a clean checkout of
+  commit 65e9e14 with an empty HOME, and 26 min 35 s on commit b1469f0
+  beside a full `make signoff` on the same machine (34 of 34 steps passed).
 
 ## Documents
 
@@ -166,7 +208,7 @@ Known weaknesses, listed and left alone:
 | doc/integration.rst | integration notes: outline and pins, hand-off views, clocks, resets, scan, power, the cell-list script |
 | doc/units.rst | the contract between the units |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
-| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r16) and the layout and clock pictures |
+| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r19) and the layout and clock pictures |
 | tools/README.rst | the tools, their versions and the step each runs |
 
 ## Build and test
