@@ -41,7 +41,7 @@ CLOCK_SPEF_ff = $(CLOCK_SPEF_DIR)/min.spef
 CLOCK_CHECK_JOBS ?= 3
 CLOCK_THREADS ?= 2
 
-.PHONY: check-clocks check-clocks-fault clock-image clock-sinks $(CLOCK_CORNERS:%=clock-corner-%)
+.PHONY: check-clocks check-clocks-fault clock-image clock-sinks clock-pins $(CLOCK_CORNERS:%=clock-corner-%)
 
 # one session for each corner, in mode func
 $(CLOCK_CORNERS:%=clock-corner-%): clock-corner-%:
@@ -127,3 +127,15 @@ clock-sinks: $(CLOCK_SINK_DB) scripts/clock_sinks.tcl
 	SINK_LIBERTY="$(FLOW_TYPICAL_LIBS)" SINK_DB=$(CLOCK_SINK_DB) SINK_REPORT=$(CLOCK_CHECK_DIR)/sinks.txt \
 	  $(PNR) scripts/clock_sinks.tcl > $(CLOCK_CHECK_DIR)/sinks.log 2>&1 || { tail -20 $(CLOCK_CHECK_DIR)/sinks.log; exit 1; }
 	cat $(CLOCK_CHECK_DIR)/sinks.txt
+
+# each SRAM clock pin with the cells from its clock gate to the pin, at ss and tt
+clock-pins: $(CLOCK_CHECK_DB) scripts/clock_pins.tcl
+	mkdir -p $(CLOCK_CHECK_DIR)
+	for corner in ss tt; do \
+	  PINS_CORNER=$$corner PINS_THREADS=$(CLOCK_THREADS) PINS_DB=$(CLOCK_CHECK_DB) PINS_SDC=constraints/func.sdc \
+	    PINS_LIBERTY="$$(case $$corner in ss) echo '$(CLOCK_LIBERTY_ss)';; tt) echo '$(CLOCK_LIBERTY_tt)';; esac)" \
+	    PINS_SPEF=$$(case $$corner in ss) echo $(CLOCK_SPEF_ss);; tt) echo $(CLOCK_SPEF_tt);; esac) \
+	    PINS_REPORT=$(CLOCK_CHECK_DIR)/pins_$$corner.txt \
+	    $(PNR) scripts/clock_pins.tcl > $(CLOCK_CHECK_DIR)/pins_$$corner.log 2>&1 & \
+	done; wait
+	cat $(CLOCK_CHECK_DIR)/pins_ss.txt $(CLOCK_CHECK_DIR)/pins_tt.txt
