@@ -798,18 +798,86 @@ by strip in the same way. A gate that drives registers itself and leaves
 them more than ``CLOCK_LEAF_SLEW`` of slew at the tree stage grows to
 ``sdlclkp_4``, and a leaf with one sink is never copied.
 
-Each SRAM clock pin is driven by a gate of its own. The tree-stage script
-sizes these 24 gates to ``sdlclkp_4`` and keeps them from the repairs, which
-otherwise size them down to spare load on their enables. The tree builder
-drives about half of the pins from the gate itself and the rest through a
-clock buffer below the gate, and balances the pins with the registers that
-read and write them. It does so coarsely: the line buffer's write ports
-arrive up to 0.58 ns after the registers' mean at ss, and one bank's write
-port sees 0.248 ns of slew from a buffer placed across the macro from its
-pin (run r18), so these two targets are open. No read or write path
-needs an offset: the read data leave ``dout1`` after the falling edge and
-are registered beside the macro half a cycle later, and the address, mask
-and write data are launched from registers beside the macro's pins.
+Each SRAM clock pin is driven by a gate of its own, sized to ``sdlclkp_4``
+and kept from the repairs, which otherwise size it down to spare load on
+its enable. No read or write path needs an offset: the read data leave
+``dout1`` after the falling edge and are registered beside the macro half a
+cycle later, and the address, mask and write data are launched from
+registers beside the macro's pins. The pins are therefore balanced with the
+registers, as the next section describes.
+
+Macro branches
+~~~~~~~~~~~~~~
+
+Global placement puts each macro gate beside the logic of its enable, up
+to 560 um from its pin and often across the macro from it. Release 1.2's
+tree builder then drove half of the pins through a clock buffer in the
+channel between, 113 to 345 um from the pin, so that one pin saw 0.248 ns
+of slew at ss and the line buffer's write ports arrived up to 0.575 ns
+after the registers' mean (run r21). The tree stage therefore builds each
+macro branch itself:
+
+#. Each gate is placed in the rows just outside the macro's keep-out at its
+   pin's edge, level with the pin, from the pin's shape, and drives the
+   pin through about 15 um of wire. ``sdlclkp_4`` into one pin and that
+   wire gives about 0.12 ns of slew at ss, against the sink limit of 0.21.
+#. The gates' clock inputs are left off the clock net while the tree
+   builder runs. Placed at their pins, some of them beyond the last
+   register, the gates otherwise led the builder to cluster the whole tree
+   into smaller leaves (4,494 clock buffers against 3,112, run r22).
+#. Each gate is then hung on the built tree, on a net of the ungated tree
+   only, traced from the port through clock buffers, so that no macro
+   clock passes another gate. Of the nets within ``MACRO_CLOCK_REACH``
+   (200 um), or the nearest twelve where fewer lie within it, the gate
+   takes the one whose arrival, with the gate's own delay to the pin,
+   comes nearest the registers' mean at ss. A net that drives registers
+   counts 0.2 ns worse, because the gate's wire slows their clock. Up to
+   six nets are tried on the placement's estimate, and the best is kept.
+#. A pin still more than ``MACRO_CLOCK_WINDOW`` (0.15 ns) early gets up to
+   two ``clkbuf_2`` in front of its gate.
+
+The window leaves the rest of the clock check's 0.4 ns at ss for the change
+that routing brings, which moved single pins by up to 0.39 ns against the
+registers' mean in trial A of run r22. The aims are the clock check's
+targets at every SRAM pin: sink slew within 0.21, 0.13 and 0.10 ns and an
+offset within 0.4, 0.25 and 0.15 ns of the registers' mean at ss, tt and
+ff.
+
+Room for the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage mends the last hold and slew misses on the routed design
+with every other cell locked, so that only new and resized cells move. In
+trials 5 and 10 of run r18 its delay cells found no place (DPL-0036). Run
+r21 found every failing cell in front of a lane register: such a cell
+joins its lane's placement group and must stay in the lane's region, whose
+rows are 58 to 60% logic and 14 to 15% decap cells, with the rest in gaps
+of two sites that the placement padding leaves. A delay cell needs eight.
+Beside the macros, where the SRAM input ends cluster, 25 to 97% of the
+rows within 40 um of an edge are free.
+
+Before it legalizes, the ECO stage therefore removes the decap cells
+within ``ECO_DECAP_CLEARANCE`` (10 um) of each new or resized cell, in its
+row and the rows next to it, and leaves the ordinary logic cells there free
+to give way. Clock cells, the cells kept from the repairs and taps stay
+locked, and every cell that moves has its nets routed again. On release
+1.2's routed database this placed all 40 and all 114 delay cells of trials
+10 and 5, for 1.7 and 7.6 pF of the 1,100 pF of decap cells. The aim is
+that no trial stops in the ECO stage's placement, and that the stage's
+decap loss stays under 1% of the total.
+
+Readout entry rows
+~~~~~~~~~~~~~~~~~~
+
+The readout's gated leaves are sparse because its FIFO entries are
+interleaved across the south gap (section Designed distribution). Placing
+each entry as one row of the gap, with a bit at the same x in every entry,
+makes each entry's gated leaves as dense as the lanes' and puts the read
+multiplexer of each bit in one column. It is tried as a placement step and
+judged at global route against the readout's read path, the block's
+critical path at ss. The aims are the job's 2,000 clock buffers and 30 mW
+of clock power at tt, with setup at global route within 0.1 ns of release
+1.2's.
 
 Sink map
 ~~~~~~~~
