@@ -34,6 +34,14 @@ RING_DELAY_CELL ?= sky130_fd_sc_hd__clkbuf_2
 # the core tree that it was matched to at this stage.
 RING_DELAY_LEAD ?= 0.35
 MACRO_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
+# each SRAM clock pin is brought this close to the registers' mean arrival at ss at the tree stage,
+# inside the clock check's 0.4 ns for the spread that routing adds
+MACRO_CLOCK_WINDOW ?= 0.15
+MACRO_CLOCK_PAD ?= sky130_fd_sc_hd__clkbuf_2
+# how far from its gate, in microns, a macro branch may take its clock
+MACRO_CLOCK_REACH ?= 200
+MACRO_CLOCK_LEAF_PENALTY ?= 0.2
+MACRO_CLOCK_TRIES ?= 6
 PORT_BUFFER ?= sky130_fd_sc_hd__buf_2
 CTS_SETUP_MARGIN ?= 0.05
 CTS_HOLD_MARGIN ?= 0.05
@@ -70,7 +78,16 @@ ECO_HOLD_MARGIN ?= 0.03
 ECO_SLEW_TARGET ?= 0.71
 # clock sink slew held below the clock check's 0.21 ns at ss, with the margin that sign-off reads above this stage
 ECO_CLOCK_SLEW ?= 0.20
+# SRAM clock pins are mended on the routed design beyond this distance from the registers' mean at ss,
+# inside the clock check's 0.4 ns
+ECO_MACRO_WINDOW ?= 0.3
 ECO_DELAY_CELL ?= sky130_fd_sc_hd__dlygate4sd1_1
+# room cleared of decap cells on each side of a new or resized cell, in microns
+ECO_DECAP_CLEARANCE ?= 10
+# the clearance's multiples tried in turn where a legalization fails, and the furthest move, in microns,
+# that the legalization keeps to where it can
+ECO_CLEARANCE_STEPS ?= 1 2.5 5
+ECO_MAX_DISPLACEMENT ?= 20
 ECO_DELAY_SETUP_ROOM ?= 1.5
 ECO_HOLD_BUFFER ?= sky130_fd_sc_hd__clkbuf_1
 ECO_HOLD_BUFFER_SETUP_ROOM ?= 0.4
@@ -88,9 +105,9 @@ IMAGE_WIDTH ?= 900
 
 export KIT_TECH_LEF EXTRACT_THREADS FLOW_TYPICAL_LIBS FLOW_FAST_LIBS FLOW_SHIFT_SDC RC_RULES_MIN RC_RULES_NOM RC_RULES_MAX RC_SCALE_MIN RC_SCALE_MAX
 export SIGNAL_ESTIMATE_LAYERS CLOCK_ESTIMATE_LAYERS BACK_HOOKS
-export SUPPLY_VOLTAGE DECAP_TARGET_FF DECAP_CELLS CLOCK_LEAF_SLEW CLOCK_LEAF_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_MAX_SKEW CLOCK_GATE_REACH RING_DELAY_CELL RING_DELAY_LEAD MACRO_CLOCK_GATE PORT_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export SUPPLY_VOLTAGE DECAP_TARGET_FF DECAP_CELLS CLOCK_LEAF_SLEW CLOCK_LEAF_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_NDR CTS_MAX_SKEW CLOCK_GATE_REACH RING_DELAY_CELL RING_DELAY_LEAD MACRO_CLOCK_GATE MACRO_CLOCK_WINDOW MACRO_CLOCK_PAD MACRO_CLOCK_REACH MACRO_CLOCK_LEAF_PENALTY MACRO_CLOCK_TRIES PORT_BUFFER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 export CLOCK_LENGTH_FACTOR CLOCK_LENGTH_SLACK ANTENNA_DIODE ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_END_ITERATION ROUTE_REPAIR_ROUNDS
-export ECO_SLEW_TARGET ECO_CLOCK_SLEW ECO_HOLD_MARGIN ECO_DELAY_CELL ECO_DELAY_SETUP_ROOM ECO_HOLD_BUFFER ECO_HOLD_BUFFER_SETUP_ROOM ECO_SLEW_BUFFER APPROVED_CELLS ANTENNA_ECO_LAYERS ANTENNA_ECO_ROUNDS FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
+export ECO_SLEW_TARGET ECO_CLOCK_SLEW ECO_MACRO_WINDOW ECO_HOLD_MARGIN ECO_DECAP_CLEARANCE ECO_CLEARANCE_STEPS ECO_MAX_DISPLACEMENT ECO_DELAY_CELL ECO_DELAY_SETUP_ROOM ECO_HOLD_BUFFER ECO_HOLD_BUFFER_SETUP_ROOM ECO_SLEW_BUFFER APPROVED_CELLS ANTENNA_ECO_LAYERS ANTENNA_ECO_ROUNDS FILL_CELLS NETLIST_PHYSICAL_CELLS IMAGE_WIDTH
 
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
@@ -155,3 +172,14 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/tideway_hog.odb \
   $$(call stage_key,final_image,flow/final_image.tcl,IMAGE_TOOL IMAGE_WIDTH FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	IMAGE_DEF=$(FINAL_DIR)/tideway_hog.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) flow/final_image.tcl 2>&1 | tail -5
 	test -s $@
+
+# room beside the macros and in the lane regions on the routed design, before the ECO stage
+ROOM_DB ?= $(ROUTE_DIR)/route.odb
+ROOM_MARGIN ?= 40
+
+.PHONY: eco-room
+
+eco-room: $(ROOM_DB) scripts/eco_room.tcl
+	ROOM_DB=$(ROOM_DB) ROOM_MARGIN=$(ROOM_MARGIN) ROOM_THREADS=2 ROOM_REPORT=$(ROUTE_DIR)/room.txt \
+	  $(PNR) scripts/eco_room.tcl > $(ROUTE_DIR)/room.log 2>&1 || { tail -20 $(ROUTE_DIR)/room.log; exit 1; }
+	cat $(ROUTE_DIR)/room.txt

@@ -170,3 +170,30 @@ proc clock_arrival_summary {channel} {
       $mean [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
   }
 }
+
+# clk's rising arrival at a pin in scene func_ss, midway between early and
+# late, read as the constraints' helper reads the registers' arrivals
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  with_output_to_variable text [list report_arrival -scene func_ss -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of clk at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# the SRAM clock pin that a macro port gate drives, or NULL
+proc macro_pin {gate} {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return NULL
+}

@@ -164,8 +164,7 @@ puts "clock gates: $gate_copies copies"
 # macro's keep-out, and the weakest gate left 0.232 ns of slew at ss there
 # (trial 1 of the power recovery). Each such gate takes the strongest
 # approved clock gate and is kept from the repairs, which sized all 24 back
-# down to spare load on their enables (trial 2). The tree builder then
-# drives each macro pin through a clock buffer of its own below the gate.
+# down to spare load on their enables (trial 2).
 set macro_gate [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 set macro_gates {}
 foreach gate [$block getInsts] {
@@ -180,8 +179,65 @@ foreach gate [$block getInsts] {
     }
   }
 }
-set_dont_touch $macro_gates
 puts "macro clock gates: [llength $macro_gates] sized to $::env(MACRO_CLOCK_GATE) and kept"
+
+# macro clock gates at their pins
+# Placement leaves each macro gate beside the logic of its enable, up to
+# 560 um from its pin and often across the macro from it, and the tree
+# builder then drove the pin through a buffer in the channel between (run
+# r21). Each gate goes to the rows just outside the keep-out at its pin's
+# edge, level with the pin, and drives the pin with a few microns of wire.
+set halo [expr {$::env(MACRO_HALO) * $dbu}]
+set moved 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $macro_gate} {
+    continue
+  }
+  set pin [macro_pin $gate]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set pin_box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set x [expr {$pin_x - $width / 2}]
+  set y [expr {$pin_y - $height / 2}]
+  set edges [list \
+    [list [expr {$pin_y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $halo - $height}]] \
+    [list [expr {[$macro_box yMax] - $pin_y}] $x [expr {[$macro_box yMax] + $halo}]] \
+    [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $halo - $width}] $y] \
+    [list [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $halo}] $y]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] eq $macro_gate && [set pin [macro_pin $gate]] ne "NULL"} {
+    set box [$pin getBBox]
+    lassign [$gate getLocation] x y
+    puts [format "macro gate %s: %.1f um from %s/%s" [$gate getName] \
+      [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}] [[$pin getInst] getName] [[$pin getMTerm] getName]]
+  }
+}
+puts "macro clock gates: $moved placed at their pins"
+
+# macro gates off the clock net
+# With the gates at their pins, some beyond the last register, the tree
+# builder clustered the whole tree into smaller leaves: 4,494 clock buffers
+# against 3,112 (run r22, trial A). The gates' clock inputs are therefore
+# left off the clock net while the tree is built, and each gate is hung on
+# the built tree below.
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] eq $macro_gate && [macro_pin $gate] ne "NULL"} {
+    [$gate findITerm CLK] disconnect
+  }
+}
+set_dont_touch $macro_gates
 
 # clock trees
 # One tree per clock, built from its pin. The SRAM clock pins are sinks of
@@ -285,6 +341,171 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "leaf slew: $grown leaves grown, $copied leaves copied"
+
+# macro branches
+# A clock buffer that the tree builder hangs below a macro gate, with the pin
+# as its only load, is taken out, so that the gate beside the pin drives it.
+# The builder balances the gates' branches coarsely (the line buffer's write
+# ports came 0.58 ns late at ss, run r19), so each pin is then brought within
+# MACRO_CLOCK_WINDOW of the registers' mean arrival at ss: its gate takes
+# its clock from the tap within MACRO_CLOCK_REACH (or among the nearest few,
+# where the reach holds too few) that suits its own delay best, and a pin
+# that is still early gets a clock buffer in front of its gate.
+set unbuffered 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $macro_gate} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {__clkbuf_\d+$} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set below [[$buffer findITerm X] getNet]
+  set pins {}
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [lindex $pins 0]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  $pin connect $gated
+  incr unbuffered
+}
+estimate_parasitics -placement
+puts "macro branches: $unbuffered buffers below a macro gate taken out"
+
+
+# taps: the nets of the ungated clk tree, traced from the port through clock
+# buffers alone, so that no gate takes a clock that another gate has stopped
+set taps {}
+set front [list [$block findNet clk]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {__clkbuf_\d+$} [$master getName]]} {
+        lappend next [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[$iterm isInputSignal] && [$master findMTerm SCD] ne "NULL"} {
+        set leaf 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend taps [list $net $x $y [pin_arrival $driver] $leaf]
+    }
+  }
+  set front $next
+}
+puts "macro branches: [llength $taps] nets of the ungated clk tree"
+
+set mean [mean_clock_arrival clk func_ss]
+set window $::env(MACRO_CLOCK_WINDOW)
+set reach [expr {$::env(MACRO_CLOCK_REACH) * $dbu}]
+set retapped 0
+set pads {}
+unset_dont_touch $macro_gates
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $macro_gate || [set pin [macro_pin $gate]] eq "NULL"} {
+    continue
+  }
+  set clock_input [$gate findITerm CLK]
+  set hung 0
+  if {[$clock_input getNet] eq "NULL"} {
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest {}
+    foreach tap $taps {
+      lassign $tap net x y
+      lappend nearest [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
+    }
+    $clock_input connect [lindex [lsort -real -index 0 $nearest] 0 1]
+    estimate_parasitics -placement
+    set hung 1
+  }
+  set offset [expr {[pin_arrival $pin] - $mean}]
+  set first $offset
+
+  # the gate takes its clock from the tap whose arrival, with the gate's own
+  # delay to the pin, comes nearest the mean; a net that drives registers
+  # counts MACRO_CLOCK_LEAF_PENALTY worse, because the gate's wire adds to
+  # their slew
+  if {$hung || abs($offset) > $window} {
+    set own [expr {[pin_arrival $pin] - [pin_arrival $clock_input]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set near {}
+    foreach tap $taps {
+      lassign $tap net x y arrival leaf
+      lappend near [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net $arrival $leaf]
+    }
+    set near [lsort -real -index 0 $near]
+    set ranked {}
+    set index 0
+    foreach tap $near {
+      lassign $tap distance net arrival leaf
+      if {$distance > $reach && $index >= 2 * $::env(MACRO_CLOCK_TRIES)} {
+        break
+      }
+      lappend ranked [list [expr {abs($arrival + $own - $mean) + $leaf * $::env(MACRO_CLOCK_LEAF_PENALTY)}] $distance $net]
+      incr index
+    }
+    set best [list $offset [$clock_input getNet]]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(MACRO_CLOCK_TRIES) - 1}]] {
+      set net [lindex $candidate 2]
+      $clock_input disconnect
+      $clock_input connect $net
+      estimate_parasitics -placement
+      set tried [expr {[pin_arrival $pin] - $mean}]
+      puts [format "  tap %s, %.0f um away: %+.3f ns" [$net getName] [expr {[lindex $candidate 1] / double($dbu)}] $tried]
+      if {abs($tried) < abs([lindex $best 0])} {
+        set best [list $tried $net]
+      }
+      if {abs($tried) <= $window} {
+        break
+      }
+    }
+    $clock_input disconnect
+    $clock_input connect [lindex $best 1]
+    estimate_parasitics -placement
+    set offset [lindex $best 0]
+    incr retapped
+  }
+
+  # an early pin takes up to two clock buffers in front of its gate
+  for {set step 0} {$step < 2 && $offset < -$window} {incr step} {
+    lassign [$gate getLocation] x y
+    set pad [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(MACRO_CLOCK_PAD) \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_clock_pad -net_name macro_clock_pad]
+    [$clock_input getNet] setSigType CLOCK
+    lappend pads $pad
+    estimate_parasitics -placement
+    set offset [expr {[pin_arrival $pin] - $mean}]
+  }
+  puts [format "macro branch %s/%s: %+.3f ns from the mean at ss, %+.3f ns at the first tap" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $offset $first]
+}
+set_dont_touch [concat $macro_gates $pads]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "macro branches: $retapped gates placed on a tap, [llength $pads] clock buffers in front of gates"
 
 # ring tree delay
 # In shift the tester drives both clock ports with one clock, so the paths

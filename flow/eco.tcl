@@ -167,18 +167,150 @@ foreach scene [concat $fast_scenes $typical_scenes] {
 
 read_constraints
 
-# legalization of the changed and new cells alone
-set held {}
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# room for the changed cells
+# Decap cells fill the free pieces of the rows before routing. In the lane
+# regions, whose cells must stay inside them, no piece was then left wide
+# enough for a delay cell, and a legalization with every other cell locked
+# stopped there (run r21). Within ECO_DECAP_CLEARANCE of a new or resized
+# cell, in its row and the rows next to it, decap cells are removed and
+# ordinary logic cells are left free to give way. Clock cells, cells kept
+# from the repairs and taps stay locked.
+proc make_room {cells clearance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {$clearance_um * $dbu}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
   }
+  set removed 0
+  set removed_ff 0.0
+  set free {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach row [dict keys $rows] {
+      if {$row < [$box yMin] - 1.5 * $height || $row > [$box yMax] + 0.5 * $height} {
+        continue
+      }
+      set kept {}
+      foreach inst [dict get $rows $row] {
+        set inst_box [$inst getBBox]
+        if {$inst in $cells || [$inst_box xMax] <= [$box xMin] - $clearance || [$inst_box xMin] >= [$box xMax] + $clearance} {
+          lappend kept $inst
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $::env(DECAP_CELLS) $master]
+        if {$index >= 0} {
+          set removed_ff [expr {$removed_ff + [lindex $::env(DECAP_CELLS) [expr {$index + 1}]]}]
+          odb::dbInst_destroy $inst
+          incr removed
+          continue
+        }
+        lappend kept $inst
+        if {[$inst isDoNotTouch] || [string match *tap* $master] || $inst in $free} {
+          continue
+        }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+          }
+        }
+        if {!$clock} {
+          lappend free $inst
+        }
+      }
+      dict set rows $row $kept
+    }
+  }
+  puts [format "eco: %d decap cells (%.1f pF) removed and %d logic cells left free within %.0f um of %d cells" \
+    $removed [expr {$removed_ff / 1000}] [llength $free] $clearance_um [llength $cells]]
+  return $free
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+
+# legalization of the given cells, with the logic beside them free to give
+# way, and every other cell locked; returns the cells that moved
+# A lane register can have only registers and clock cells around it, which
+# stay locked, so no room is found (review finding M2). A failed
+# legalization is tried again with the clearance widened, and then with the
+# failing delay cells as the smaller hold buffer. Moves are held to
+# ECO_MAX_DISPLACEMENT where legality allows, because a freed cell once went
+# 82 um (finding M3).
+proc legalize {cells} {
+  set dir $::env(STAGE_DIR)
+  set before {}
+  set attempts {}
+  foreach scale $::env(ECO_CLEARANCE_STEPS) {
+    lappend attempts [expr {$scale * $::env(ECO_DECAP_CLEARANCE)}]
+  }
+  lappend attempts hold_buffer
+  set clearance [lindex $attempts 0]
+  foreach attempt $attempts {
+    if {$attempt eq "hold_buffer"} {
+      foreach name $failed {
+        set inst [[ord::get_db_block] findInst $name]
+        if {[[$inst getMaster] getName] eq $::env(ECO_DELAY_CELL)} {
+          replace_cell $name $::env(ECO_HOLD_BUFFER)
+          puts "eco: $name takes $::env(ECO_HOLD_BUFFER) for want of room"
+        }
+      }
+    } else {
+      set clearance $attempt
+    }
+    foreach inst [make_room $cells $clearance] {
+      if {![dict exists $before $inst]} {
+        dict set before $inst [$inst getLocation]
+      }
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {$inst ni $cells && ![dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    file delete $dir/eco_place_failed.rpt
+    set status [catch {detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT) \
+      -report_file_name $dir/eco_place_failed.rpt} message]
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$status} {
+      break
+    }
+    set failed {}
+    if {[file exists $dir/eco_place_failed.rpt]} {
+      set file [open $dir/eco_place_failed.rpt]
+      set failed [regexp -all -inline {"type": "inst", "name": "([^"]+)"} [read $file]]
+      close $file
+      set failed [lmap {match name} $failed {set name}]
+    }
+    puts "eco: legalization failed within [format %.0f $clearance] um ($message): [join $failed {, }]"
+  }
+  if {$status} {
+    error "eco: no legal place for [join $failed {, }] ($message)"
+  }
+  set moved $cells
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {$x0 != $x1 || $y0 != $y1} {
+      lappend moved $inst
+      puts [format "eco: %s gave way, %.1f um" [$inst getName] \
+        [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    }
+  }
+  puts "eco: [llength $cells] cells placed, [expr {[llength $moved] - [llength $cells]}] cells beside them moved"
+  return $moved
 }
+
+# legalization of the changed and new cells
+set grown [llength $changed]
+set changed [legalize $changed]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -194,7 +326,7 @@ foreach net $rerouted {
 }
 global_route -end_incremental
 detailed_route -output_drc $dir/eco_drc_last.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-puts "eco: [expr {[llength $changed] - [llength $rerouted] - $delay_cells - 2 * $buffers}] cells grown, [llength $rerouted] nets routed again, $buffers buffers, $delay_cells delay cells"
+puts "eco: [expr {$grown - [llength $rerouted] - $delay_cells - 2 * $buffers}] cells grown, [llength $rerouted] nets routed again, $buffers buffers, $delay_cells delay cells"
 
 # antenna nets as OpenROAD judges them
 # The router's own check counts a net's whole gate area and its driver's
@@ -274,21 +406,10 @@ foreach net [$block getNets] {
 }
 if {[llength $leaves]} {
   global_route -start_incremental
-  set held {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $leaves && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $leaves {
+  foreach inst [legalize $leaves] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
@@ -297,6 +418,87 @@ if {[llength $leaves]} {
   detailed_route -output_drc $dir/eco_drc_clock.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 puts "eco: [llength $leaves] clock leaves grown"
+
+# macro branches on the routed design
+# Routing moved single SRAM clock pins by up to 0.49 ns against the
+# registers' mean from the tree stage's estimate (run r22, trial B), past
+# the clock check's 0.4 ns at ss. Each pin further than ECO_MACRO_WINDOW
+# from the mean on the extracted wires is mended at its gate: an early gate
+# gets a clock buffer in front of it, and a late gate takes its clock from
+# the net above its driver where that is a clock buffer. The old and new
+# clock nets are routed again.
+if {[llength $leaves]} {
+  extract_scenes $dir
+}
+set_scene [lindex $slow_scenes 0]
+set macro_gate [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+set mean [mean_clock_arrival clk func_ss]
+set mended {}
+set rerouted_nets {}
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $macro_gate || [set pin [macro_pin $gate]] eq "NULL"} {
+    continue
+  }
+  set offset [expr {[pin_arrival $pin] - $mean}]
+  if {abs($offset) <= $::env(ECO_MACRO_WINDOW)} {
+    continue
+  }
+  set clock_input [$gate findITerm CLK]
+  set net [$clock_input getNet]
+  set gate_cell [get_cells [$gate getName]]
+  unset_dont_touch $gate_cell
+  if {$offset < 0} {
+    lassign [$gate getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set pad [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $::env(MACRO_CLOCK_PAD) \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_clock_pad -net_name macro_clock_pad]
+    if {[catch {$pad getName} pad_name]} {
+      set pad_name [get_full_name $pad]
+    }
+    set pad [$block findInst $pad_name]
+    [$clock_input getNet] setSigType CLOCK
+    set_dont_touch [get_cells $pad_name]
+    lappend mended $pad
+    lappend rerouted_nets $net [$clock_input getNet]
+    puts [format "eco: %s/%s %+.3f ns from the mean at ss, a clock buffer in front of its gate" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] $offset]
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $clock_input disconnect
+      $clock_input connect $upper
+      lappend rerouted_nets $net $upper
+      puts [format "eco: %s/%s %+.3f ns from the mean at ss, its gate taken a level up" \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] $offset]
+    } else {
+      puts [format "eco: %s/%s %+.3f ns from the mean at ss, no level above its gate's driver" \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] $offset]
+    }
+  }
+  set_dont_touch $gate_cell
+}
+if {[llength $rerouted_nets]} {
+  global_route -start_incremental
+  if {[llength $mended]} {
+    foreach inst [legalize $mended] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend rerouted_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [lsort -unique $rerouted_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $dir/eco_drc_macro.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+puts "eco: [llength $mended] clock buffers in front of macro gates, [llength [lsort -unique $rerouted_nets]] nets routed again"
 
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
