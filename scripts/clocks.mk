@@ -41,7 +41,7 @@ CLOCK_SPEF_ff = $(CLOCK_SPEF_DIR)/min.spef
 CLOCK_CHECK_JOBS ?= 3
 CLOCK_THREADS ?= 2
 
-.PHONY: check-clocks check-clocks-fault clock-image clock-sinks clock-pins $(CLOCK_CORNERS:%=clock-corner-%)
+.PHONY: check-clocks check-clocks-fault clock-image clock-sinks clock-pins clock-readout $(CLOCK_CORNERS:%=clock-corner-%)
 
 # one session for each corner, in mode func
 $(CLOCK_CORNERS:%=clock-corner-%): clock-corner-%:
@@ -139,3 +139,16 @@ clock-pins: $(CLOCK_CHECK_DB) scripts/clock_pins.tcl
 	    $(PNR) scripts/clock_pins.tcl > $(CLOCK_CHECK_DIR)/pins_$$corner.log 2>&1 & \
 	done; wait
 	cat $(CLOCK_CHECK_DIR)/pins_ss.txt $(CLOCK_CHECK_DIR)/pins_tt.txt
+
+# each readout entry gate and copy with its registers, buffers, wire and arrivals, and the shares of the
+# entry leaves in the clk tree's skew, buffers, wire and capacitance, at one corner
+CLOCK_READOUT_CORNER ?= ss
+
+clock-readout: $(CLOCK_CHECK_DB) scripts/clock_readout.tcl
+	mkdir -p $(CLOCK_CHECK_DIR)
+	READOUT_CORNER=$(CLOCK_READOUT_CORNER) READOUT_THREADS=$(CLOCK_THREADS) READOUT_DB=$(CLOCK_CHECK_DB) \
+	  READOUT_SDC=constraints/func.sdc READOUT_LIBERTY="$(CLOCK_LIBERTY_$(CLOCK_READOUT_CORNER))" \
+	  READOUT_SPEF=$(CLOCK_SPEF_$(CLOCK_READOUT_CORNER)) READOUT_REPORT=$(CLOCK_CHECK_DIR)/readout_$(CLOCK_READOUT_CORNER).txt \
+	  $(PNR) scripts/clock_readout.tcl > $(CLOCK_CHECK_DIR)/readout_$(CLOCK_READOUT_CORNER).log 2>&1 \
+	  || { tail -20 $(CLOCK_CHECK_DIR)/readout_$(CLOCK_READOUT_CORNER).log; exit 1; }
+	cat $(CLOCK_CHECK_DIR)/readout_$(CLOCK_READOUT_CORNER).txt
