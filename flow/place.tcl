@@ -19,6 +19,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # placement with pins free, then chains and pins by connection
 global_placement -skip_io -density $::env(PLACE_DENSITY)
+if {$::env(READOUT_ROWS)} {
+  source flow/readout_rows.tcl
+}
 source flow/stitch.tcl
 source flow/pins.tcl
 
@@ -40,6 +43,14 @@ repair_design
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 detailed_placement
 check_placement -verbose
+if {$::env(READOUT_ROWS)} {
+  foreach inst $entry_flops {
+    if {[$inst getLocation] ne $entry_site($inst)} {
+      error "readout entries: [$inst getName] left its site"
+    }
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "$net has unconnected shapes"
