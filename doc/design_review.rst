@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, S1 to S5 from a second
-review, K1 to K17 from the reviews of the clock distribution, and W1 to W5 from the review of the power recovery. Bench runs are named as in the testbench (``+test=NAME``).
+review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, and M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -445,3 +445,87 @@ loop's forwarding.
      - P3 takes its enable from the data stage's existing select terms,
        with no new flop, and P4's enable is the FIFO read alone.
      - sign-off's mutants (30 of 30 and 20 of 20), run r18
+
+
+Macro branches, ECO room and readout rows
+-----------------------------------------
+
+M1 to M5 come from a review of the plan for release 1.3 (specification,
+sections Macro branches, Room for the ECO stage and Readout entry rows),
+made with its first routed trial (trial B of run r22) and the entry-row
+attempt built on release 1.2's tree. The reviewer timed trial B at ff in
+both modes and at ss, release 1.2 at ff and ss and the entry-row attempt
+at ss, one corner at a time with sign-off's derates, and ran the ECO
+stage's legalization on the three routed databases. No fault was found in
+hold at ff into or out of the macros (at least +0.069 ns into an SRAM
+input, against +0.116 ns in release 1.2), in the gates' enable paths
+(+2.121 ns of setup at ss, +0.241 ns of hold at ff), in the slew at the 24
+macro pins as routed (0.110 to 0.120 ns at ss, gates 7.7 to 19.2 um from
+their pins), in trial B's own ECO stage, or in mode ``shift`` at ff (worst
+hold +0.033 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Routing moves single SRAM clock pins against the registers' mean by
+       up to 0.52 ns from the tree stage's estimate, where the plan left
+       0.25 ns. Slot A bank 3's ``clk1`` went from +0.054 ns at the tree
+       stage to -0.436 ns at ss, -0.253 at tt and -0.160 at ff, outside
+       all three windows. The banks 3 and 4 of both slots all moved early.
+     - medium
+     - The ECO stage times every SRAM clock pin on the extracted routed
+       design and mends each one more than 0.3 ns from the mean at ss at
+       its gate: a ``clkbuf_2`` in front of an early gate, a level up for
+       a late one. The nets are routed again.
+     - the project's clock check (SRAM offset at every corner, no longer
+       on the open list), run r22 trial D and the release runs
+   * - M2
+     - The ECO stage can still stop. A delay cell in front of
+       ``u_lane1.dy_stage[34]`` on trial B's routed design found only
+       registers and clock cells within 10 um, which stay locked, and
+       DPL-0036 followed. 112 lane registers have no run of 12 free sites
+       within reach, and with delay cells at all of them 16 failed.
+     - medium
+     - A failed legalization is tried again with 25 and 50 um of
+       clearance, and then with the failing delay cells as
+       ``clkbuf_1``. A cell that still finds no place stops the stage with
+       its name.
+     - the same 112 ends on trial B's routed design with the changed stage:
+       all placed at 25 um (run r22), and the ECO stage of every later run
+   * - M3
+     - Cells that give way move without bound: a freed ``nand2_1`` went
+       81.6 um and a delay cell landed 68.2 um from its register on the
+       entry-row layout, and nothing timed them again in the stage.
+     - low
+     - Moves are held to 20 um where legality allows, and every cell that
+       gives way is logged with its distance. The stage's closing timing
+       on the extracted design, and sign-off, time the moved paths. In the
+       112-end case above, 58 cells gave way and three went more than 60
+       um, which stays a weakness of the stress case.
+     - the ECO log and the stage's timing report in runs r22 to r24
+   * - M4
+     - A late pin has no remedy at the tree stage. Both bank 4 ``clk1``
+       pins ended it at +0.28 ns, outside the 0.15 ns window, with every
+       tap within reach later still.
+     - low
+     - The tree stage's window is an aim on the estimate. The routed check
+       of M1 takes a late pin a level up.
+     - the clock check's SRAM offset, run r22 trial D
+   * - M5
+     - The entry-row criterion cannot tell layouts apart. Trial B, with
+       release 1.2's placement and the new tree, already read -2.034 ns on
+       the read path at global route against -1.280 ns, and the entry rows
+       had been judged on the old tree alone.
+     - low
+     - The rows are judged on the read path's data delay and on routed
+       setup after the ECO stage, in one build that holds all three
+       changes.
+     - run r22 trial D
+

@@ -783,12 +783,12 @@ clock pin, every clock gate and, through their gates, the 24 SRAM clock
 pins, and balances the gated branches against the rest. A designed distribution
 (a trunk, column taps and clustered leaves) was analysed and tried for
 release 1.1 and did not beat this tree (section Designed distribution), so
-the tree from the pin stands and two of the targets below are open.
+the tree from the pin stands, and its skew target is open.
 
-The readout's 32 clock gates each serve one FIFO entry of 161 flops that
-spread across the whole south gap. Each gate is therefore copied once for
-every 400 um strip that its flops occupy, and once more for the edge
-channel, and every copy drives only its own strip, so that the gated trees
+The readout's 32 clock gates each serve one FIFO entry of 161 flops, which
+are placed as rows of the south gap (section Readout entry rows). Each gate
+is copied once for every 400 um strip that its flops occupy, three for an
+entry, and every copy drives only its own strip, so that the gated trees
 stay local.
 
 The gates of the power recovery (section Recovery) serve smaller groups:
@@ -835,13 +835,22 @@ macro branch itself:
    six nets are tried on the placement's estimate, and the best is kept.
 #. A pin still more than ``MACRO_CLOCK_WINDOW`` (0.15 ns) early gets up to
    two ``clkbuf_2`` in front of its gate.
+#. On the routed design the ECO stage times every pin on the extracted
+   wires and mends each one more than ``ECO_MACRO_WINDOW`` (0.3 ns) from
+   the mean at ss at its gate: a ``clkbuf_2`` in front of an early gate, and
+   a late gate taken to the net above its driver. The changed nets are
+   routed again.
 
-The window leaves the rest of the clock check's 0.4 ns at ss for the change
-that routing brings, which moved single pins by up to 0.39 ns against the
-registers' mean in trial A of run r22. The aims are the clock check's
-targets at every SRAM pin: sink slew within 0.21, 0.13 and 0.10 ns and an
-offset within 0.4, 0.25 and 0.15 ns of the registers' mean at ss, tt and
-ff.
+The last step is there because routing moved single pins by up to 0.52 ns
+against the registers' mean from the tree stage's estimate (trial B of run
+r22, review finding M1), where the tree stage's window had left 0.25 ns for
+it. The aims are the clock check's targets at every SRAM pin: sink slew
+within 0.21, 0.13 and 0.10 ns and an offset within 0.4, 0.25 and 0.15 ns of
+the registers' mean at ss, tt and ff. Trial D of run r22 met both at every
+corner: the pins' slew is 0.110 to 0.121 ns at ss and at most 0.069 ns at
+tt, and their offsets lie within -0.265 to +0.240 ns at ss, -0.148 to
++0.116 ns at tt and -0.097 to +0.063 ns at ff, after the ECO stage padded
+four pins that routing had left 0.32 to 0.41 ns early.
 
 Room for the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -860,11 +869,20 @@ Before it legalizes, the ECO stage therefore removes the decap cells
 within ``ECO_DECAP_CLEARANCE`` (10 um) of each new or resized cell, in its
 row and the rows next to it, and leaves the ordinary logic cells there free
 to give way. Clock cells, the cells kept from the repairs and taps stay
-locked, and every cell that moves has its nets routed again. On release
-1.2's routed database this placed all 40 and all 114 delay cells of trials
-10 and 5, for 1.7 and 7.6 pF of the 1,100 pF of decap cells. The aim is
-that no trial stops in the ECO stage's placement, and that the stage's
-decap loss stays under 1% of the total.
+locked, and every cell that moves has its nets routed again. Where a lane
+register has only registers and clock cells beside it, the legalization
+fails, and it is tried again with 25 and then 50 um of clearance
+(``ECO_CLEARANCE_STEPS``), and last with the failing delay cells as
+``clkbuf_1``. Moves are held to 20 um where legality allows, and each is
+logged. A cell that still finds no place stops the stage with its name.
+
+On release 1.2's routed database this placed all 40 and all 114 delay
+cells of trials 10 and 5, for 1.7 and 7.6 pF of the 1,100 pF of decap
+cells, and on trial B's it placed a delay cell in front of each of the 112
+lane registers with the least room, at the second clearance (run r22).
+The aim is that no trial stops in the ECO stage's placement, and that the
+stage's decap loss stays under 1% of the total. No trial of run r22 or
+later stopped there.
 
 Readout entry rows
 ~~~~~~~~~~~~~~~~~~
@@ -873,11 +891,25 @@ The readout's gated leaves are sparse because its FIFO entries are
 interleaved across the south gap (section Designed distribution). Placing
 each entry as one row of the gap, with a bit at the same x in every entry,
 makes each entry's gated leaves as dense as the lanes' and puts the read
-multiplexer of each bit in one column. It is tried as a placement step and
-judged at global route against the readout's read path, the block's
-critical path at ss. The aims are the job's 2,000 clock buffers and 30 mW
-of clock power at tt, with setup at global route within 0.1 ns of release
-1.2's.
+multiplexer of each bit in one column. The placement step runs after the
+first global placement and finds the entry registers by name. A row of
+the gap takes 122 registers between its tap cells, so an entry takes two
+rows of 81, and the 32 entries share 128 of the gap's 145 rows at four
+rows each, centred (x = 1,936 to 3,050 um, y = 76 to 424 um). Two rows in
+four stay free for the read multiplexer. Each bit keeps one x in every
+entry, in the west-to-east order that the first placement gave the bits.
+The registers are held fixed through the timing-driven placement and its
+repair and then released (``READOUT_ROWS``).
+
+The step was judged at global route against the readout's read path, the
+block's critical path at ss, and after routing, in a build with the other
+two changes (review finding M5). With the rows, the entry gates' subtrees
+hold 480 clock buffers and 71 mm of wire, against 1,436 and 261 mm, and
+the read path reads +0.73 ns after the ECO stage, against +0.174 ns in
+release 1.2 (trial D of run r22). The job's aims of 2,000 clock buffers and
+30 mW of clock power at tt are not met: the tree has 2,248 buffers, and the
+gated leaves switch in only 0.18% of cycles, so the clock power is set by
+the always-clocked tree (32.6 mW in the flow's estimate).
 
 Sink map
 ~~~~~~~~
@@ -1020,8 +1052,8 @@ Targets
 The targets below are held by the project's clock check on the routed
 design, one corner at a time in mode ``func`` with the flow's extraction.
 They are the ones that the analysis derived. The tree that stands misses
-two of them, skew and the buffer count, which the check reports as open
-with their figures (``CLOCK_OPEN``). Insertion is the mean arrival at the
+one of them, the skew, which the check reports as open with its figure
+(``CLOCK_OPEN``). Insertion is the mean arrival at the
 registers, midway between early and late, as the port budgets count it.
 Port registers are those on paths from the inputs or to the outputs that
 have a port budget. The SRAM offset is each SRAM clock pin's arrival less
@@ -1035,11 +1067,11 @@ Figure, ``clk``                       ss 100 C    tt 25 C     ff -40 C    State
 mean insertion delay at the registers 6.8 ns      3.7 ns      2.4 ns      met
 skew among the registers              0.6 ns      0.33 ns     0.21 ns     open
 port registers from the mean          0.4 ns      0.4 ns      0.4 ns      met
-SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns   open
-sink slew                             0.21 ns     0.13 ns     0.10 ns     open
+SRAM clock pin offset from the mean   +-0.4 ns    +-0.25 ns   +-0.15 ns   met
+sink slew                             0.21 ns     0.13 ns     0.10 ns     met
 tree slew                             0.71 ns     0.71 ns     0.71 ns     met
 levels from the pin to a register     21          21          21          met
-buffers and inverters                 2,400       2,400       2,400       open
+buffers and inverters                 2,400       2,400       2,400       met
 ===================================== =========== =========== =========== ======
 
 The skew targets at tt and ff scale the one at ss by the corners' cell

@@ -199,3 +199,21 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - final DEF identical to r19's; record 17 of 17
+   * - r21 causes at the macro clock pins and in the ECO stage
+     - c20f4ab (release 1.2's layout)
+     - final views read; ECO placement of trials 5 and 10 repeated
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 macro gates 250 to 560 um from their pins; failing delay cells all in the lane regions, whose free pieces are two sites wide
+   * - r22 macro branches, ECO room and readout entry rows, trials A to E
+     - 72ca323 (trial D)
+     - final views (A, B, D, rows); tree stage (E)
+     - +0.085 (A), +0.281 (B), +0.288 (rows), +0.292 (D), after the ECO stage
+     - 0
+     - +0.038 (A), +0.033 (B), +0.032 (rows), +0.065 (D), at ff
+     - none
+     - 0 (router)
+     - trial D: 2,248 clk buffers, every SRAM pin within -0.265 to +0.240 ns at ss and 0.121 ns of slew; power estimate 220.87 mW
