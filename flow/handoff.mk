@@ -49,7 +49,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, tideway_hog.gds tideway_hog.v tide
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_%.spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tideway_hog_$(mode)_%.sdc))
 
-.PHONY: handoff check-handoff check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-ports \
+.PHONY: handoff handoff-groups check-handoff check-handoff-lef check-handoff-liberty check-handoff-timing check-handoff-ports \
   check-handoff-cells check-handoff-fault pin-table
 
 handoff: $(HANDOFF_VIEWS)
@@ -272,3 +272,11 @@ check-handoff-fault: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_TI
 	  tests/cases/handoff_model_ports_unread.txt > $(HANDOFF_CHECK_DIR)/ports_unread.log 2>&1; test $$? -eq 2
 	grep -q '^error: ' $(HANDOFF_CHECK_DIR)/ports_unread.log
 	@echo "every hand-off check failed on its bad case, as it should"
+
+# the integration notes' table of the models' agreement with the block by port group, from check-handoff's
+# port tables
+handoff-groups: $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/ports_%.txt) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/model_ports_%.txt)
+	python3 scripts/handoff_groups.py $(foreach corner,$(HANDOFF_CORNERS),\
+	  --corner $(firstword $(subst _, ,$(corner)))=$(HANDOFF_CHECK_DIR)/ports_$(corner).txt,$(HANDOFF_CHECK_DIR)/model_ports_$(corner).txt) \
+	  > $(HANDOFF_CHECK_DIR)/groups.rst
+	cat $(HANDOFF_CHECK_DIR)/groups.rst
