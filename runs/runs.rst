@@ -217,3 +217,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - trial D: 2,248 clk buffers, every SRAM pin within -0.265 to +0.240 ns at ss and 0.121 ns of slew; power estimate 220.87 mW
+   * - r23 release 1.3 candidate: SIGNOFF PASS, figures recorded
+     - 36075fa
+     - sign-off, PASS
+     - +0.292
+     - 0
+     - +0.065
+     - none
+     - 0 (router, KLayout deck)
+     - 52,427 cells synthesized, 60.8% routed; power 220.6 mW, clock 32.6; clock check 51 passed, 3 open; CI dry run 22 min 50 s
