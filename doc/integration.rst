@@ -9,11 +9,19 @@ and brings its supplies out as horizontal straps on met5. It has two clocks
 (``func``) and scan shift (``shift``). Its ports and registers are specified
 in the interface manual (Tideway-HOG interface, section Ports).
 
-The figures below that depend on the layout come from run r19 (commit
-fe53715), the candidate of release 1.2. The release run r20 rebuilt it from
-a clean checkout of the release commit and compared its sign-off figures
-with those that run r19 recorded. The views in the hand-off folder are
-written from that layout, with the constraints of release 1.2.
+The figures below that depend on the layout come from run r23 (commit
+36075fa), the candidate of release 1.3. The release run rebuilds it from a
+clean checkout of the release commit and compares its sign-off figures with
+those that run r23 recorded. The views in the hand-off folder are written
+from that layout, with the constraints of release 1.3, which are those of
+release 1.2.
+
+Release 1.3 changed the placement of the readout and the clock tree, not
+the ports. The pin table (section Tideway-HOG pin positions) is written
+again from its abstract: 103 histogram pins and ``scan_en`` moved along
+their edges by up to 18.4 um against release 1.2, on the same edges and
+layers, because the pins are placed by connection after the first
+placement.
 
 Outline and orientation
 -----------------------
@@ -114,14 +122,14 @@ block's ports at the port clock's arrival at the block's pin plus these
 figures.
 
 ========================================================== ========== ========== ==========
-Figure (run r19, commit fe53715)                           ss 100 C   tt 25 C    ff -40 C
+Figure (run r23, commit 36075fa)                           ss 100 C   tt 25 C    ff -40 C
 ========================================================== ========== ========== ==========
-``clk`` mean arrival at the registers (ns)                 6.557      3.581      2.295
-``ring_clk`` mean arrival at the registers (ns)            6.125      3.370      2.177
-``clk`` port register farthest from the mean (ns)          0.352      0.204      0.124
-``ring_clk`` port register farthest from the mean (ns)     0.009      0.005      0.005
-``clk`` pin capacitance (pF)                               0.0701     0.0655     0.0615
-``ring_clk`` pin capacitance (pF)                          0.1242     0.1207     0.1114
+``clk`` mean arrival at the registers (ns)                 6.054      3.315      2.141
+``ring_clk`` mean arrival at the registers (ns)            5.749      3.161      2.044
+``clk`` port register farthest from the mean (ns)          0.377      0.206      0.133
+``ring_clk`` port register farthest from the mean (ns)     0.007      0.004      0.003
+``clk`` pin capacitance (pF)                               0.0672     0.0630     0.0589
+``ring_clk`` pin capacitance (pF)                          0.1261     0.1212     0.1110
 ========================================================== ========== ========== ==========
 
 The arrivals and the port register figures come from the sign-off command's
@@ -129,11 +137,18 @@ clock check, the pin capacitances from the hand-off timing models. The
 spread of the port registers and the 5% derate on the tree are charged to
 the block's share of each port path, so the chip does not count them.
 
-Inside the block the ``clk`` registers arrive 1.214 ns apart at ss (0.604 ns
-at tt, 0.344 ns at ff), which the block's own timing covers. That spread is
+Inside the block the ``clk`` registers arrive 1.060 ns apart at ss (0.536 ns
+at tt, 0.324 ns at ff), which the block's own timing covers. That spread is
 over the specification's target of 0.6 ns at ss and is open (Tideway-HOG
 specification, section Clock distribution); it does not reach the ports,
-whose registers lie within 0.36 ns of the mean.
+whose registers lie within 0.38 ns of the mean.
+
+The 24 SRAM clock pins arrive within -0.265 to +0.240 ns of the registers'
+mean at ss (-0.148 to +0.116 ns at tt, -0.097 to +0.063 ns at ff), each
+driven by its own clock gate 8 to 19 um away, with 0.110 to 0.121 ns of
+slew at ss and at most 0.069 ns at tt (the project's clock check and
+``make clock-pins`` on run r23's layout). No port path passes through a
+macro, so these figures concern only the block's own timing.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -174,9 +189,9 @@ The far side is thus taken to be a register clocked at the block's mean
 arrival. A chip register placed there has T - B for its clock-to-output and
 wire up to an input pin, or for its wire and setup from an output pin. For
 example the pixel inputs at ss take a maximum input delay of
-6.557 + 10.0 - 4.0 = 12.557 ns. The minimum delays leave no margin beyond the
+6.054 + 10.0 - 4.0 = 12.054 ns. The minimum delays leave no margin beyond the
 mean, so hold at the ports rests on the chip's clock-to-output and wire
-delays. Run r19 met hold at ff by 0.034 ns on its worst path, so a
+delays. Run r23 met hold at ff by 0.065 ns on its worst path, so a
 chip register that launches these inputs must not see its edge earlier than
 the mean arrival by more than its shortest clock-to-output and wire delay.
 
@@ -262,27 +277,25 @@ the pin and the block's own path to the first stage must thus fit in one
 core cycle together.
 
 ============================================= ============ ============ ============
-Figure (run r17 layout, release 1.1)          ss 100 C     tt 25 C      ff -40 C
+Figure (run r23, commit 36075fa)              ss 100 C     tt 25 C      ff -40 C
 ============================================= ============ ============ ============
 derate of the delay arcs, early and late      0.95, 1.05   0.95, 1.05   0.95, 1.05
-``clk`` arrival at the ``rst_n`` first stage  5.835        3.188        2.051
+``clk`` arrival at the ``rst_n`` first stage  5.574        3.048        1.971
 (ns)
-``rst_n`` bound at the pin (ns)               4.165        6.812        7.949
-``ring_clk`` arrival at the ``ring_rst_n``    5.616        3.067        1.990
+``rst_n`` bound at the pin (ns)               4.426        6.952        8.029
+``ring_clk`` arrival at the ``ring_rst_n``    5.213        2.851        1.838
 first stage (ns)
-``ring_rst_n`` bound at the pin (ns)          4.384        6.933        8.010
-``rst_n`` slack, block's own timing (ns)      7.581        8.676        9.159
-``ring_rst_n`` slack, block's own timing (ns) 9.316        9.679        9.805
+``ring_rst_n`` bound at the pin (ns)          4.787        7.149        8.162
+``rst_n`` slack, block's own timing (ns)      7.463        8.612        9.114
+``ring_rst_n`` slack, block's own timing (ns) 7.465        8.564        9.070
 ============================================= ============ ============ ============
 
 The arrivals are counted from the first cell on the clock port's net. The
 slacks assume the ``sky130_fd_sc_hd__buf_2`` driver of the constraints at
 the pin, so they are what the chip has left for its own reset path.
 
-On release 1.2's layout (run r19) the bounds follow its own arrivals:
-``rst_n`` 3.774, 6.622 and 7.853 ns and ``ring_rst_n`` 4.422, 6.951 and
-8.039 ns at ss, tt and ff, as the hand-off folder's boundary files give
-them.
+The bounds follow each release's own arrivals, as the hand-off folder's
+boundary files give them.
 
 Agreement with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,29 +317,30 @@ pin sees 0.42 ns of slew at ss, between the tables' points at 0.22 and
 0.63 ns. The faults that the check is for are an order of magnitude
 larger, as above.
 
-On release 1.2's layout (run r19) the check passed at every corner, with
+On release 1.3's layout (run r23) the check passed at every corner, with
 every one of the 284 ports timed on both sides. The worst difference was
-+24.1 ps (setup, ``ring_in_data[14]``) and -23.4 ps (hold, ``pix_tvalid``)
-at ss, +14.3 ps at tt and +8.8 ps at ff. The table gives the worst
-difference by group on the layout of run r17 (release 1.1), model less
-block, in ps. A positive figure means that the model gives more slack.
++24.8 ps (setup, ring inputs) and +23.1 ps (hold, ring outputs) at ss,
++14.8 ps at tt and +8.7 ps at ff. The table gives the worst difference by
+group and corner, model less block, in ps; a positive figure means that the
+model gives more slack. It is written by ``make handoff-groups``
+(scripts/handoff_groups.py) from the check's port tables of run r23.
 
-===================== ======== ======== ======== ======== ======== ========
-Ports                 ss setup ss hold  tt setup tt hold  ff setup ff hold
-===================== ======== ======== ======== ======== ======== ========
-pixel inputs          +17.0    +2.7     +9.5     +3.0     +5.9     +2.6
-``pix_tready``        -1.9     +11.4    +0.4     +5.9     +1.0     +5.2
-histogram outputs     -6.7     +12.2    -2.2     +6.5     +1.2     +5.5
-``hist_tready``       +14.7    -26.7    +7.8     -14.4    +5.0     -6.9
-ring inputs           +36.9    -4.9     +21.3    -1.5     +12.7    +2.7
-ring outputs          -12.3    +34.3    -4.9     +19.3    -3.6     +11.5
-scan 0 to 6, inputs   +17.2    +3.3     +9.9     +2.7     +5.9     +2.6
-scan 0 to 6, outputs  -2.9     +12.2    -1.8     +5.8     +1.4     +5.5
-``scan_in[7]``        +34.7    -2.3     +19.8    +0.1     +11.8    +2.0
-``scan_out[7]``       -9.6     +30.9    -6.3     +15.4    -3.5     +9.0
-``rst_n``             +13.5    untimed  +7.2     untimed  +4.4     untimed
-``ring_rst_n``        +30.0    untimed  +17.8    untimed  +10.5    untimed
-===================== ======== ======== ======== ======== ======== ========
+==================== ======== ======= ======== ======= ======== =======
+Ports                ss setup ss hold tt setup tt hold ff setup ff hold
+==================== ======== ======= ======== ======= ======== =======
+pixel inputs         +13.7    +4.4    +7.5     +3.5    +4.8     +2.6
+``pix_tready``       -2.3     +7.3    +1.0     +3.8    +0.9     +3.6
+histogram outputs    -7.6     +11.1   -1.7     +4.8    +0.9     +4.6
+``hist_tready``      +11.6    +2.6    +6.6     +1.9    +3.9     +1.6
+ring inputs          +24.8    +7.3    +14.8    +5.0    +8.7     +4.5
+ring outputs         -6.0     +23.1   -2.8     +13.3   -1.8     +7.9
+scan 0 to 6, inputs  +15.1    +5.5    +8.5     +3.7    +5.0     +3.1
+scan 0 to 6, outputs -6.0     +10.2   -1.3     +3.7    +1.0     +4.3
+``scan_in[7]``       +24.2    +4.0    +13.7    +2.9    +8.1     +3.3
+``scan_out[7]``      -1.3     +22.6   +1.2     +12.2   +0.1     +6.8
+``rst_n``            +10.9    untimed +6.3     untimed +3.8     untimed
+``ring_rst_n``       +16.1    untimed +11.2    untimed +6.9     untimed
+==================== ======== ======= ======== ======= ======== =======
 
 Only ``func`` was compared, at the drivers and loads that the constraints
 assume. The clock ports themselves, the models' minimum period and pulse
@@ -397,7 +411,7 @@ the clocks. The ``ring_clk`` flops form chain 7 alone, and ``ring_clk`` must
 carry the tester clock in shift for that chain to move.
 
 ================ ============== =============== ================ ==========================
-Chain            Clock          Input           Output           Flops (run r19, fe53715)
+Chain            Clock          Input           Output           Flops (run r23, 36075fa)
 ================ ============== =============== ================ ==========================
 0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,605
 1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,606
@@ -409,7 +423,7 @@ Chain            Clock          Input           Output           Flops (run r19,
 7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106
 ================ ============== =============== ================ ==========================
 
-The lengths are the stitching's report of run r19, and the project's scan
+The lengths are the stitching's report of run r23, and the project's scan
 shift simulation of that run shifts a pattern through every chain of the
 routed netlist. Every chain ends on a flop that the reset sets, so no scan
 output is unknown after a reset.
@@ -443,14 +457,14 @@ edge, so a chip strap that feeds one from its end must reach into the
 outline to meet it.
 
 =========================================== ============ ============ ============
-Figure (run r19, commit fe53715)            ss 100 C     tt 25 C      ff -40 C
+Figure (run r23, commit 36075fa)            ss 100 C     tt 25 C      ff -40 C
 =========================================== ============ ============ ============
 supply (V)                                  1.60         1.80         1.95
 power over the workload (mW)                not measured 220.6        not measured
-of which SRAM macros (mW)                   not measured 100.9        not measured
-of which clock network (mW)                 not measured 33.6         not measured
+of which SRAM macros (mW)                   not measured 101.0        not measured
+of which clock network (mW)                 not measured 32.6         not measured
 of which leakage (mW)                       not measured 0.13         not measured
-supply current (mA)                         not measured 122.6        not measured
+supply current (mA)                         not measured 122.5        not measured
 =========================================== ============ ============ ============
 
 The power was measured by the sign-off command at tt only, on the testbench's
@@ -470,16 +484,16 @@ Rail       Block drop (mV)  Block drop (%)   Worst place (um)                   
 ========== ================ ================ ==================================== ================
 ``VDD``    0.741            0.041            ``u_slot_a.u_bank0.u_sram.u_macro``  53.3 mV (2.959%)
                                              (330.1, 1023.7)
-``VSS``    0.793            0.044            ``u_linebuf.u_lb0.u_macro``          53.2 mV (2.956%)
-                                             (1563.4, 1014.2)
+``VSS``    0.795            0.044            ``u_linebuf.u_lb1.u_macro``          53.2 mV (2.956%)
+                                             (2331.6, 1014.2)
 ========== ================ ================ ==================================== ================
 
-These are run r19's figures, static, at tt and the workload's power. The
+These are run r23's figures, static, at tt and the workload's power. The
 analysis held the met5 straps ideal over their whole length, so the block's
 drop runs from the met5 straps down to the cells and macros, and the drop
 along the straps belongs to the chip's share. That drop has not been
 analysed. As an estimate, a strap is 4,452 um long, or 2,783 squares of the
-kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 122.6 mA spread
+kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 122.5 mA spread
 evenly over the 46 ``VDD`` straps (2.7 mA each), a strap fed at both ends
 drops about 26 mV at its middle, and one fed at a single end about 105 mV.
 Straps fed only at their ends would therefore take more than half of the
@@ -539,8 +553,9 @@ rest on them and are estimates:
 
 * the timing of the paths into and out of the macros at ss and ff, where the
   constraints derate the typical delays by 10% each way
-* the macro delays at the clock pins, whose slew lies far above the 0.04 ns
-  to which the views are characterized
+* the macro delays at the clock pins, whose slew (0.110 to 0.121 ns at ss
+  on run r23's layout) lies far above the 0.04 ns to which the views are
+  characterized
 * the setup and hold of the address and mask pins, whose slew is held to
   the design's limit of 0.75 ns instead of the macro's 0.04 ns, because their
   tables are flat across the characterized range
