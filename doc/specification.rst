@@ -1121,9 +1121,9 @@ cells                               52,427 synthesized at four lanes (run r19)
 flops                               18,346: 18,240 on ``clk`` in seven chains of
                                     2,605 or 2,606, and 106 on ``ring_clk`` in
                                     chain 7
-power at the typical corner         220.6 mW (122.6 mA at 1.8 V) over the workload,
-                                    of which macros 100.9 mW with the allowance and
-                                    the clock network 33.6 mW (run r19). Release 1.1
+power at the typical corner         220.6 mW (122.5 mA at 1.8 V) over the workload,
+                                    of which macros 101.0 mW with the allowance and
+                                    the clock network 32.6 mW (run r23). Release 1.1
                                     drew 241.1 mW, and the first estimate was 150 mW
 static IR drop                      3% per rail (54 mV)
 throughput                          one beat per cycle with frames of one size back
@@ -1141,23 +1141,24 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival at the registers, from each clock port, as the
-sign-off command measured it on the routed design of run r19 (commit
-fe53715), the layout of release 1.2. Chip integration places the chip's
+sign-off command measured it on the routed design of run r23 (commit
+36075fa), the layout of release 1.3. Chip integration places the chip's
 clock edges against these figures, and the port budgets count from them.
 
 ============ ========== ========== ==========
 Clock        ss 100 C   tt 25 C    ff -40 C
 ============ ========== ========== ==========
-``clk``      6.56 ns    3.58 ns    2.30 ns
-``ring_clk`` 6.12 ns    3.37 ns    2.18 ns
+``clk``      6.05 ns    3.32 ns    2.14 ns
+``ring_clk`` 5.75 ns    3.16 ns    2.04 ns
 ============ ========== ========== ==========
 
-The ``clk`` registers arrive between 6.08 and 7.29 ns at ss, and the 24 SRAM
-clock pins from 0.40 ns before the registers' mean to 0.58 ns after it (the
-clock check on run r19's layout). The mean rose by 0.41 ns at ss from
-release 1.1 with the macro gates' level. The ring tree is delayed by its
-string of clock buffers to about the core tree's mean arrival, and arrives
-0.43 ns before it at ss (section Clock distribution).
+The ``clk`` registers arrive between 5.54 and 6.60 ns at ss, and the 24 SRAM
+clock pins from 0.27 ns before the registers' mean to 0.24 ns after it (the
+clock check on run r23's layout). The mean fell by 0.50 ns at ss from
+release 1.2 with the readout's entry rows, which took the slow gated leaves
+out of the tree. The ring tree is delayed by its string of clock buffers to
+about the core tree's mean arrival, and arrives 0.31 ns before it at ss
+(section Clock distribution).
 
 The figures for the SRAM paths rest on the macros' typical-only Liberty views
 and are estimates.

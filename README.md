@@ -11,81 +11,82 @@ to the approved cell list, with twelve OpenRAM macros.
 
 ![Routed layout: slot A banks and the line buffers in the north row, slot B banks in the south row, lanes, crossbar and readout in the band and the south gap](runs/layout.png)
 
-The picture is the routed design of run r19 (commit fe53715), the
-candidate of release 1.2, without the power grid. The clock nets alone are
+The picture is the routed design of run r23 (commit 36075fa), the
+candidate of release 1.3, without the power grid. The clock nets alone are
 in runs/clock_tree.png.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit c20f4ab, a power release of the signed-off design.
-`make signoff` on a clean checkout of it (run r20, 54 minutes to the end
-of the sign-off command) rebuilt the design from its sources to GDS, with a
-final DEF byte for byte that of the candidate, and ended with **SIGNOFF
-PASS** (30 checks passed; frozen, rebuilt, levels and faults not
-applicable), with runs/signoff.csv compared against the figures that run
-r19 recorded on the release candidate (commit fe53715): 17 of 17 came out
-again. Every project check passed in the same run (the clock check with 12
-open figures named, the power check with 1), and so did the power
-breakdown, `make handoff`, `make check-handoff` and `make
-check-handoff-fault`. Only records and documents changed after the release
-commit.
+Release 1.3 is a clock release of the signed-off design: the function, the
+ports, their cycle timing and the RTL are those of release 1.2. `make
+signoff SIGNOFF_ARGS=--record` on a clean checkout of its candidate, commit
+36075fa (run r23, 55 minutes to the end of the sign-off command), rebuilt
+the design from its sources to GDS and ended with **SIGNOFF PASS** (29
+checks passed; frozen, rebuilt, levels, faults and record not applicable),
+and every project check, the power check and breakdown, `make handoff`,
+`make check-handoff` and `make check-handoff-fault` passed in the same run.
+The release run, `make signoff` on a clean checkout of the release commit
+with runs/signoff.csv compared, follows as run r24.
 
-The block draws 220.6 mW at tt over the workload (run r19), against
-241.1 mW in release 1.1 and the aim of 225 mW that the recovery plan
-derived from its savings. What changed since release 1.1 (commit 1686f4a,
-run r17), and why:
+Release 1.2 left the clock tree as the weakest part of the hand-off: two
+targets at the SRAM clock pins had been missed since its power recovery,
+the ECO stage's hold cells had twice found no place in its trials, and the
+clock aims of release 1.1 were open. What changed since release 1.2 (commit
+c20f4ab, run r20), and why:
 
-* Power breakdown. `make power-breakdown` sums the sign-off power check's
-  instance table by unit and kind. Of release 1.1's 241.1 mW, 60 mW was the
-  specification's IR allowance of 5 mW per macro, which sign-off adds to the
-  macros' own 49.8 mW; the registers took 64.8 mW, nearly all of it in the
-  13,170 that were clocked in every cycle, the clock network 36.0 mW and
-  the repair buffers on the long buses 16.6 mW.
-  The specification's Power section holds the breakdown, where the first
-  estimate of 150 mW went wrong, the recovery plan and its result.
-* Recovery. Five RTL changes stop clocks that load nothing, each through
-  the clock-gate wrapper with scan_en as its test enable, and each commit
-  names the line of the breakdown that gives its reason: a gate on each
-  macro port, the slots' emission return, the banks' old word, the
-  readout's spare register and the crossbar's held sums. 7,013 of the
-  18,346 registers are now gated, against 5,152. The function, the ports
-  and their cycle timing are unchanged; the locked testbench and model
-  pass, and so do mutants (30 of 30 and 20 of 20) and coverage.
-* Review. The plan was reviewed before its RTL changes (W1 to W5 in
-  doc/design_review.rst). W1 showed that a macro read port whose clock
-  stops right after a read keeps its row open and loses a later write into
-  it, so every macro port is also clocked in the cycle after each access
-  and in reset, which cost half of that item's saving, and the wrappers
-  assert against it (`make bench-held-row-fault` shows the assertion
-  firing once the edge is dropped).
-* Flow. `make power` estimates a layout's power with the workload
-  simulated on its own netlist (241.6 mW on release 1.1's final database
-  against sign-off's 241.1), and judged ten trials at global route and
-  after routing (run r18). The clock-tree stage sizes the macro gates and
-  keeps them from the repairs, grows gates that drive registers like clock
-  buffers and copies no single-sink leaf; the ring tree's delay string aims
-  0.35 ns ahead of the core tree's estimate; the ECO stage grows a clock
-  leaf whose register or macro pins exceed 0.20 ns of slew at ss after its
-  reroutes.
-* Hand-off. Each timing model comes with a boundary constraint file
-  (tideway_hog_boundary_CORNER.sdc) that restores the derate on the
-  model's arcs and bounds the resets, and `make check-handoff` times each
-  model in a chip top against the block's own timing of every port (within
-  50 ps; at most 24.1 ps on release 1.2's layout, run r19).
-* Open items. tb/pending lists the project's own open figures with their
-  cause; the clock check and `make check-power` report them as open and
-  fail once one is met.
-* CI runs its independent steps side by side and leaves the hand-off views
-  to `make signoff`.
+* Cause. Run r21 read release 1.2's layout before the flow changed. Twelve
+  of the 24 macro port gates stood 250 to 560 um from their SRAM clock
+  pins, beside the logic of their enables, and the tree builder drove those
+  pins through a buffer in the channel between: one bank's write clock pin
+  saw 0.248 ns of slew, and the line buffer's write port came 0.575 ns late
+  on two long wires. The ECO stage's hold cells had found no place in two
+  trials of release 1.2 only in front of lane registers, whose regions keep
+  no gap wider than two sites once the decap cells are in.
+* Macro branches. The clock-tree stage places each macro gate beside its
+  pin, from the pin's shape, keeps the gates off the clock net while the
+  tree builder runs (with them on it the builder built 4,494 buffers) and
+  then hangs each gate on the ungated tree at the tap that brings its pin
+  nearest the registers' mean. The ECO stage times the pins again on the
+  routed design and pads or lifts each one more than 0.3 ns from the mean,
+  because routing moved single pins by up to 0.52 ns.
+* ECO room. Before the ECO stage legalizes its new and resized cells, it
+  removes the decap cells beside them and lets the ordinary logic there
+  give way, widening the clearance from 10 to 25 and 50 um where that is
+  not enough, and then falling back to the smaller hold buffer. Moves are
+  bounded and logged. No trial since has stopped there.
+* Readout entry rows. Each readout FIFO entry is placed as two rows of the
+  south gap, with each bit at one x in every entry, so that the entries'
+  gated leaves are compact and each bit's read multiplexer lies in one
+  column. The clock tree fell from 3,220 to about 2,250 buffers and from
+  519 to about 320 mm of wire, and the read path, the block's critical path
+  in release 1.2, gained about 0.55 ns.
+* Review. The plan was reviewed before the release (M1 to M5 in
+  doc/design_review.rst). M1 (pins drifting in routing) brought the ECO
+  stage's pin mend, M2 and M3 (no room, unbounded moves) its widening
+  clearance and bounded moves, and M5 the judging of the rows in a build
+  with all three changes.
+* Reports. `make clock-pins`, `make eco-room`, `make clock-readout` and
+  `make handoff-groups` write the tables of the run records and of the
+  integration notes.
+
+Against release 1.2, the SRAM clock pins' slew fell from 0.248 to 0.121 ns
+at ss and their offset from the registers' mean from -0.400..+0.575 to
+-0.265..+0.240 ns, the clock buffers from 3,220 to 2,248, the skew from
+1.214 to 1.060 ns, the clock power from 33.6 to 32.6 mW, and setup at ss
+rose from +0.120 to +0.292 ns and hold at ff from +0.034 to +0.065 ns (runs
+r19 and r23). The records are runs/r21_clock_causes.rst,
+r22_clock_trials.rst and r23_release_candidate.rst.
 
 ## Previous releases
 
-Release 1.1 is commit 1686f4a, signed off by run r17 (`make signoff` on a
+Release 1.2 is commit c20f4ab, signed off by run r20 (`make signoff` on a
 clean checkout, SIGNOFF PASS with runs/signoff.csv compared against run
-r16's figures), a clock and constraints release whose layout equalled
-release 1.0's. Release 1.0 is commit 54d5a5e, signed off by run r14. Their
-records are runs/r13_release_candidate.rst, r14_release.rst,
-r16_release_candidate.rst and r17_release.rst.
+r19's figures), a power release that brought the block from 241.1 to
+220.6 mW at tt. Release 1.1 is commit 1686f4a, signed off by run r17, and
+release 1.0 is commit 54d5a5e, signed off by run r14. Their records are
+runs/r13_release_candidate.rst, r14_release.rst, r16_release_candidate.rst,
+r17_release.rst, r18_power_trials.rst, r19_release_candidate.rst and
+r20_release.rst.
 
 ## Hand-off
 
@@ -106,69 +107,69 @@ the integration notes (doc/integration.rst):
 
 ## Status
 
-Release 1.2 is **signed off** (runs r19 and r20), with five of the
-project's own clock and power figures open. They stand in tb/pending with
-their figures and causes, and the clock check and `make check-power`
-report them as open. Figures come from run r19 on a clean checkout of
-commit fe53715, whose layout run r20 rebuilt from the release commit; the
-records are in runs/.
+Release 1.3's candidate is **signed off** (run r23), with two of the
+project's own clock figures open: the skew among the registers and the
+clock power. They stand in tb/pending with their figures and causes, and
+the clock check and `make check-power` report them as open. Figures come
+from run r23 on a clean checkout of commit 36075fa; the records are in
+runs/.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 100 MHz at ss, 1.60 V, 100 C, setup uncertainty 0.3 ns | setup WNS +0.120 ns, TNS 0, routed and extracted (+2.013 tt, +2.630 ff) | r19, fe53715 | met |
-| hold at every corner with 0.05 ns uncertainty | hold WNS +0.199 ns ss, +0.096 tt, +0.034 ff | r19, fe53715 | met |
-| ring clock 25 MHz, asynchronous | crossings structure-checked, every crossing path bounded | r19, fe53715 | met |
-| modes func and shift | both timed at all three corners; shift setup +7.458 ns, hold as func; chain 7's ports on ring_clk | r19, fe53715 | met |
-| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and one of 106 ring_clk flops; a pattern shifted through each chain of the routed netlist | r19, fe53715 | met |
-| port budgets (pixel 4.0 ns, histogram 4.5 ns, ring 20 ns) from the mean clock arrival | timed on the routed design at each corner's own mean arrival; port registers within 0.35 ns of it (at most 0.4) | r19, fe53715 | met |
-| clock insertion delay given to integration, within its distance bound (6.8, 3.7, 2.4 ns) | clk 6.56 ns at ss, 3.58 at tt, 2.30 at ff; ring_clk 6.12, 3.37, 2.18 | r19, fe53715 | met |
-| power aim of the recovery plan, 225 mW at tt over the workload | 220.6 mW (241.1 in release 1.1); clock network 33.6, macros 40.9 plus the 60 mW allowance | r19, fe53715 | met (power check) |
-| skew among the clk registers at most 0.6 ns at ss, 0.33 at tt, 0.21 at ff | 1.214, 0.604 and 0.344 ns | r19, fe53715 | **open** |
-| at most 2,000 clock buffers on clk (the check holds the analysis's 2,400) | 3,220 | r19, fe53715 | **open** |
-| clock power at most 30 mW at tt | 33.6 mW | r19, fe53715 | **open** |
-| SRAM clock pins within +-0.4 ns of the registers' mean at ss | -0.400 to +0.575 ns; the line buffer's write ports, behind their gates, arrive late | r19, fe53715 | **open** |
-| sink slew at most 0.21 ns at ss and 0.13 at tt (the clock check) | 0.248 and 0.152 ns at one bank's write clock pin; sign-off's 150 ps at tt on the registers: 140.0 ps | r19, fe53715 | **open** (clock check), met (sign-off) |
-| other clock targets: levels at most 21, tree slew 0.71 ns | 13 to 19 levels, tree slew 0.596 ns at ss | r19, fe53715 | met (clock check) |
-| slew, capacitance and fanout limits | none over at any corner or mode | r19, fe53715 | met |
-| flow timing against sign-off | WNS equal to sign-off's at ss in func (+0.120 ns), within 0.001 ns at the other corners | r19, fe53715 | met |
-| decoupling 1.1 nF before detailed routing | 27,584 decap cells, 1.1 nF | r19, fe53715 | met |
-| static IR drop 3% per rail | 0.041% VDD, 0.044% VSS, static, with the supplies held ideal at the block's met5 pin shapes | r19, fe53715 | met |
-| no instance outside the approved cell list | none in the synthesis, floorplan, scan, placement, tree, routing, ECO and final checkpoints, nor in the hand-off netlists | r19, fe53715 | met |
-| routing on met1 to met4, antennas, DRC, LVS | 0 router violations, no antenna violation, DRC clean, LVS clean (SRAMs as the kit's black boxes) | r19, fe53715 | met |
-| routed netlist equal to the RTL | sign-off's equiv and rtl checks; the project's proof RTL to synthesized to routed with the equivalence checker (tools/) | r19, fe53715 | met |
-| throughput: 1,000 beats per 1,000 cycles at four lanes | 1,000 (workload run) | r19, fe53715 | met |
-| outline at most 5,700,000 um2, aspect 3.45 to 3.55 | 5,682,537 um2, aspect 3.500 | r19, fe53715 | met |
-| starting utilization 55% | 61.0% routed | r19, fe53715 | met |
-| cells within 106,000 at LANES 2 to 4 | 52,427 synthesized at LANES = 4 | r19, fe53715 | met |
-| coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | r19, fe53715 | met |
-| testbench on the RTL and the routed netlist | every run passes (bench, gatesim) | r19, fe53715 | met |
-| mutants 85% of 30 and 70% of 20 in control | 30 of 30, 20 of 20 | r19, fe53715 | met |
-| hand-off views | make handoff, make check-handoff and make check-handoff-fault pass | r19, fe53715 | met |
+| core clock 100 MHz at ss, 1.60 V, 100 C, setup uncertainty 0.3 ns | setup WNS +0.292 ns, TNS 0, routed and extracted (+2.146 tt, +2.737 ff) | r23, 36075fa | met |
+| hold at every corner with 0.05 ns uncertainty | hold WNS +0.249 ns ss, +0.138 tt, +0.065 ff | r23, 36075fa | met |
+| ring clock 25 MHz, asynchronous | crossings structure-checked, every crossing path bounded | r23, 36075fa | met |
+| modes func and shift | both timed at all three corners; shift setup +7.463 ns, hold as func; chain 7's ports on ring_clk | r23, 36075fa | met |
+| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and one of 106 ring_clk flops; a pattern shifted through each chain of the routed netlist | r23, 36075fa | met |
+| port budgets (pixel 4.0 ns, histogram 4.5 ns, ring 20 ns) from the mean clock arrival | timed on the routed design at each corner's own mean arrival; port registers within 0.38 ns of it (at most 0.4) | r23, 36075fa | met |
+| clock insertion delay given to integration, within its distance bound (6.8, 3.7, 2.4 ns) | clk 6.05 ns at ss, 3.32 at tt, 2.14 at ff; ring_clk 5.75, 3.16, 2.04 | r23, 36075fa | met |
+| power aim of the recovery plan, 225 mW at tt over the workload | 220.6 mW; clock network 32.6, macros 41.0 plus the 60 mW allowance | r23, 36075fa | met (power check) |
+| SRAM clock pins within +-0.4, +-0.25 and +-0.15 ns of the registers' mean at ss, tt and ff | -0.265 to +0.240, -0.148 to +0.116 and -0.097 to +0.063 ns | r23, 36075fa | met (clock check) |
+| sink slew at most 0.21, 0.13 and 0.10 ns at ss, tt and ff (the clock check) | 0.204, 0.129 and 0.095 ns (registers); the SRAM clock pins 0.121 ns at ss; sign-off's 150 ps at tt: 128.7 ps | r23, 36075fa | met |
+| at most 2,400 clock buffers on clk (the clock check) | 2,248 | r23, 36075fa | met (clock check) |
+| skew among the clk registers at most 0.6 ns at ss, 0.33 at tt, 0.21 at ff | 1.060, 0.536 and 0.324 ns | r23, 36075fa | **open** |
+| clock power at most 30 mW at tt | 32.6 mW | r23, 36075fa | **open** |
+| the job's aim of 2,000 clock buffers on clk (no check holds it) | 2,248 | r23, 36075fa | **open** |
+| other clock targets: levels at most 21, tree slew 0.71 ns | 12 to 18 levels, tree slew 0.631 ns at ss | r23, 36075fa | met (clock check) |
+| ECO stage places every cell | every trial since run r22 and run r23: all placed | r22, r23 | met |
+| slew, capacitance and fanout limits | none over at any corner or mode | r23, 36075fa | met |
+| decoupling 1.1 nF before detailed routing | 27,159 decap cells, 1.1 nF | r23, 36075fa | met |
+| static IR drop 3% per rail | 0.041% VDD, 0.044% VSS, static, with the supplies held ideal at the block's met5 pin shapes | r23, 36075fa | met |
+| no instance outside the approved cell list | none in the synthesis, floorplan, scan, placement, tree, routing, ECO and final checkpoints, nor in the hand-off netlists | r23, 36075fa | met |
+| routing on met1 to met4, antennas, DRC, LVS | 0 router violations, no antenna violation, DRC clean, LVS clean (SRAMs as the kit's black boxes) | r23, 36075fa | met |
+| routed netlist equal to the RTL | sign-off's equiv and rtl checks; the project's proof RTL to synthesized to routed with the equivalence checker (tools/) | r23, 36075fa | met |
+| throughput: 1,000 beats per 1,000 cycles at four lanes | 1,000 (workload run) | r23, 36075fa | met |
+| outline at most 5,700,000 um2, aspect 3.45 to 3.55 | 5,682,537 um2, aspect 3.500 | r23, 36075fa | met |
+| starting utilization 55% | 60.8% routed | r23, 36075fa | met |
+| cells within 106,000 at LANES 2 to 4 | 52,427 synthesized at LANES = 4 | r23, 36075fa | met |
+| coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | r23, 36075fa | met |
+| testbench on the RTL and the routed netlist | every run passes (bench, gatesim) | r23, 36075fa | met |
+| mutants 85% of 30 and 70% of 20 in control | 30 of 30, 20 of 20 | r23, 36075fa | met |
+| hand-off views | make handoff, make check-handoff and make check-handoff-fault pass | r23, 36075fa | met |
 
 Closed: the specification, interface manual, review table and integration
 notes; the two protocol models (`make model`); the bit-exact reference
 model; the whole RTL at full size, with the power recovery's five changes;
 the testbench (twelve runs) and the lane bench; the cell-list script and its
 checker; the constraints for both modes; the flow from synthesis through
-floorplan, scan, placement, clock trees, routing, the ECO stage, fill and
-GDS, keyed on content; the power estimate and breakdown; the clock check,
-the power check, the scan shift and four-state simulations; the hand-off
-views, their boundary constraints and their check; `make signoff` from a
-clean checkout (runs r13, r14, r16, r17, r19 and r20).
+floorplan, scan, placement with the readout's entry rows, clock trees with
+the macro branches, routing, the ECO stage with its room and pin mend, fill
+and GDS, keyed on content; the power estimate and breakdown; the clock
+check, the power check, the scan shift and four-state simulations; the
+hand-off views, their boundary constraints and their check; `make signoff`
+from a clean checkout (runs r13, r14, r16, r17, r19, r20 and r23).
 
 Open:
 
-* The clock aims of release 1.1: skew (1.214 ns at ss against 0.6), the
-  buffer count (3,220 against 2,000) and clock power (33.6 mW against 30).
-  What limits them is the readout: each FIFO entry's registers are one in 32
-  of the south gap's, so its gated leaves are sparse, and once routed
-  through the gap they are slow (run r15).
-* Two clock check targets at the macro pins, since the power recovery's
-  macro gates: the line buffer's write ports arrive 0.575 ns after the
-  registers' mean at ss, and one bank's write clock pin sees 0.248 ns of
-  slew from a buffer that the tree builder placed across the macro. Moving
-  those buffers to their pins cost the ECO stage its hold cells' placement
-  (run r18, trial 10). Sign-off's own checks pass.
+* Skew among the clk registers: 1.060 ns at ss against 0.6. The readout's
+  entry rows took the readout out of the extremes, which now lie between
+  slot A's return stage and slot B bank 2's old word, and the tree builder's
+  leaves spread by about 0.45 ns more once routed than on the tree stage's
+  estimate (run r22). The rows on release 1.2's tree reached 0.823 ns, but
+  with the SRAM pins at the edge of their window.
+* Clock power: 32.6 mW at tt against the aim of 30, and 2,248 clock
+  buffers against the aim of 2,000. The readout's gated leaves switch in
+  0.18% of cycles, so the always-clocked tree sets the power (run r22).
 * LANES = 2 is not implemented (the top stops at elaboration for any value
   but 4).
 
@@ -177,7 +178,7 @@ Known weaknesses, listed and left alone:
 * Against the synthesized netlist, the equivalence checker ends a swapped
   pair of outputs in the layout netlist as no answer (exit 2) rather than a
   difference; the check fails either way (`make equiv-fault`).
-* sign-off's rtl check rests 64 of 18,900 registers' next states on random
+* sign-off's rtl check rests 64 of 56,512 compare points on random
   simulation rather than a proof; the project's own proof covers them
   through the synthesized netlist.
 * The timing models cover mode func only; shift is timed on the hand-off
@@ -191,13 +192,17 @@ Known weaknesses, listed and left alone:
 * The old-word select for a first touch that matches an operation in
   flight (rtl/hog_bank.sv, two lines) is never reached at the legal widths,
   so line coverage is 99.8%.
-* The flow's clock tree varies with small changes: across the trials the
-  SRAM pin offset ranged from +0.29 to +1.39 ns and the routed hold from
-  -0.051 to +0.064 ns at ff, and two trials stopped in the ECO stage's
-  placement (run r18).
-* CI took 22 min 31 s in a dry run of `bash .ci/run` on a clean checkout of
-  commit 65e9e14 with an empty HOME, and 26 min 35 s on commit b1469f0
-  beside a full `make signoff` on the same machine (34 of 34 steps passed).
+* The tree builder is sensitive to where its sinks lie: with the macro
+  gates on the clock net it built 4,494 buffers instead of 3,027 (run r22),
+  so the gates are kept off it while it runs. Routing still moves single
+  SRAM pins by up to 0.52 ns from the tree stage's estimate, which the ECO
+  stage's pin mend corrects.
+* In the worst case of the review (a delay cell at each of the 112 lane
+  registers with the least room), the ECO stage placed every cell at its
+  second clearance, but three neighbours moved more than 60 um (run r22).
+* CI took 22 min 50 s in a dry run of `bash .ci/run` on a clean checkout of
+  commit 36075fa with an empty HOME, beside a full `make signoff` on the
+  same machine (34 of 34 steps passed).
 
 ## Documents
 
@@ -208,7 +213,7 @@ Known weaknesses, listed and left alone:
 | doc/integration.rst | integration notes: outline and pins, hand-off views, clocks, resets, scan, power, the cell-list script |
 | doc/units.rst | the contract between the units |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
-| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r19) and the layout and clock pictures |
+| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r23) and the layout and clock pictures |
 | tools/README.rst | the tools, their versions and the step each runs |
 
 ## Build and test
@@ -233,6 +238,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 | `make cts`, `make global_route`, `make route`, `make eco`, `make finish`, `make gds` | the clock trees and hold repair, global and detailed routing with decaps and the routed repair, the ECO stage, fill and the final views, the GDS and the layout picture |
 | `make check-cells`, `make check-floorplan`, `make check-clocks`, `make scan-shift`, `make xcheck`, `make equiv` | the project's own checks on the last checkpoint |
 | `make clock-image`, `make pin-table`, `make clock-sinks` | the clock picture, the integration notes' pin table and the clock sink map |
+| `make clock-pins`, `make clock-readout`, `make eco-room`, `make handoff-groups` | each SRAM clock pin's gate, wire, slew and offset; the readout entry gates' leaves and their share of the tree; the room beside the macros and in the lane regions on the routed design; the hand-off models' agreement with the block by port group |
 
 `make all` builds the GDS. Every result is rebuilt from the committed
 files; build/ holds nothing that is committed.
