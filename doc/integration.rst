@@ -10,9 +10,9 @@ and brings its supplies out as horizontal straps on met5. It has two clocks
 in the interface manual (Tideway-HOG interface, section Ports).
 
 The figures below that depend on the layout come from run r23 (commit
-36075fa), the candidate of release 1.3. The release run rebuilds it from a
-clean checkout of the release commit and compares its sign-off figures with
-those that run r23 recorded. The views in the hand-off folder are written
+36075fa), the candidate of release 1.3. The release run r24 rebuilt it from
+a clean checkout of the release commit ef06c95 and compared its sign-off
+figures with those that run r23 recorded. The views in the hand-off folder are written
 from that layout, with the constraints of release 1.3, which are those of
 release 1.2.
 

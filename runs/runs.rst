@@ -226,3 +226,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 52,427 cells synthesized, 60.8% routed; power 220.6 mW, clock 32.6; clock check 51 passed, 3 open; CI dry run 22 min 50 s
+   * - r24 release 1.3: SIGNOFF PASS, record compared
+     - ef06c95
+     - sign-off, PASS, figures compared
+     - +0.292
+     - 0
+     - +0.065
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r23's; record 17 of 17

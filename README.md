@@ -17,16 +17,19 @@ in runs/clock_tree.png.
 
 ## Release 1.3
 
-Release 1.3 is a clock release of the signed-off design: the function, the
-ports, their cycle timing and the RTL are those of release 1.2. `make
-signoff SIGNOFF_ARGS=--record` on a clean checkout of its candidate, commit
-36075fa (run r23, 55 minutes to the end of the sign-off command), rebuilt
-the design from its sources to GDS and ended with **SIGNOFF PASS** (29
-checks passed; frozen, rebuilt, levels, faults and record not applicable),
-and every project check, the power check and breakdown, `make handoff`,
-`make check-handoff` and `make check-handoff-fault` passed in the same run.
-The release run, `make signoff` on a clean checkout of the release commit
-with runs/signoff.csv compared, follows as run r24.
+Release 1.3 is commit ef06c95, a clock release of the signed-off design:
+the function, the ports, their cycle timing and the RTL are those of
+release 1.2. `make signoff` on a clean checkout of it (run r24, 54 minutes
+to the end of the sign-off command) rebuilt the design from its sources to
+GDS, with a final DEF byte for byte that of the candidate, and ended with
+**SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults not
+applicable), with runs/signoff.csv compared against the figures that run
+r23 recorded on the release candidate (commit 36075fa): 17 of 17 came out
+again. Every project check passed in the same run (the clock check with 3
+open figures named, the power check with 1), and so did the power
+breakdown, `make handoff`, `make check-handoff` and `make
+check-handoff-fault`. After the candidate only `make handoff-groups`, which
+writes a table, and records and documents changed.
 
 Release 1.2 left the clock tree as the weakest part of the hand-off: two
 targets at the SRAM clock pins had been missed since its power recovery,
@@ -68,6 +71,11 @@ c20f4ab, run r20), and why:
 * Reports. `make clock-pins`, `make eco-room`, `make clock-readout` and
   `make handoff-groups` write the tables of the run records and of the
   integration notes.
+* Hand-off. The ports and their timing are unchanged, but the pins are
+  placed by connection after the first placement, so the entry rows moved
+  103 histogram pins and `scan_en` along their edges by up to 18.4 um (same
+  edges and layers). The pin table in the integration notes is written
+  again from the release's abstract.
 
 Against release 1.2, the SRAM clock pins' slew fell from 0.248 to 0.121 ns
 at ss and their offset from the registers' mean from -0.400..+0.575 to
@@ -75,7 +83,7 @@ at ss and their offset from the registers' mean from -0.400..+0.575 to
 1.214 to 1.060 ns, the clock power from 33.6 to 32.6 mW, and setup at ss
 rose from +0.120 to +0.292 ns and hold at ff from +0.034 to +0.065 ns (runs
 r19 and r23). The records are runs/r21_clock_causes.rst,
-r22_clock_trials.rst and r23_release_candidate.rst.
+r22_clock_trials.rst, r23_release_candidate.rst and r24_release.rst.
 
 ## Previous releases
 
@@ -107,12 +115,12 @@ the integration notes (doc/integration.rst):
 
 ## Status
 
-Release 1.3's candidate is **signed off** (run r23), with two of the
+Release 1.3 is **signed off** (runs r23 and r24), with two of the
 project's own clock figures open: the skew among the registers and the
 clock power. They stand in tb/pending with their figures and causes, and
 the clock check and `make check-power` report them as open. Figures come
-from run r23 on a clean checkout of commit 36075fa; the records are in
-runs/.
+from run r23 on a clean checkout of commit 36075fa, whose layout run r24
+rebuilt from the release commit; the records are in runs/.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -157,7 +165,7 @@ the macro branches, routing, the ECO stage with its room and pin mend, fill
 and GDS, keyed on content; the power estimate and breakdown; the clock
 check, the power check, the scan shift and four-state simulations; the
 hand-off views, their boundary constraints and their check; `make signoff`
-from a clean checkout (runs r13, r14, r16, r17, r19, r20 and r23).
+from a clean checkout (runs r13, r14, r16, r17, r19, r20, r23 and r24).
 
 Open:
 
