@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, S1 to S5 from a second
-review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, and M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows. Bench runs are named as in the testbench (``+test=NAME``).
+review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows, and E1 to E7 from the review of the ECO for ring node revision 1. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -529,3 +529,95 @@ hold +0.033 ns).
        changes.
      - run r22 trial D
 
+Ring node revision 1
+--------------------
+
+E1 to E7 come from a review of the ECO plan for release 1.4
+(specification, section Ring node revision 1, and the interface manual's
+register table), made while the ECO stage was written. The reviewer read
+release 1.3's final DEF and netlist, checked the decode exhaustively against
+the patched RTL with the polarity found at each tap, checked the next-state
+functions of the scratch and response registers, and worked hold at ff from
+sign-off's release 1.3 timing tables. No testbench, proof or timing run was
+made for the review. No fault was found in a read of scratch in the first
+``ring_clk`` cycle after a ring reset (0 in the patched RTL, in the planned
+netlist and in the interface manual), in a write to scratch while the core
+alone is in reset, in hold at ff on the new paths (about +0.19 ns on the new
+scan links, +0.25 ns on the feedback and response paths, at least +0.4 ns
+from the flit data), in the cells that the ECO touches, in the decode's
+gate forms, or in the plan's figures (61 cells, 106 to 122 flops in chain 7,
+nine leaves of 11 to 14 sinks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The database holds the synthesized registers' names with escaped
+       brackets (``u_ring.ring_out_data\[4\]$_DFF_P_``). New flops created
+       with plain brackets were written to the DEF in a form unlike every
+       other register, so a reader of the DEF could take them as bits of a
+       bus.
+     - high
+     - The scratch flops are created with the escaped name that synthesis
+       gives the register, and found by that name.
+     - the ECO stage and sign-off's equiv, rtl and frozen checks on the
+       ECO (runs r25 and r26)
+   * - E2
+     - ``bufinv_8`` was not taken as a repeater, so the tap search stopped
+       early on 10 of the 33 flit bits, and their taps lay 500 to 881 um
+       from the node. Each such net would be routed again in full, adding
+       about 8 mm of wire.
+     - medium
+     - ``bufinv`` counts as an inverter, and a tap further than 60 um from
+       the ring registers stops the stage.
+     - the ECO stage's tap log (every tap within 35 um, run r25)
+   * - E3
+     - The testbench of release 1.3 expects identity 0x4804 and 0 at 0x05
+       in every run, so it fails on the patched design, and no test covered
+       a read of scratch right after a ring reset or a write during a core
+       reset.
+     - high
+     - The testbench patch models revision 1 and scratch from the interface
+       manual and adds the reset, walking-bit and neighbour-register cases.
+       Release 1.3's testbench stays as it is for release 1.3.
+     - the ECO configuration's bench, gatesim and mutants (run r26), and
+       the patched bench seen to fail on release 1.3's RTL
+   * - E4
+     - The plan said that the flit data's path to the node is longer than
+       the ring tree's insertion at ff. It is about 0.7 ns against 2.04 ns.
+       Hold is met because the ports' minimum input delay follows the ring
+       clock's mean arrival, so the insertion cancels.
+     - low
+     - The plan gives that reason and the release's worst response-flop
+       hold (+0.710 ns).
+     - the ECO stage's hold check on the extracted wires (+0.275 ns on the
+       new ends, run r25) and sign-off's slack check (run r26)
+   * - E5
+     - The antenna repair that the stage first held in reserve inserts
+       diodes, which need free sites and are new cells that the keep list
+       does not allow, with every start cell locked.
+     - medium
+     - An antenna violation stops the stage instead.
+     - sign-off's antenna and frozen checks on the ECO (run r26)
+   * - E6
+     - The plan's tables disagreed with the stage: the keep table allowed
+       only 61 cells where the targets allowed hold cells, each new flop
+       takes the ``scan_en`` net of its nearest ring register (14 nets reach
+       the node), and two sinks on an 11-sink leaf are 18% more sinks.
+     - low
+     - The tables allow delay cells only where hold needs them, name the
+       ``scan_en`` nets, and give the leaf load by capacitance.
+     - sign-off's frozen check on the ECO (run r26)
+   * - E7
+     - The specification's register table in section Ring node and
+       crossings still showed revision 0 alone.
+     - low
+     - The table shows the revision field and scratch, and says which
+       revision has them.
+     - the documents

@@ -123,24 +123,41 @@ idle, read response               unchanged
 Registers
 ~~~~~~~~~
 
-======== ========= ====== ============ ================================================
-Address  Name      Bits   Reset        Access and function
-======== ========= ====== ============ ================================================
-0x00     identity  15:8   0x48         read. Block code
-                   3:0    4            read. LANES
-0x01     control   0      0            read, write. Enable
-0x02     geometry  7:0    240          read, write. Width in cells, 8 to 240
-                   15:8   135          read, write. Height in cells, 2 to 255
-0x03     status    0      0            read. Busy
-                   1      0            read, write 1 to clear. Geometry error
-                   2      0            read, write 1 to clear. Tag error
-                   3      0            read, write 1 to clear. Frame error
-0x04     frames    15:0   0            read. Frames completed, wrapping
-======== ========= ====== ============ ================================================
+The ring node has a revision, which reads back in the identity register.
+Release 1.3 has revision 0. Release 1.4 has revision 1, which adds the
+revision field and the scratch register. The Rev column gives the first
+revision that has each field.
+
+======== ========= ====== ======= ==== =============================================
+Address  Name      Bits   Reset   Rev  Access and function
+======== ========= ====== ======= ==== =============================================
+0x00     identity  15:8   0x48    0    read. Block code
+                   7:4    1       1    read. Revision of the ring node
+                   3:0    4       0    read. LANES
+0x01     control   0      0       0    read, write. Enable
+0x02     geometry  7:0    240     0    read, write. Width in cells, 8 to 240
+                   15:8   135     0    read, write. Height in cells, 2 to 255
+0x03     status    0      0       0    read. Busy
+                   1      0       0    read, write 1 to clear. Geometry error
+                   2      0       0    read, write 1 to clear. Tag error
+                   3      0       0    read, write 1 to clear. Frame error
+0x04     frames    15:0   0       0    read. Frames completed, wrapping
+0x05     scratch   15:0   0       1    read, write. Holds the last value written
+======== ========= ====== ======= ==== =============================================
 
 Unlisted bits read as 0. Other addresses read as 0 and ignore writes. A
 write to a read-only register is ignored and still leaves as an idle flit. A
 write to status clears the error bits whose data bits 3:1 are 1.
+
+Revision 0 reads 0 in identity bits 7:4 and 0 at address 0x05, and ignores
+writes there. Revision 1 reads 1 in identity bits 7:4, so its identity reads
+0x4814 at four lanes.
+
+The scratch register takes all 16 data bits of a write to 0x05, which leaves
+as an idle flit like any other write to this node. Only the ring reset clears
+it: a core reset leaves it unchanged. A read in the same ``ring_clk`` cycle as
+a write cannot happen, because each cycle carries one flit. A read in the cycle
+after a write returns the new value.
 
 A geometry write is taken whole, width and height together. A value outside
 the range leaves the register unchanged and sets the geometry error.

@@ -400,18 +400,23 @@ flit with all other fields zero. While the ring domain is in reset,
 ======== ============================================ =========================
 Address  Register                                     Access
 ======== ============================================ =========================
-0x00     identity: 0x48 in bits 15:8, LANES in 3:0     read
+0x00     identity: 0x48 in bits 15:8, the ring node's    read
+         revision in 7:4, LANES in 3:0
 0x01     control, bit 0 enable                        read, write
 0x02     geometry: width/8 in bits 7:0 (8 to 240),     read, write
          height/8 in bits 15:8 (2 to 255)
 0x03     status: bit 0 busy, bit 1 geometry error,     read, write 1 to clear
          bit 2 tag error, bit 3 frame error
 0x04     frames completed, 16 bits, wrapping          read
+0x05     scratch, 16 bits, from revision 1             read, write
 ======== ============================================ =========================
 
-The reset values are 0 for control and 135/240 for geometry (1,920 x 1,080).
-A geometry write outside the range leaves the register unchanged and sets the
-geometry error. Other addresses read as 0 and ignore writes.
+The reset values are 0 for control and scratch and 135/240 for geometry
+(1,920 x 1,080). A geometry write outside the range leaves the register
+unchanged and sets the geometry error. Other addresses read as 0 and ignore
+writes. Release 1.3 is revision 0, which reads 0 in identity bits 7:4 and at
+0x05. Revision 1 (section Ring node revision 1) reads 1 there and adds the
+scratch register, which only the ring reset clears.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1105,6 +1110,182 @@ both sides of these paths in full, and the flow's hold repair, which times
 mode ``shift``, mends what remains. The insertion, skew, port register and
 slew targets of ``clk`` hold for ``ring_clk`` too. Its levels, counted
 through the string, may reach 30, and it may have 100 buffers.
+
+Ring node revision 1
+--------------------
+
+Revision 1 of the ring node adds the revision field of the identity register
+(bits 7:4 read 1) and a 16-bit scratch register at address 0x05
+(Tideway-HOG interface, section Registers). Release 1.4 makes the change as
+an ECO on release 1.3's final database. rtl/, tb/, the constraints and every
+stage script of the flow stay as release 1.3 has them, so make still
+rebuilds that database. The RTL change is a patch to the ring node and the
+testbench change a patch to tb/, both in eco/, which make applies to copies
+under the build folder. The ECO stage (eco/ring_revision1.tcl) starts from
+the final database, and the synthesis, placement and clock tree of the base
+are not run again. The core is not touched.
+
+Cells
+~~~~~
+
+The change needs 61 cells from the approved list, all named with the prefix
+``eco1_`` but for the 16 scratch flops, which take the names that synthesis
+gives them (``u_ring.scratch[i]$_SDFFE_PP0P_``) so that the equivalence
+proofs pair them by name.
+
+================= ====== ===================================================
+Function          Cells  Form
+================= ====== ===================================================
+flit decode       10     five 4- and 3-input ANDs of the flit's node,
+                         address and valid literals, two 4-input ANDs for
+                         address 0x05 and 0x00 of this node, three 3-input
+                         ANDs with the op for a write to 0x05, a read of 0x05
+                         and a read of 0x00
+load and hold     3      ``load`` = write to 0x05 and not ``ring_rst``, its
+                         complement, and ``keep`` = neither
+scratch           32     16 ``sdfxtp_1`` and 16 AND-OR cells (``a22o_1``,
+                         or ``a2bb2o_1`` where the flit bit is tapped
+                         inverted) that give ``load & data | keep & scratch``
+read path         16     an AND-OR cell in front of the D pin of each of
+                         ``ring_out_data[15:0]``'s flops that ORs in
+                         ``read of 0x05 & scratch[i]``. For bit 4 it is
+                         ``a211o_1``, which also ORs in the read of 0x00,
+                         and that is the revision
+================= ====== ===================================================
+
+Release 1.3 reads 0 at address 0x05 and in identity bits 7:4, so ORing the
+new terms into the response register's D input gives exactly the patched
+read multiplexer, and no start cell is removed or changed. The decode gates
+take any mix of true and inverted literals: a 4-input AND with k inverted
+inputs is ``and4`` (k = 0), ``and4b``, ``and4bb``, ``nor4b`` or ``nor4``
+(k = 4), and likewise for three and two inputs.
+
+Taps
+~~~~
+
+The ring input ports reach the node, about 3 mm from the west edge, through
+chains of inverting and non-inverting repeaters, so a flit bit is found as
+true or inverted. Each of the 33 flit bits that the change reads (valid, op,
+node, address and data bits 15:0) is tapped on the net of its repeater tree
+that comes closest to the new cells, with its polarity. ``ring_rst`` is
+tapped, true, on the net of its distribution (the synchronizer's ``rst``
+flop and the buffers below it) closest to the new cells. The read-path
+cells take the net that drove each response flop's D pin, and drive the pin.
+The stage finds every tap by query and logs it. On release 1.3 every flit
+tap lies within 35 um of the ring registers' mean position, and 5 of them
+are inverted there, 4 of the data bits among them. A tap further than
+``ECO_TAP_REACH`` (60 um) stops the stage, because its whole net would be
+routed again to reach the node.
+
+Placement
+~~~~~~~~~
+
+Release 1.3 places the ring node's 106 ``ring_clk`` flops between x 3,059
+and 3,253 um and y 726 and 802 um, in the band. Within 30 um of that box
+the rows hold 12,443 um2 of logic, 4,532 of decap and 13,444 of fill cells,
+and the 61 cells need about 850 um2. Each new cell is first put at the mean
+of the pins that it connects, twice over, and then legalized with every
+start cell locked, so that no start cell moves. Before the legalization the
+fill cells within the ring node's box and its 30 um margin are taken out.
+Those that the new cells do not overlap are put back afterwards with their
+names, masters and places, and the gaps left beside the new cells get fill
+cells named ``eco1_fill``. Decap cells stay, and a new cell that finds no
+room without one stops the stage with its name. The fill cells that leave
+are logged.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The 106 ``ring_clk`` registers arrive at 5.748 ns on average at ss, with a
+skew of 0.014 ns, through nine leaves of 11 to 14 sinks each driven by
+``clkbuf_8`` (run r23). Each scratch flop takes the leaf whose sinks lie
+nearest to it, with at most two new sinks on one leaf, and is then put among
+that leaf's sinks, so that no leaf net reaches beyond its own registers. Two
+sinks add about 4 fF to a leaf of 11 to 14 sinks and about 40 fF of wire and
+pins. Each rerouted leaf is held to 1.3 times its bounding box plus 20 um, as
+the flow's global route holds every clock net. The stage reports each new
+flop's arrival at ss against the ring registers' mean. The tree's cells and
+places are not changed. A first trial that took the leaf with the nearest
+driver put some flops 90 um from their leaf, and its sink slew at tt reached
+0.132 ns against the clock check's 0.13.
+
+Chain 7 holds the 106 ``ring_clk`` flops. The 16 scratch flops join it at
+the link nearest to their mean position, in the order of a nearest-neighbour
+walk between the two ends of that link, so the chain grows to 122 flops and
+stays within one clock. Only a link without inversion is taken, because
+some links of chain 7 run through inverter pairs. Each new flop's SCE pin
+takes the ``scan_en`` net of the ring register nearest to it, one of the 14
+nets of the ``scan_en`` tree that reach the ring node. The chain report
+under the ECO's build folder gives the new length to the scan shift check.
+
+Hold is checked on the new paths alone, at tt and ff in both modes: the
+scratch flops' D pins (from the flit data and from their own outputs), their
+SCD pins and the SCD pin of the flop after the link, and the response flops'
+D pins, on the extracted wires after routing. An end below 0.03 ns gets
+``dlygate4sd1_1`` in front of it, legalized into the gaps beside the new
+cells, and its nets are routed again. The ring ports' minimum input delay
+follows the ring clock's mean arrival (2.18 ns at ff), so the tree's
+insertion cancels, and the flit data's 0.7 ns through the repeaters is the
+margin: the response flops' worst hold in release 1.3 is +0.710 ns. No
+delay cell is therefore expected.
+
+Routing and the rest
+~~~~~~~~~~~~~~~~~~~~
+
+The nets that the ECO creates, or whose pins it changes, are routed again
+incrementally, globally and then in detail, and the router may also move
+wires of the nets beside them. The stage then checks antennas, fills, and
+writes the DEF, the GDS and the netlist. An antenna violation stops the
+stage, because a diode would need a new cell and a free site that the keep
+list does not allow. The ECO has its own sign-off
+configuration, with the same limits, the patched RTL and testbench, and a
+frozen table whose start is release 1.3's final database.
+
+========================= =================================================
+Kept                      Allowed to change
+========================= =================================================
+ports, pins, pin order    nothing
+and outline
+placement                 fill cells under the new cells leave, and new
+                          fill cells take the gaps beside them
+clock tree: cells and     16 new sinks on existing leaves
+places
+logic                     61 new cells, delay cells only where hold needs
+                          them, the D pins of the 16 response flops and the
+                          SCD link of chain 7
+wires                     the nets that the ECO connects, and the nets that
+                          the router moves beside them
+========================= =================================================
+
+Targets
+~~~~~~~
+
+Each target follows from the change, and the ECO's sign-off configuration
+holds the frozen check's figures to them.
+
+======================= ========================= ===========================================
+Figure                  Target                    Derivation
+======================= ========================= ===========================================
+cells added             61 logic cells, at most   the cells above, hold cells only where a
+                        8 hold cells, and the     new end misses
+                        new fill cells
+cells removed           fill cells only           the fill cells under the new cells
+cells resized           0                         no start cell is changed
+cells moved             0                         every start cell is locked
+nets rerouted           at most 250               61 new nets, 33 flit taps, 16 D nets,
+                                                  ``ring_rst``, ``scan_en``, the chain link
+                                                  and up to eight clock leaves (121),
+                                                  and as many again moved beside them
+``ring_clk`` skew       at most 0.030 ns at ss    0.014 ns in release 1.3, and at most
+                                                  0.020 ns between a chosen leaf and the mean
+``ring_clk`` insertion  5.748 ns at ss within     the leaves' loads grow by at most two
+                        0.020 ns                  sinks of about 1.8 fF each
+chain 7                 122 flops                 106 and the 16 scratch flops
+setup, hold             no negative slack; the    only ``ring_clk`` paths change; the
+                        worst ``clk`` slacks      ``clk`` paths keep their cells and wires
+                        within 0.010 ns of        but where the router moves a neighbour
+                        release 1.3's
+======================= ========================= ===========================================
 
 Budgets
 -------
