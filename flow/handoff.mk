@@ -1,6 +1,8 @@
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_CHECK_DIR := $(BUILD)/check/handoff
+# the layout that the views are written from, and their folders
+HANDOFF_SOURCE_DIR ?= $(FINAL_DIR)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_CHECK_DIR ?= $(BUILD)/check/handoff
 HANDOFF_THREADS ?= 4
 STA ?= sta -no_init -no_splash -exit
 
@@ -55,15 +57,15 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, tideway_hog.gds tideway_hog.v tide
 handoff: $(HANDOFF_VIEWS)
 
 # layout and netlists
-$(HANDOFF_DIR)/tideway_hog.gds: $(FINAL_DIR)/tideway_hog.gds
+$(HANDOFF_DIR)/tideway_hog.gds: $(HANDOFF_SOURCE_DIR)/tideway_hog.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tideway_hog.v: $(FINAL_DIR)/tideway_hog.odb
+$(HANDOFF_DIR)/tideway_hog.v: $(HANDOFF_SOURCE_DIR)/tideway_hog.odb
 	mkdir -p $(@D)
-	cp $(FINAL_DIR)/tideway_hog.v $@
+	cp $(HANDOFF_SOURCE_DIR)/tideway_hog.v $@
 
-$(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog_power.v &: $(FINAL_DIR)/tideway_hog.odb \
+$(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog_power.v &: $(HANDOFF_SOURCE_DIR)/tideway_hog.odb \
   $$(call stage_key,handoff_views,flow/handoff_views.tcl,PNR $(HANDOFF_SETTINGS))
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_INPUT_DB=$< HANDOFF_LEF=$(HANDOFF_DIR)/tideway_hog.lef HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/tideway_hog_power.v \
@@ -82,17 +84,17 @@ $(HANDOFF_DIR)/README.rst: $(filter-out $(HANDOFF_DIR)/README.rst,$(HANDOFF_VIEW
 # Parasitics and clock arrivals come from OpenROAD, which sign-off runs. On the layout of run r10 the router's
 # own extraction gave 6% more wire capacitance at the max rules, and its timer read setup 32 ps apart on the
 # same parasitics. OpenROAD takes the layout as DEF, not as the router's database.
-$(HANDOFF_WORK)/layout.odb: $(FINAL_DIR)/tideway_hog.odb \
+$(HANDOFF_WORK)/layout.odb: $(HANDOFF_SOURCE_DIR)/tideway_hog.odb \
   $$(call stage_key,handoff_layout,flow/handoff_layout.tcl,FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	mkdir -p $(@D)
-	HANDOFF_DEF=$(FINAL_DIR)/tideway_hog.def HANDOFF_LAYOUT_DB=$@ \
+	HANDOFF_DEF=$(HANDOFF_SOURCE_DIR)/tideway_hog.def HANDOFF_LAYOUT_DB=$@ \
 	  openroad -exit -no_init flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 
 # parasitics, extracted as the flow's routed stages extract them
-$(HANDOFF_DIR)/tideway_hog_%.spef: $(FINAL_DIR)/tideway_hog.odb \
+$(HANDOFF_DIR)/tideway_hog_%.spef: $(HANDOFF_SOURCE_DIR)/tideway_hog.odb \
   $$(call stage_key,handoff_spef_$$*,flow/extract.tcl,HANDOFF_RULES_$$* KIT_TECH_LEF FLOW_TECH_LEF FLOW_CELL_LEF FLOW_MACRO_LEFS)
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	EXTRACT_DEF=$(FINAL_DIR)/tideway_hog.def EXTRACT_RULES=$(HANDOFF_RULES_$*) EXTRACT_SPEF=$@ EXTRACT_THREADS=$(HANDOFF_THREADS) \
+	EXTRACT_DEF=$(HANDOFF_SOURCE_DIR)/tideway_hog.def EXTRACT_RULES=$(HANDOFF_RULES_$*) EXTRACT_SPEF=$@ EXTRACT_THREADS=$(HANDOFF_THREADS) \
 	  openroad -exit -no_init flow/extract.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/extract_$*.log; exit 1; }
 	grep 'RCX-0045' $(HANDOFF_WORK)/extract_$*.log
@@ -124,7 +126,7 @@ $(HANDOFF_WORK)/liberty_%.sdc: $(HANDOFF_WORK)/arrival_$(HANDOFF_LIBERTY_MODE)_%
 
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/liberty_%.sdc)
 
-$(HANDOFF_DIR)/tideway_hog_%.lib: $(FINAL_DIR)/tideway_hog.odb $(HANDOFF_DIR)/tideway_hog_%.spef $(HANDOFF_WORK)/liberty_%.sdc \
+$(HANDOFF_DIR)/tideway_hog_%.lib: $(HANDOFF_SOURCE_DIR)/tideway_hog.odb $(HANDOFF_DIR)/tideway_hog_%.spef $(HANDOFF_WORK)/liberty_%.sdc \
   $$(call stage_key,handoff_liberty_$$*,flow/handoff_liberty.tcl,PNR HANDOFF_LIBS_$$*)
 	HANDOFF_INPUT_DB=$< HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/tideway_hog_$*.spef \
 	  HANDOFF_LIBERTY_SDC=$(HANDOFF_WORK)/liberty_$*.sdc HANDOFF_LIBRARY=tideway_hog_$* HANDOFF_LIBERTY=$@ \
@@ -161,7 +163,7 @@ HANDOFF_LEF_CHECK = $(PNR) scripts/check_handoff_lef.tcl
 
 check-handoff-lef: $(HANDOFF_DIR)/tideway_hog.lef $(HANDOFF_DIR)/tideway_hog.v
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_LEF=$(HANDOFF_DIR)/tideway_hog.lef CHECK_NETLIST=$(HANDOFF_DIR)/tideway_hog.v CHECK_DEF=$(FINAL_DIR)/tideway_hog.def \
+	CHECK_LEF=$(HANDOFF_DIR)/tideway_hog.lef CHECK_NETLIST=$(HANDOFF_DIR)/tideway_hog.v CHECK_DEF=$(HANDOFF_SOURCE_DIR)/tideway_hog.def \
 	  $(HANDOFF_LEF_CHECK) > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|abstract check)' $(HANDOFF_CHECK_DIR)/lef.log; exit $$status
 
@@ -244,7 +246,7 @@ check-handoff-fault: $(APPROVED_CELLS) $(HANDOFF_DIR)/tideway_hog.v $(HANDOFF_TI
   $(HANDOFF_CHECK_DIR)/ports_$(HANDOFF_FAULT_CORNER).txt $(HANDOFF_DIR)/tideway_hog_$(HANDOFF_FAULT_CORNER).lib \
   $(HANDOFF_CHECK_DIR)/chip.v $(HANDOFF_CHECK_DIR)/chip_$(HANDOFF_FAULT_CORNER).sdc
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	! CHECK_LEF=tests/cases/handoff_bad.lef CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_DEF=$(FINAL_DIR)/tideway_hog.def \
+	! CHECK_LEF=tests/cases/handoff_bad.lef CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_DEF=$(HANDOFF_SOURCE_DIR)/tideway_hog.def \
 	  $(HANDOFF_LEF_CHECK) > $(HANDOFF_CHECK_DIR)/lef_bad.log 2>&1
 	grep '^FAIL' $(HANDOFF_CHECK_DIR)/lef_bad.log
 	for fault in $(HANDOFF_LEF_FAULTS); do grep -q "^FAIL $$fault:" $(HANDOFF_CHECK_DIR)/lef_bad.log || { echo "no FAIL $$fault"; exit 1; }; done
