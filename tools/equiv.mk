@@ -14,7 +14,7 @@ EQUIV_SYNTH_STAGES ?= $(BUILD)/synth/stages
 EQUIV_LAYOUT_DB ?= $(BUILD)/place/place.odb
 EQUIV_LAYOUT_DEF ?= $(EQUIV_LAYOUT_DB:.odb=.def)
 EQUIV_LAYOUT_NETLIST ?=
-EQUIV_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(BUILD)/views/sky130_fd_sc_hd_restricted.lef \
+EQUIV_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(BUILD)/views/sky130_fd_sc_hd_restricted.lef \
   $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 EQUIV_PHYSICAL_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_*
 
