@@ -35,11 +35,16 @@ for target in eco1-sources eco1-check-cells eco1-check-floorplan eco1-check-cloc
   fi
 done
 
-# the sign-off command, every check in both modes and at every corner, for the base and for the ECO;
-# SIGNOFF_ARGS adds options, such as --record after a change that moves the figures
-for config in tideway_hog tideway_hog_eco1; do
-  signoff run signoff/$config.toml -j 6 ${SIGNOFF_ARGS:-} || failed+=("signoff $config")
-done
+# the sign-off command, every check in both modes and at every corner, for the base and for the ECO side by
+# side, each into a log of its own that is shown when both have ended; SIGNOFF_ARGS adds options, such as
+# --record after a change that moves the figures (the command locks runs/signoff.csv while it writes its rows)
+signoff run signoff/tideway_hog.toml -j 6 ${SIGNOFF_ARGS:-} > "$logs/signoff_tideway_hog.log" 2>&1 &
+base=$!
+signoff run signoff/tideway_hog_eco1.toml -j 5 ${SIGNOFF_ARGS:-} > "$logs/signoff_tideway_hog_eco1.log" 2>&1 &
+eco=$!
+wait $base || failed+=("signoff tideway_hog")
+wait $eco || failed+=("signoff tideway_hog_eco1")
+cat "$logs/signoff_tideway_hog.log" "$logs/signoff_tideway_hog_eco1.log"
 
 # the power aims against this sign-off run, and the power breakdown from its instance table, each also
 # seen to fail on a bad input
