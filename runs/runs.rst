@@ -235,3 +235,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - final DEF identical to r23's; record 17 of 17
+   * - r25 ECO 1 stage trials on release 1.3's final database
+     - f30e7d1
+     - ECO stage routed, frozen check and sign-off of trial 5
+     - +0.292
+     - 0
+     - +0.065
+     - none
+     - 0 (router)
+     - 61 cells added, 168 nets rerouted, no start cell moved
