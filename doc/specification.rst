@@ -1155,7 +1155,17 @@ read path         16     an AND-OR cell in front of the D pin of each of
 
 Release 1.3 reads 0 at address 0x05 and in identity bits 7:4, so ORing the
 new terms into the response register's D input gives exactly the patched
-read multiplexer, and no start cell is removed or changed. The decode gates
+read multiplexer, and no start cell is removed or changed.
+
+Every new cell starts at drive 1. The write decode drives the three load and
+hold gates, and those drive all 16 scratch bits, so their nets are long for
+a drive-1 gate: on trial 5 of run r25, sign-off read 2.2 ns of slew at ss on
+the write decode's loads and 43 fF on its output. Each new cell whose net
+breaks the slew limit (judged against ``ECO_SLEW_TARGET``, 0.71 ns) or the
+capacitance limit at ss therefore grows within its family, on the
+placement's estimate before routing and again on the extracted wires after
+it. A cell that still breaks a limit at its largest approved size stops
+the stage. The decode gates
 take any mix of true and inverted literals: a 4-input AND with k inverted
 inputs is ``and4`` (k = 0), ``and4b``, ``and4bb``, ``nor4b`` or ``nor4``
 (k = 4), and likewise for three and two inputs.

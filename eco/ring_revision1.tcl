@@ -193,7 +193,7 @@ set and_forms {
   4,3 {nor4b {A B C D_N} Y} 4,4 {nor4 {A B C D} Y}
 }
 
-proc and_gate {name inputs {size 1}} {
+proc and_gate {name inputs} {
   set inverting {}
   set plain {}
   foreach input $inputs {
@@ -205,7 +205,7 @@ proc and_gate {name inputs {size 1}} {
     }
   }
   lassign [dict get $::and_forms [llength $inputs],[llength $inverting]] form pins output
-  set inst [new_cell ${form}_$size $::prefix$name]
+  set inst [new_cell ${form}_1 $::prefix$name]
   foreach pin $pins net [concat $inverting $plain] {
     attach $inst $pin $net
   }
@@ -238,7 +238,7 @@ foreach {address} {5 0} {
   dict set own $address $own_flit
 }
 set write5 [and_gate write5 [concat [field 31 30 1] [list [list [dict get $own 5] 0]]]]
-set read5 [and_gate read5 [concat [field 31 30 2] [list [list [dict get $own 5] 0]]] 4]
+set read5 [and_gate read5 [concat [field 31 30 2] [list [list [dict get $own 5] 0]]]]
 set read0 [and_gate read0 [concat [field 31 30 2] [list [list [dict get $own 0] 0]]]]
 
 # load and hold
@@ -252,16 +252,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
 }
 if {$data_plain} {
-  set load [and_gate load [list [list $ring_reset 1] [list $write5 0]] 4]
+  set load [and_gate load [list [list $ring_reset 1] [list $write5 0]]]
 }
 if {$data_inverted} {
-  set inst [new_cell or2b_4 ${prefix}load_n]
+  set inst [new_cell or2b_1 ${prefix}load_n]
   attach $inst A $ring_reset
   attach $inst B_N $write5
   set load_n [new_net load_n]
   attach $inst X $load_n
 }
-set keep [and_gate keep [list [list $ring_reset 1] [list $write5 1]] 4]
+set keep [and_gate keep [list [list $ring_reset 1] [list $write5 1]]]
 
 # scratch register
 set scratch {}
@@ -500,38 +500,44 @@ set changed_nets [lsort -unique $changed_nets]
 global_connect
 
 # room
-# The fill cells in the ring node's box leave while the new cells are
-# legalized with every start cell locked. Those that no new cell overlaps
-# then return with their names and places, and fill cells of the ECO's own
-# name take the gaps beside the new cells.
+# The fill cells in the ring node's box leave while new cells are legalized
+# with every start cell locked. Those that no new cell overlaps then return
+# with their names and places, and fill cells of the ECO's own name take the
+# gaps beside the new cells at the end.
 proc inside {inst box} {
   set b [$inst getBBox]
   expr {[$b xMin] >= [lindex $box 0] && [$b yMin] >= [lindex $box 1] && [$b xMax] <= [lindex $box 2] && [$b yMax] <= [lindex $box 3]}
 }
 
-set fill_pattern {^sky130_fd_sc_hd__fill_[0-9]+$}
-set removed_fill {}
-foreach inst $start_cells {
-  if {[regexp $fill_pattern [[$inst getMaster] getName]] && [inside $inst $ring_box]} {
-    lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus] [$inst getBBox]]
-  }
-}
-set fill_boxes {}
-foreach entry $removed_fill {
-  set box [lindex $entry 5]
-  lappend fill_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbInst_destroy [$block findInst [lindex $entry 0]]
-}
-set start_cells [$block getInsts]
-foreach inst $start_cells {
-  if {$inst ni $new_cells} {
-    dict set start_status $inst [$inst getPlacementStatus]
-  }
+proc corners {inst} {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-set_placement_padding -global -left 0 -right 0
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+foreach inst $start_cells {
+  dict set start_status $inst [$inst getPlacementStatus]
+}
+set fill_lifted 0
+set fill_left {}
+
 proc legalize {cells} {
+  set lifted {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__fill_[0-9]+$} [[$inst getMaster] getName]] && [inside $inst $::ring_box]} {
+      lappend lifted [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus] [corners $inst]]
+      dict unset ::start_status $inst
+      odb::dbInst_destroy $inst
+    }
+  }
+  incr ::fill_lifted [llength $lifted]
+
   foreach inst [$::block getInsts] {
     if {$inst in $cells} {
       $inst setPlacementStatus PLACED
@@ -552,7 +558,29 @@ proc legalize {cells} {
       error "[$inst getName] was placed outside the ring node's box"
     }
   }
+
+  foreach entry $lifted {
+    lassign $entry name master location orient status box
+    set overlapped 0
+    foreach other $::new_cells {
+      if {[overlaps $box [corners $other]]} {
+        set overlapped 1
+        break
+      }
+    }
+    if {$overlapped} {
+      lappend ::fill_left $name
+      continue
+    }
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+    dict set ::start_status $inst $status
+  }
 }
+
+set_placement_padding -global -left 0 -right 0
 foreach inst $new_cells {
   $inst setOrient R0
   $inst setPlacementStatus PLACED
@@ -560,32 +588,80 @@ foreach inst $new_cells {
 legalize $new_cells
 check_placement -verbose
 
-# fill back
-set new_boxes [lmap inst $new_cells {
-  set b [$inst getBBox]
-  list [$b xMin] [$b yMin] [$b xMax] [$b yMax]
-}]
-set fill_left {}
-foreach entry $removed_fill box $fill_boxes {
-  lassign $entry name master location orient status
-  set overlapped 0
-  foreach other $new_boxes {
-    if {[lindex $box 0] < [lindex $other 2] && [lindex $other 0] < [lindex $box 2] && \
-      [lindex $box 1] < [lindex $other 3] && [lindex $other 1] < [lindex $box 3]} {
-      set overlapped 1
-      break
+# drive strengths
+# The decode gates start at the smallest size of their form, and some drive
+# nets to every scratch bit. Each new cell whose net breaks the slew or
+# capacitance limit at ss grows within its family, judged on the placement's
+# estimate before routing and on the extracted wires after it. The slew is
+# judged against ECO_SLEW_TARGET, below the constraints' limit, because
+# sign-off read slews up to 3% above the flow's.
+proc larger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [$master getName] -> family drive]} {
+    return NULL
+  }
+  foreach size {2 4 6 8} {
+    if {$size > $drive && "${family}_$size" in $::approved} {
+      return [[ord::get_db] findMaster ${family}_$size]
     }
   }
-  if {$overlapped} {
-    lappend fill_left $name
-    continue
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  $inst setPlacementStatus $status
+  return NULL
 }
-log "fill: [llength $removed_fill] cells lifted in the ring node's box, [llength $fill_left] left for good"
+
+proc overloaded_cells {cells} {
+  foreach scene $::scenes {
+    set_mode $scene
+    set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+  }
+  set_scene [lindex $::slow_scenes 0]
+  set report $::dir/electrical_new.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  read_constraints
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {$inst in $cells && $inst ni $found} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc grow {cells} {
+  set grown {}
+  foreach inst $cells {
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq "NULL"} {
+      error "[$inst getName] ([[$inst getMaster] getName]) breaks a limit and can't grow"
+    }
+    log "drive: [$inst getName] [[$inst getMaster] getName] -> [$larger getName]"
+    $inst swapMaster $larger
+    lappend grown $inst
+  }
+  return $grown
+}
+
+read_constraints
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set overloaded [overloaded_cells $new_cells]
+  if {![llength $overloaded]} {
+    break
+  }
+  legalize [grow $overloaded]
+}
+
+log "fill: [llength $fill_left] fill cells under the new cells left for good"
 foreach name $fill_left {
   puts $changes "fill removed: $name"
 }
@@ -633,6 +709,20 @@ proc route_nets {cells nets} {
 set rerouted [route_nets $new_cells $changed_nets]
 extract_scenes $dir
 
+# drive strengths on the extracted wires
+set overloaded [overloaded_cells $new_cells]
+if {[llength $overloaded]} {
+  set grown [grow $overloaded]
+  legalize $grown
+  lappend rerouted {*}[route_nets $grown {}]
+  set rerouted [lsort -unique $rerouted]
+  extract_scenes $dir
+  set overloaded [overloaded_cells $new_cells]
+  if {[llength $overloaded]} {
+    error "new cells still break a slew or capacitance limit: [join [lmap inst $overloaded {$inst getName}] {, }]"
+  }
+}
+
 # hold on the new paths
 proc sta_pin {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -677,7 +767,7 @@ proc worst_hold {ends} {
 
 
 # Each new end below ECO_HOLD_MARGIN at tt or ff on the extracted wires gets
-# a delay cell in front of it, legalized into the gaps beside the new cells,
+# a delay cell in front of it, legalized like the other new cells,
 # and its nets are routed again.
 set delay_cells {}
 dict for {end slack} [hold_misses $new_ends] {
@@ -692,8 +782,8 @@ dict for {end slack} [hold_misses $new_ends] {
   log "hold: delay cell $name before $end ([format %.3f $slack] ns)"
 }
 if {[llength $delay_cells]} {
-  legalize $delay_cells
   lappend new_cells {*}$delay_cells
+  legalize $delay_cells
   lappend rerouted {*}[route_nets $delay_cells {}]
   set rerouted [lsort -unique $rerouted]
   extract_scenes $dir
