@@ -23,6 +23,57 @@ their edges by up to 18.4 um against release 1.2, on the same edges and
 layers, because the pins are placed by connection after the first
 placement.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one functional ECO, revision 1 of the ring
+node: identity bits 7:4 read 1, and a 16-bit scratch register at 0x05
+(Tideway-HOG interface, section Registers). Every other register, port and
+cycle of timing is that of release 1.3. The ECO was made on release 1.3's
+final database (Tideway-HOG specification, section Ring node revision 1).
+It added 61 cells beside the ring node and routed 172 nets again, and no
+cell of release 1.3 moved, changed size or left, but for fill cells under
+the new ones. The clock trees keep their cells and places, and the 16 new
+flops hang on existing leaves of ``ring_clk`` (run r26).
+
+``make handoff`` writes release 1.3's views into ``build/handoff/`` and
+release 1.4's into ``build/eco1/handoff/``, with the same files, and
+``make check-handoff`` checks both. What changes for chip integration:
+
+==================== ========================================================
+View                 Change in release 1.4
+==================== ========================================================
+GDS                  61 cells and 78 fill cells in the ring node's
+                     neighbourhood (x 3,015 to 3,251 um, y 717 to 836 um)
+                     replace 141 fill cells, and the wires of the rerouted
+                     nets change there. The rest is release 1.3's
+netlists             the 61 cells and their nets, the D inputs of the
+                     response flops ``ring_out_data[15:0]``, and chain 7,
+                     which now runs through the 16 scratch flops. The
+                     ports are the same
+abstract (LEF)       none. The two abstracts have the same outline, the
+                     same 288 pins and the same 378 pin shapes
+timing models        new setup and hold arcs from ``ring_in_data[15:0]`` and
+                     ``ring_in_*`` into the scratch flops, and the pin
+                     capacitance of the ``ring_in_*`` pins whose repeater
+                     trees the ECO taps. The ``clk`` arcs and every output
+                     arc keep their figures within a few ps
+SPEF                 the rerouted nets
+SDC                  the same constraints, with ``ring_clk``'s mean arrival
+                     written in as 5.767 ns at ss (5.749 in release 1.3)
+==================== ========================================================
+
+The pins are fixed from release 1.3 on. Release 1.3 placed the pins by
+connection after the first placement, which moved 103 histogram pins and
+``scan_en`` against release 1.2, but an ECO keeps them: the ECO's sign-off
+configuration holds ports, pins, pin order and outline unchanged against
+release 1.3's final database (its frozen check), and ``make
+check-handoff`` compares the two abstracts. The pin table at the end of this
+manual serves both releases.
+
+Chain 7 has 122 flops in release 1.4 (section Scan), and ``ring_clk``
+arrives at the registers as the Clocks table gives for release 1.4.
+
 Outline and orientation
 -----------------------
 

@@ -24,6 +24,9 @@ $(ECO1_TB) &: $$(call stage_key,eco1_tb,eco/testbench.patch $(ECO1_TB_SOURCES),)
 .PHONY: eco1-sources eco1 eco1-gds
 eco1-sources: $(ECO1_RTL) $(ECO1_TB)
 
+# synthesis and proofs of the patched RTL, whose netlist the checks below read
+-include tools/eco1.mk
+
 # The patched testbench on release 1.3's RTL must fail every run on the identity's revision, and the runs
 # that write scratch on a read of 0x05. The error limit is raised so that a run goes on past its first error.
 ECO1_BENCH_ON_BASE := $(ECO1)/bench_on_release_1_3
@@ -152,4 +155,3 @@ check-handoff: eco1-check-handoff eco1-compare-abstracts
 check-handoff-fault: eco1-compare-abstracts-fault
 endif
 
--include tools/eco1.mk

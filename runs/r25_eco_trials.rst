@@ -1,7 +1,7 @@
 r25 ECO stage trials for ring node revision 1
 =============================================
 
-The ECO stage (specification, section Ring node revision 1) was run five
+The ECO stage (specification, section Ring node revision 1) was run eight
 times on release 1.3's final database, the build of commit ef06c95 whose
 final DEF equals run r23's. Each trial was judged by the stage's own report
 (``build/eco1/final/eco1.txt``) and, from trial 2 on, by the project's clock
@@ -29,31 +29,47 @@ Trials
   the wrong name form.
 * Trial 5 is trial 3 with escaped register names, nets named apart from the
   cells (a net and a cell of one name stopped sign-off's netlist reader in
-  the first frozen check), and the report mended. This is the candidate's
-  stage.
+  the first frozen check), and the report mended.
+* The whole ECO configuration on trial 5 passed but for electrical (and
+  record, which had no row yet): sign-off read 2.2 ns of slew at ss on the
+  loads of the write decode, a ``nor3b_1`` that drove the three load and
+  hold gates at drive 4, and 43 fF on its output, with ten pins over in
+  all. The stage had not judged the new nets' slew and capacitance.
+* Trials 6 to 8 grow each new cell whose net breaks a limit. Trial 6
+  started the load and hold gates at drive 4, and the write decode still
+  read 0.73 ns at its largest size. Trial 7 started every new cell at drive
+  1 and grew six of them, in ten steps, before routing, but the one that
+  grew on the extracted wires found no room once the fill was back
+  (DPL-0036). Trial 8 lifts the fill around every legalization and puts
+  back what no new cell covers. This is the candidate's stage.
 
-================================= ============== ============== ============== ==============
-Figure                            release 1.3    trial 2        trial 3        trial 5
-================================= ============== ============== ============== ==============
-new cells                         \-             61 and 4 delay 61             61
+================================= ============== ============== ============== ============== ==============
+Figure                            release 1.3    trial 2        trial 3        trial 5        trial 8
+================================= ============== ============== ============== ============== ==============
+new cells                         \-             61 and 4 delay 61             61             61, 7 grown
                                                  cells
-ring_clk insertion at ss          5.748 ns       5.809 ns       5.768 ns       5.768 ns
-ring_clk skew at ss, tt, ff       0.014, 0.009,  0.068, 0.042,  0.015, 0.009,  0.015, 0.009,
-                                  0.006 ns       0.028 ns       0.006 ns       0.006 ns
-ring_clk sink slew at ss, tt      0.127,         0.210,         0.141,         0.141,
+ring_clk insertion at ss          5.748 ns       5.809 ns       5.768 ns       5.768 ns       5.767 ns
+ring_clk skew at ss, tt, ff       0.014, 0.009,  0.068, 0.042,  0.015, 0.009,  0.015, 0.009,  0.015, 0.009,
+                                  0.006 ns       0.028 ns       0.006 ns       0.006 ns       0.006 ns
+ring_clk sink slew at ss, tt      0.127,         0.210,         0.141,         0.141,         not read
                                   0.080 ns       0.132 ns       0.089 ns       0.089 ns
                                                  (FAIL at tt)
-worst hold on the new ends        \-             +0.220 ns      +0.275 ns      +0.275 ns
-setup at ss, hold at ff           +0.292,        +0.292,        +0.292,        +0.292,
-                                  +0.065 ns      +0.065 ns      +0.065 ns      +0.065 ns
-nets routed again by the stage    \-             126            127            127
-router violations                 \-             0              0              0
-fill cells removed, added         \-             130, 54        130, 66        130, 66
-================================= ============== ============== ============== ==============
+worst hold on the new ends        \-             +0.220 ns      +0.275 ns      +0.275 ns      +0.263 ns
+setup at ss, hold at ff           +0.292,        +0.292,        +0.292,        +0.292,        +0.292,
+                                  +0.065 ns      +0.065 ns      +0.065 ns      +0.065 ns      +0.065 ns
+nets routed again by the stage    \-             126            127            127            127 and 4
+router violations                 \-             0              0              0              0
+fill cells removed, added         \-             130, 54        130, 66        130, 66        141, 78
+sign-off electrical               \-             not run        not run        FAIL, 10 pins  PASS, 19 of 19
+                                                                               over at ss
+sign-off frozen: nets rerouted    \-             not run        not run        168            162
+================================= ============== ============== ============== ============== ==============
 
 Release 1.3's clock figures are run r23's. The other columns are the
-project's clock check on each trial's extraction, and the stage's own
-timing. Trial 5's taps all lie within 34.8 um of the ring registers' mean
+project's clock check on each trial's extraction (trials 2 to 5), the
+stage's own timing and arrivals (trial 8), and sign-off.
+
+Trial 5's taps all lie within 34.8 um of the ring registers' mean
 position, five of them inverted. Its scratch flops arrive at 5.763 to
 5.776 ns at ss against the mean of 5.768 ns, and chain 7 takes them between
 the status receiver's ``word[14]`` and ``word[15]``.
@@ -82,6 +98,10 @@ that the stage routed again.
 
 Project checks and proofs on trial 5
 ------------------------------------
+
+These ran on trial 5, whose netlist differs from trial 8's only in the
+sizes of seven decode and load gates. Run r26 repeats them on the
+candidate.
 
 ========================== ===========================================================
 Check                      Result

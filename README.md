@@ -15,77 +15,82 @@ The picture is the routed design of run r23 (commit 36075fa), the
 candidate of release 1.3, without the power grid. The clock nets alone are
 in runs/clock_tree.png.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit ef06c95, a clock release of the signed-off design:
-the function, the ports, their cycle timing and the RTL are those of
-release 1.2. `make signoff` on a clean checkout of it (run r24, 54 minutes
-to the end of the sign-off command) rebuilt the design from its sources to
-GDS, with a final DEF byte for byte that of the candidate, and ended with
-**SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults not
-applicable), with runs/signoff.csv compared against the figures that run
-r23 recorded on the release candidate (commit 36075fa): 17 of 17 came out
-again. Every project check passed in the same run (the clock check with 3
-open figures named, the power check with 1), and so did the power
-breakdown, `make handoff`, `make check-handoff` and `make
-check-handoff-fault`. After the candidate only `make handoff-groups`, which
-writes a table, and records and documents changed.
+Release 1.4 is commit RELEASE_COMMIT, a functional ECO on the signed-off
+release 1.3. The chip's ring test writes a value to each ring node, reads
+it back, and reads each node's revision, and Tideway-HOG's node had no
+register for either. Revision 1 of the ring node adds the revision field of
+the identity register (bits 7:4 read 1, so identity reads 0x4814) and a
+16-bit scratch register at 0x05 that only the ring reset clears
+(doc/interface.rst, section Registers). Every other register, port and cycle
+of timing is release 1.3's, and the core is not touched.
 
-Release 1.2 left the clock tree as the weakest part of the hand-off: two
-targets at the SRAM clock pins had been missed since its power recovery,
-the ECO stage's hold cells had twice found no place in its trials, and the
-clock aims of release 1.1 were open. What changed since release 1.2 (commit
-c20f4ab, run r20), and why:
+The change is made as an ECO on release 1.3's final database, as a block
+owner changes a handed-off block. rtl/, tb/, the constraints and every stage
+script of the flow are release 1.3's, so `make` still rebuilds release
+1.3's database (run r26 rebuilt it with a final DEF byte for byte that of
+run r23). The RTL change is eco/ring_node.patch and the testbench change
+eco/testbench.patch, which make applies to copies under build/eco1/. The
+ECO stage, eco/ring_revision1.tcl, starts from release 1.3's final database:
 
-* Cause. Run r21 read release 1.2's layout before the flow changed. Twelve
-  of the 24 macro port gates stood 250 to 560 um from their SRAM clock
-  pins, beside the logic of their enables, and the tree builder drove those
-  pins through a buffer in the channel between: one bank's write clock pin
-  saw 0.248 ns of slew, and the line buffer's write port came 0.575 ns late
-  on two long wires. The ECO stage's hold cells had found no place in two
-  trials of release 1.2 only in front of lane registers, whose regions keep
-  no gap wider than two sites once the decap cells are in.
-* Macro branches. The clock-tree stage places each macro gate beside its
-  pin, from the pin's shape, keeps the gates off the clock net while the
-  tree builder runs (with them on it the builder built 4,494 buffers) and
-  then hangs each gate on the ungated tree at the tap that brings its pin
-  nearest the registers' mean. The ECO stage times the pins again on the
-  routed design and pads or lifts each one more than 0.3 ns from the mean,
-  because routing moved single pins by up to 0.52 ns.
-* ECO room. Before the ECO stage legalizes its new and resized cells, it
-  removes the decap cells beside them and lets the ordinary logic there
-  give way, widening the clearance from 10 to 25 and 50 um where that is
-  not enough, and then falling back to the smaller hold buffer. Moves are
-  bounded and logged. No trial since has stopped there.
-* Readout entry rows. Each readout FIFO entry is placed as two rows of the
-  south gap, with each bit at one x in every entry, so that the entries'
-  gated leaves are compact and each bit's read multiplexer lies in one
-  column. The clock tree fell from 3,220 to about 2,250 buffers and from
-  519 to about 320 mm of wire, and the read path, the block's critical path
-  in release 1.2, gained about 0.55 ns.
-* Review. The plan was reviewed before the release (M1 to M5 in
-  doc/design_review.rst). M1 (pins drifting in routing) brought the ECO
-  stage's pin mend, M2 and M3 (no room, unbounded moves) its widening
-  clearance and bounded moves, and M5 the judging of the rows in a build
-  with all three changes.
-* Reports. `make clock-pins`, `make eco-room`, `make clock-readout` and
-  `make handoff-groups` write the tables of the run records and of the
-  integration notes.
-* Hand-off. The ports and their timing are unchanged, but the pins are
-  placed by connection after the first placement, so the entry rows moved
-  103 histogram pins and `scan_en` along their edges by up to 18.4 um (same
-  edges and layers). The pin table in the integration notes is written
-  again from the release's abstract.
+* 61 approved cells: a flit decode of ten gates, three load and hold
+  gates, 16 scratch flops with an AND-OR cell each, and an AND-OR cell in
+  front of each of the 16 response flops, which ORs in the read of scratch
+  and, for bit 4, the revision. Release 1.3 reads 0 at 0x05 and in identity
+  bits 7:4, so no cell of release 1.3 changes.
+* The flit bits are tapped by query on their repeater trees where those
+  come nearest the ring node, true or inverted. The cells are legalized with
+  every cell of release 1.3 locked, in room made by lifting the fill, and
+  grow where their nets break a slew or capacitance limit.
+* The scratch flops hang on the ring clock's existing leaves, among their
+  sinks, and join scan chain 7, which grows from 106 to 122 flops.
+* Incremental global and detailed routing, hold checked on the new paths
+  alone (no delay cell was needed), fill, DEF, GDS and netlist.
 
-Against release 1.2, the SRAM clock pins' slew fell from 0.248 to 0.121 ns
-at ss and their offset from the registers' mean from -0.400..+0.575 to
--0.265..+0.240 ns, the clock buffers from 3,220 to 2,248, the skew from
-1.214 to 1.060 ns, the clock power from 33.6 to 32.6 mW, and setup at ss
-rose from +0.120 to +0.292 ns and hold at ff from +0.034 to +0.065 ns (runs
-r19 and r23). The records are runs/r21_clock_causes.rst,
-r22_clock_trials.rst, r23_release_candidate.rst and r24_release.rst.
+The ECO has its own sign-off configuration, signoff/tideway_hog_eco1.toml,
+with the same locked limits, the patched RTL and testbench, and a frozen
+table that holds ports, pins, pin order, outline, placement, the clock tree
+and the logic against release 1.3's final database, with the 16 scratch
+flops, the 16 response registers and one scan link excepted by name. Its
+targets (specification, section Ring node revision 1) stand as goals on the
+frozen check's figures. The plan was reviewed before the stage was built
+(E1 to E7 in doc/design_review.rst). The stage's trials are in
+runs/r25_eco_trials.rst, and runs/ring_node.png shows the ring node's
+neighbourhood with the ECO's cells in red.
+
+Sign-off: SIGNOFF_SUMMARY
+
+| ECO target (specification) | Measured | State |
+|---|---|---|
+| cells added: 61, and delay cells only where hold needs them | 61, no delay cell | met |
+| cells removed, resized, moved: 0 | 0, 0, 0 (fill cells aside, which the frozen check does not count) | met |
+| nets rerouted at most 250 | 162 | met |
+| ports, pins, pin order, outline unchanged | unchanged (frozen check; the two abstracts agree on outline, 288 pins and 378 pin shapes) | met |
+| ring_clk skew at most 0.030 ns at ss | 0.015 ns (0.014 in release 1.3) | met |
+| ring_clk insertion 5.748 ns at ss within 0.020 ns | 5.767 ns | met |
+| chain 7: 122 flops | 122, shifted through in the scan shift simulation | met |
+| no negative slack; clk slacks within 0.010 ns of release 1.3 | setup +0.292 ns at ss, hold +0.065 ns at ff, as in release 1.3 | met |
+
+BEFORE_AFTER
+
+How to build each release: `make` (or `make gds`) builds release 1.3's
+database and GDS from a clean checkout, `make eco1 eco1-gds` adds release
+1.4's on top of it, and `make handoff` writes both sets of views
+(build/handoff/ for release 1.3, build/eco1/handoff/ for release 1.4).
+`make signoff` runs both sign-off configurations and both sets of project
+checks.
 
 ## Previous releases
+
+Release 1.3 is commit ef06c95, the base and previous release, signed off
+by run r24 (`make signoff` on a clean checkout, SIGNOFF PASS with
+runs/signoff.csv compared against run r23's figures), a clock release of
+the signed-off design: it placed each macro clock gate beside its SRAM pin,
+made room for the ECO stage's cells and placed the readout's FIFO entries
+in rows, which took the clock tree from 3,220 to 2,248 buffers and setup at
+ss from +0.120 to +0.292 ns. Its records are runs/r21_clock_causes.rst,
+r22_clock_trials.rst, r23_release_candidate.rst and r24_release.rst.
 
 Release 1.2 is commit c20f4ab, signed off by run r20 (`make signoff` on a
 clean checkout, SIGNOFF PASS with runs/signoff.csv compared against run
@@ -234,7 +239,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (CI runs it through `.ci/run`, about 23 minutes on a clean checkout): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
-| `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list on every checkpoint, floorplan, clock check, scan shift, four-state simulation, equivalence), `signoff run signoff/tideway_hog.toml` with every check, both modes and all three corners, then the power check and the power breakdown against that run, and `make handoff`, `make check-handoff` and `make check-handoff-fault`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv (about an hour) |
+| `make signoff` | rebuilds the design to GDS and the ECO on top of it, runs the project's own checks on both (cell list, floorplan, clock check, scan shift, four-state simulation, equivalence), `signoff run` with every check, both modes and all three corners on signoff/tideway_hog.toml and signoff/tideway_hog_eco1.toml side by side, then the power checks and the power breakdown against those runs, and `make handoff`, `make check-handoff` and `make check-handoff-fault` for both; `SIGNOFF_ARGS=--record` renews both configurations' rows of runs/signoff.csv |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run, which includes a chip-level timing of each model with its boundary constraints against the block's own timing of every port |
 | `make power`, `make power POWER_STAGE=final` | the flow's power estimate of the global-route or final database, with the workload's activity simulated on that netlist |
 | `make power-breakdown`, `make check-power` | the last sign-off run's power by unit and kind, and its power figures against the specification's aims |
@@ -247,6 +252,10 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 | `make check-cells`, `make check-floorplan`, `make check-clocks`, `make scan-shift`, `make xcheck`, `make equiv` | the project's own checks on the last checkpoint |
 | `make clock-image`, `make pin-table`, `make clock-sinks` | the clock picture, the integration notes' pin table and the clock sink map |
 | `make clock-pins`, `make clock-readout`, `make eco-room`, `make handoff-groups` | each SRAM clock pin's gate, wire, slew and offset; the readout entry gates' leaves and their share of the tree; the room beside the macros and in the lane regions on the routed design; the hand-off models' agreement with the block by port group |
+| `make eco1-sources`, `make eco1`, `make eco1-gds` | ECO 1 (release 1.4): the patched RTL and testbench under build/eco1/, the ECO stage on release 1.3's final database, and its GDS |
+| `make eco1-check-cells`, `make eco1-check-floorplan`, `make eco1-check-clocks`, `make eco1-scan-shift`, `make eco1-xcheck`, `make eco1-equiv`, `make eco1-check-power` | the project's own checks on the ECO's database, the proofs of the patched synthesis against the patched RTL and of the ECO's netlist against that synthesis, and the power aims against the ECO's sign-off run |
+| `make eco1-bench-on-base`, `make eco1-equiv-fault`, `make eco1-compare-abstracts-fault` | the patched testbench on release 1.3's RTL, which must fail; the ECO proof on a netlist without its revision bit; the abstract comparison on a bad abstract |
+| `make eco1-handoff`, `make eco1-check-handoff`, `make eco1-compare-abstracts`, `make eco1-image` | the ECO's hand-off views and their check, the comparison of the two abstracts' outline and pins, and the picture of the ring node's neighbourhood |
 
 `make all` builds the GDS. Every result is rebuilt from the committed
 files; build/ holds nothing that is committed.
