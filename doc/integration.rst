@@ -31,10 +31,11 @@ node: identity bits 7:4 read 1, and a 16-bit scratch register at 0x05
 (Tideway-HOG interface, section Registers). Every other register, port and
 cycle of timing is that of release 1.3. The ECO was made on release 1.3's
 final database (Tideway-HOG specification, section Ring node revision 1).
-It added 61 cells beside the ring node and routed 172 nets again, and no
+It added 61 cells beside the ring node and routed 162 nets again, and no
 cell of release 1.3 moved, changed size or left, but for fill cells under
 the new ones. The clock trees keep their cells and places, and the 16 new
-flops hang on existing leaves of ``ring_clk`` (run r26).
+flops hang on existing leaves of ``ring_clk`` (run r26, commit 243dea0,
+the candidate of release 1.4).
 
 ``make handoff`` writes release 1.3's views into ``build/handoff/`` and
 release 1.4's into ``build/eco1/handoff/``, with the same files, and
@@ -53,14 +54,16 @@ netlists             the 61 cells and their nets, the D inputs of the
                      ports are the same
 abstract (LEF)       none. The two abstracts have the same outline, the
                      same 288 pins and the same 378 pin shapes
-timing models        new setup and hold arcs from ``ring_in_data[15:0]`` and
-                     ``ring_in_*`` into the scratch flops, and the pin
-                     capacitance of the ``ring_in_*`` pins whose repeater
-                     trees the ECO taps. The ``clk`` arcs and every output
-                     arc keep their figures within a few ps
+timing models        the same pins and pin capacitances. At ss the setup
+                     and hold tables of ``ring_in_*`` move by up to 1.24 ns,
+                     because the flit bits now also reach the scratch flops,
+                     those of ``ring_clk`` by up to 0.17 ns, those of
+                     ``ring_out_*``, ``scan_in`` and ``scan_out`` by up to
+                     47 ps, and those of ``clk`` and the pixel and histogram
+                     ports by less than 1 ps
 SPEF                 the rerouted nets
 SDC                  the same constraints, with ``ring_clk``'s mean arrival
-                     written in as 5.767 ns at ss (5.749 in release 1.3)
+                     written in as 5.768 ns at ss (5.749 in release 1.3)
 ==================== ========================================================
 
 The pins are fixed from release 1.3 on. Release 1.3 placed the pins by
@@ -177,6 +180,7 @@ Figure (run r23, commit 36075fa)                           ss 100 C   tt 25 C   
 ========================================================== ========== ========== ==========
 ``clk`` mean arrival at the registers (ns)                 6.054      3.315      2.141
 ``ring_clk`` mean arrival at the registers (ns)            5.749      3.161      2.044
+``ring_clk`` mean arrival in release 1.4 (ns, run r26)     5.768      3.171      2.051
 ``clk`` port register farthest from the mean (ns)          0.377      0.206      0.133
 ``ring_clk`` port register farthest from the mean (ns)     0.007      0.004      0.003
 ``clk`` pin capacitance (pF)                               0.0672     0.0630     0.0589
@@ -471,7 +475,7 @@ Chain            Clock          Input           Output           Flops (run r23,
 4                ``clk``        ``scan_in[4]``  ``scan_out[4]``  2,606
 5                ``clk``        ``scan_in[5]``  ``scan_out[5]``  2,606
 6                ``clk``        ``scan_in[6]``  ``scan_out[6]``  2,606
-7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106
+7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106 (122 in release 1.4)
 ================ ============== =============== ================ ==========================
 
 The lengths are the stitching's report of run r23, and the project's scan

@@ -578,7 +578,8 @@ south row       slot B banks 0 to 4, unmirrored so that ``dout1`` faces north,
 band            about 480 um between the rows across the whole width. Bank
                 slices line its edges beside each ``dout1``. The gradients,
                 the lanes (one placement region each), the crossbar and the
-                control sit in the middle. The ring node is at the west end
+                control sit in the middle. The ring node is placed by its
+                connections, at x 3,059 to 3,253 um in release 1.3
 edge channels   the write registers beside each bank's ``din0``, the pixel
                 input registers
 west and east   clock and reset entry, scan ports and ring input on the west,

@@ -244,3 +244,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - 61 cells added, 168 nets rerouted, no start cell moved
+   * - r26 release 1.4 candidate: SIGNOFF PASS for both configurations, figures recorded
+     - 243dea0
+     - sign-off, PASS (release 1.3's and the ECO's)
+     - +0.292
+     - 0
+     - +0.065
+     - none
+     - 0 (router, KLayout deck)
+     - base DEF identical to r23's; ECO 61 cells, 162 nets rerouted, 60.80%

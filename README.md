@@ -12,12 +12,14 @@ to the approved cell list, with twelve OpenRAM macros.
 ![Routed layout: slot A banks and the line buffers in the north row, slot B banks in the south row, lanes, crossbar and readout in the band and the south gap](runs/layout.png)
 
 The picture is the routed design of run r23 (commit 36075fa), the
-candidate of release 1.3, without the power grid. The clock nets alone are
-in runs/clock_tree.png.
+candidate of release 1.3, without the power grid. Release 1.4 differs from
+it only in the ring node's neighbourhood, which runs/ring_node.png shows
+with the ECO's cells marked (run r26). The clock nets alone are in
+runs/clock_tree.png.
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASE_COMMIT, a functional ECO on the signed-off
+Release 1.4 is commit b2d4d26, a functional ECO on the signed-off
 release 1.3. The chip's ring test writes a value to each ring node, reads
 it back, and reads each node's revision, and Tideway-HOG's node had no
 register for either. Revision 1 of the ring node adds the revision field of
@@ -59,7 +61,13 @@ frozen check's figures. The plan was reviewed before the stage was built
 runs/r25_eco_trials.rst, and runs/ring_node.png shows the ring node's
 neighbourhood with the ECO's cells in red.
 
-Sign-off: SIGNOFF_SUMMARY
+Sign-off: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of the
+candidate, commit 243dea0 (run r26, 96 minutes), ended with **SIGNOFF PASS**
+for both configurations: tideway_hog (release 1.3's, 29 checks passed) and
+tideway_hog_eco1 (the ECO's, 30 passed, the frozen check among them), with
+every project check of both, `make handoff`, `make check-handoff` and `make
+check-handoff-fault` passing. R27_SUMMARY The ECO's targets, from run r26's
+sign-off:
 
 | ECO target (specification) | Measured | State |
 |---|---|---|
@@ -72,7 +80,13 @@ Sign-off: SIGNOFF_SUMMARY
 | chain 7: 122 flops | 122, shifted through in the scan shift simulation | met |
 | no negative slack; clk slacks within 0.010 ns of release 1.3 | setup +0.292 ns at ss, hold +0.065 ns at ff, as in release 1.3 | met |
 
-BEFORE_AFTER
+Against release 1.3 (run r23): setup and hold are unchanged at every
+corner and mode within 2.4 ps, the ring clock's insertion rose from 5.749 to
+5.768 ns at ss and its skew from 0.014 to 0.015 ns, chain 7 grew from 106 to
+122 flops, power at tt fell from 220.57 to 220.49 mW on the patched
+workload, utilization rose from 60.79% to 60.80%, and the ring input ports'
+worst setup at ss fell from 12.03 to 11.10 ns. The full table is in
+runs/r26_release_candidate.rst.
 
 How to build each release: `make` (or `make gds`) builds release 1.3's
 database and GDS from a clean checkout, `make eco1 eco1-gds` adds release
@@ -103,7 +117,8 @@ r20_release.rst.
 
 ## Hand-off
 
-The hand-off is built by `make handoff` into build/handoff/ and described in
+The hand-off is built by `make handoff` into build/handoff/ (release 1.3)
+and build/eco1/handoff/ (release 1.4), with the same files, and described in
 the integration notes (doc/integration.rst):
 
 | File | Contents |
@@ -120,45 +135,48 @@ the integration notes (doc/integration.rst):
 
 ## Status
 
-Release 1.3 is **signed off** (runs r23 and r24), with two of the
-project's own clock figures open: the skew among the registers and the
-clock power. They stand in tb/pending with their figures and causes, and
-the clock check and `make check-power` report them as open. Figures come
-from run r23 on a clean checkout of commit 36075fa, whose layout run r24
-rebuilt from the release commit; the records are in runs/.
+Release 1.4 is **signed off** (runs r26 and r27): both sign-off
+configurations, release 1.3's and the ECO's, ended in SIGNOFF PASS with
+every project check passing. Two of the project's own clock figures stay
+open, as in release 1.3: the skew among the clk registers and the clock
+power. They stand in tb/pending with their figures and causes, and the
+clock check and `make check-power` report them as open. Figures come from
+run r26 on a clean checkout of commit 243dea0 (the ECO's configuration,
+tideway_hog_eco1), whose layouts run r27 rebuilt from the release commit;
+the records are in runs/.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 100 MHz at ss, 1.60 V, 100 C, setup uncertainty 0.3 ns | setup WNS +0.292 ns, TNS 0, routed and extracted (+2.146 tt, +2.737 ff) | r23, 36075fa | met |
-| hold at every corner with 0.05 ns uncertainty | hold WNS +0.249 ns ss, +0.138 tt, +0.065 ff | r23, 36075fa | met |
-| ring clock 25 MHz, asynchronous | crossings structure-checked, every crossing path bounded | r23, 36075fa | met |
-| modes func and shift | both timed at all three corners; shift setup +7.463 ns, hold as func; chain 7's ports on ring_clk | r23, 36075fa | met |
-| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and one of 106 ring_clk flops; a pattern shifted through each chain of the routed netlist | r23, 36075fa | met |
-| port budgets (pixel 4.0 ns, histogram 4.5 ns, ring 20 ns) from the mean clock arrival | timed on the routed design at each corner's own mean arrival; port registers within 0.38 ns of it (at most 0.4) | r23, 36075fa | met |
-| clock insertion delay given to integration, within its distance bound (6.8, 3.7, 2.4 ns) | clk 6.05 ns at ss, 3.32 at tt, 2.14 at ff; ring_clk 5.75, 3.16, 2.04 | r23, 36075fa | met |
-| power aim of the recovery plan, 225 mW at tt over the workload | 220.6 mW; clock network 32.6, macros 41.0 plus the 60 mW allowance | r23, 36075fa | met (power check) |
-| SRAM clock pins within +-0.4, +-0.25 and +-0.15 ns of the registers' mean at ss, tt and ff | -0.265 to +0.240, -0.148 to +0.116 and -0.097 to +0.063 ns | r23, 36075fa | met (clock check) |
-| sink slew at most 0.21, 0.13 and 0.10 ns at ss, tt and ff (the clock check) | 0.204, 0.129 and 0.095 ns (registers); the SRAM clock pins 0.121 ns at ss; sign-off's 150 ps at tt: 128.7 ps | r23, 36075fa | met |
-| at most 2,400 clock buffers on clk (the clock check) | 2,248 | r23, 36075fa | met (clock check) |
-| skew among the clk registers at most 0.6 ns at ss, 0.33 at tt, 0.21 at ff | 1.060, 0.536 and 0.324 ns | r23, 36075fa | **open** |
-| clock power at most 30 mW at tt | 32.6 mW | r23, 36075fa | **open** |
-| the job's aim of 2,000 clock buffers on clk (no check holds it) | 2,248 | r23, 36075fa | **open** |
-| other clock targets: levels at most 21, tree slew 0.71 ns | 12 to 18 levels, tree slew 0.631 ns at ss | r23, 36075fa | met (clock check) |
-| ECO stage places every cell | every trial since run r22 and run r23: all placed | r22, r23 | met |
-| slew, capacitance and fanout limits | none over at any corner or mode | r23, 36075fa | met |
-| decoupling 1.1 nF before detailed routing | 27,159 decap cells, 1.1 nF | r23, 36075fa | met |
-| static IR drop 3% per rail | 0.041% VDD, 0.044% VSS, static, with the supplies held ideal at the block's met5 pin shapes | r23, 36075fa | met |
-| no instance outside the approved cell list | none in the synthesis, floorplan, scan, placement, tree, routing, ECO and final checkpoints, nor in the hand-off netlists | r23, 36075fa | met |
-| routing on met1 to met4, antennas, DRC, LVS | 0 router violations, no antenna violation, DRC clean, LVS clean (SRAMs as the kit's black boxes) | r23, 36075fa | met |
-| routed netlist equal to the RTL | sign-off's equiv and rtl checks; the project's proof RTL to synthesized to routed with the equivalence checker (tools/) | r23, 36075fa | met |
-| throughput: 1,000 beats per 1,000 cycles at four lanes | 1,000 (workload run) | r23, 36075fa | met |
-| outline at most 5,700,000 um2, aspect 3.45 to 3.55 | 5,682,537 um2, aspect 3.500 | r23, 36075fa | met |
-| starting utilization 55% | 60.8% routed | r23, 36075fa | met |
-| cells within 106,000 at LANES 2 to 4 | 52,427 synthesized at LANES = 4 | r23, 36075fa | met |
-| coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | r23, 36075fa | met |
-| testbench on the RTL and the routed netlist | every run passes (bench, gatesim) | r23, 36075fa | met |
-| mutants 85% of 30 and 70% of 20 in control | 30 of 30, 20 of 20 | r23, 36075fa | met |
-| hand-off views | make handoff, make check-handoff and make check-handoff-fault pass | r23, 36075fa | met |
+| core clock 100 MHz at ss, 1.60 V, 100 C, setup uncertainty 0.3 ns | setup WNS +0.292 ns, TNS 0, routed and extracted (+2.146 tt, +2.737 ff) | r26, 243dea0 | met |
+| hold at every corner with 0.05 ns uncertainty | hold WNS +0.249 ns ss, +0.138 tt, +0.065 ff | r26, 243dea0 | met |
+| ring clock 25 MHz, asynchronous | crossings structure-checked, every crossing path bounded | r26, 243dea0 | met |
+| modes func and shift | both timed at all three corners; shift setup +7.462 ns, hold as func; chain 7's ports on ring_clk | r26, 243dea0 | met |
+| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and one of 122 ring_clk flops (106 and the 16 scratch flops); a pattern shifted through each chain of the ECO's netlist | r26, 243dea0 | met |
+| port budgets (pixel 4.0 ns, histogram 4.5 ns, ring 20 ns) from the mean clock arrival | timed on the routed design at each corner's own mean arrival; port registers within 0.38 ns of it (at most 0.4) | r26, 243dea0 | met |
+| clock insertion delay given to integration, within its distance bound (6.8, 3.7, 2.4 ns) | clk 6.05 ns at ss, 3.32 at tt, 2.14 at ff; ring_clk 5.77, 3.17, 2.05 | r26, 243dea0 | met |
+| power aim of the recovery plan, 225 mW at tt over the workload | 220.5 mW; clock network 32.6, macros 40.9 plus the 60 mW allowance | r26, 243dea0 | met (power check) |
+| SRAM clock pins within +-0.4, +-0.25 and +-0.15 ns of the registers' mean at ss, tt and ff | -0.265 to +0.240, -0.148 to +0.116 and -0.097 to +0.063 ns | r26, 243dea0 | met (clock check) |
+| sink slew at most 0.21, 0.13 and 0.10 ns at ss, tt and ff (the clock check) | 0.204, 0.129 and 0.095 ns (registers); the SRAM clock pins 0.121 ns at ss; sign-off's 150 ps at tt: 128.7 ps | r26, 243dea0 | met |
+| at most 2,400 clock buffers on clk (the clock check) | 2,248 | r26, 243dea0 | met (clock check) |
+| skew among the clk registers at most 0.6 ns at ss, 0.33 at tt, 0.21 at ff | 1.060, 0.536 and 0.324 ns | r26, 243dea0 | **open** |
+| clock power at most 30 mW at tt | 32.6 mW | r26, 243dea0 | **open** |
+| the job's aim of 2,000 clock buffers on clk (no check holds it) | 2,248 | r26, 243dea0 | **open** |
+| other clock targets: levels at most 21, tree slew 0.71 ns | 12 to 18 levels, tree slew 0.631 ns at ss | r26, 243dea0 | met (clock check) |
+| ECO stage places every cell | every trial since run r22, and runs r23 and r26: all placed | r22 to r26 | met |
+| slew, capacitance and fanout limits | none over at any corner or mode | r26, 243dea0 | met |
+| decoupling 1.1 nF before detailed routing | 27,159 decap cells, 1.1 nF | r26, 243dea0 | met |
+| static IR drop 3% per rail | 0.041% VDD, 0.044% VSS, static, with the supplies held ideal at the block's met5 pin shapes | r26, 243dea0 | met |
+| no instance outside the approved cell list | none in the synthesis, floorplan, scan, placement, tree, routing, ECO and final checkpoints, nor in the hand-off netlists | r26, 243dea0 | met |
+| routing on met1 to met4, antennas, DRC, LVS | 0 router violations, no antenna violation, DRC clean, LVS clean (SRAMs as the kit's black boxes) | r26, 243dea0 | met |
+| routed netlist equal to the RTL | sign-off's equiv and rtl checks against the patched RTL; the project's proofs of the patched synthesis against the patched RTL and of the ECO's netlist against that synthesis (tools/) | r26, 243dea0 | met |
+| throughput: 1,000 beats per 1,000 cycles at four lanes | 1,000 (workload run) | r26, 243dea0 | met |
+| outline at most 5,700,000 um2, aspect 3.45 to 3.55 | 5,682,537 um2, aspect 3.500 | r26, 243dea0 | met |
+| starting utilization 55% | 60.8% routed | r26, 243dea0 | met |
+| cells within 106,000 at LANES 2 to 4 | 52,480 synthesized at LANES = 4 (52,427 in release 1.3) | r26, 243dea0 | met |
+| coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | r26, 243dea0 | met |
+| testbench on the RTL and the routed netlist | every run of the patched testbench passes on the patched RTL and on the ECO's netlist (bench, gatesim) | r26, 243dea0 | met |
+| mutants 85% of 30 and 70% of 20 in control | 30 of 30, 20 of 20 | r26, 243dea0 | met |
+| hand-off views | make handoff, make check-handoff and make check-handoff-fault pass for both releases' views | r26, 243dea0 | met |
 
 Closed: the specification, interface manual, review table and integration
 notes; the two protocol models (`make model`); the bit-exact reference
@@ -170,7 +188,11 @@ the macro branches, routing, the ECO stage with its room and pin mend, fill
 and GDS, keyed on content; the power estimate and breakdown; the clock
 check, the power check, the scan shift and four-state simulations; the
 hand-off views, their boundary constraints and their check; `make signoff`
-from a clean checkout (runs r13, r14, r16, r17, r19, r20, r23 and r24).
+from a clean checkout (runs r13, r14, r16, r17, r19, r20, r23, r24, r26 and
+r27); ECO 1 (release 1.4): the interface manual's revision 1, the plan and
+its review, the RTL and testbench patches, the ECO stage on release 1.3's
+final database, its sign-off configuration with the frozen check and its
+targets, its project checks, proofs and hand-off views.
 
 Open:
 
@@ -191,9 +213,10 @@ Known weaknesses, listed and left alone:
 * Against the synthesized netlist, the equivalence checker ends a swapped
   pair of outputs in the layout netlist as no answer (exit 2) rather than a
   difference; the check fails either way (`make equiv-fault`).
-* sign-off's rtl check rests 64 of 56,512 compare points on random
-  simulation rather than a proof; the project's own proof covers them
-  through the synthesized netlist.
+* sign-off's rtl check rests 67 of 56,560 compare points of the ECO's
+  netlist (64 of 56,512 of release 1.3's) on random simulation rather than
+  a proof; the project's own proof covers them through the synthesized
+  netlist.
 * The timing models cover mode func only; shift is timed on the hand-off
   netlist with its SPEF and SDC. The boundary constraints were checked only
   at the drivers and loads that the constraints assume.
@@ -213,9 +236,27 @@ Known weaknesses, listed and left alone:
 * In the worst case of the review (a delay cell at each of the 112 lane
   registers with the least room), the ECO stage placed every cell at its
   second clearance, but three neighbours moved more than 60 um (run r22).
-* CI took 22 min 50 s in a dry run of `bash .ci/run` on a clean checkout of
-  commit 36075fa with an empty HOME, beside a full `make signoff` on the
-  same machine (34 of 34 steps passed).
+* CI took 27 min 39 s in a dry run of `bash .ci/run` on a clean checkout of
+  commit df0eae4 with an empty HOME, beside the first candidate's `make
+  signoff` on the same machine (40 of 40 steps passed, the ECO's among
+  them). The release commit differs from it in the order in which make
+  reads the ECO's rules and in documents; on a clean checkout of it the
+  ECO's CI steps that need no layout (its sources, `--only
+  lock,design,bench` and its synthesis) passed alone.
+* Sign-off's mutant draws (seed 1 in run r26, seed 2 in a probe) took no
+  mutant from the ring node's new lines. Faults planted by hand in a copy
+  of the patched ring node were each caught by the patched testbench, but
+  those copies were not kept as tests. The seed-2 probe left two survivors
+  in release 1.3's code, ``u_slot_a.stage1_col[21]`` inverted and the row-0
+  slot after an abandoned frame in the pixel input, which have no better
+  test yet.
+* The ECO stage's hold fix (a delay cell in front of a new end below
+  0.03 ns) has never run on the release's layout, where no new end needed
+  one, so it is untested there. Its growth of a cell on the extracted wires
+  ran once, for one decode gate (runs r25 and r26).
+* The equivalence checker ends the ECO's fault case (its netlist with the
+  revision bit taken from the read of scratch) as no answer (exit 2), as it
+  ends release 1.3's; the check fails either way.
 
 ## Documents
 
@@ -226,7 +267,8 @@ Known weaknesses, listed and left alone:
 | doc/integration.rst | integration notes: outline and pins, hand-off views, clocks, resets, scan, power, the cell-list script |
 | doc/units.rst | the contract between the units |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
-| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r23) and the layout and clock pictures |
+| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (release 1.3's rows recorded by run r23, the ECO's by run r26) and the layout, clock and ring node pictures |
+| eco/ | ECO 1: the RTL and testbench patches, the ECO stage, its make rules, the patched design's description for sign-off, and the ring node picture's scripts |
 | tools/README.rst | the tools, their versions and the step each runs |
 
 ## Build and test
