@@ -280,7 +280,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, about 23 minutes on a clean checkout): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
+| `make ci` | the test command (CI runs it through `.ci/run`, about 28 minutes on a clean checkout beside a `make signoff`): the function checks, coverage and mutants, the ECO's patched sources with sign-off's lock, design and bench checks on them and its synthesis, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist, the clock check, ECO 1's stage on the final database through detailed routing with its proofs against the patched RTL, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
 | `make signoff` | rebuilds the design to GDS and the ECO on top of it, runs the project's own checks on both (cell list, floorplan, clock check, scan shift, four-state simulation, equivalence), `signoff run` with every check, both modes and all three corners on signoff/tideway_hog.toml and signoff/tideway_hog_eco1.toml side by side, then the power checks and the power breakdown against those runs, and `make handoff`, `make check-handoff` and `make check-handoff-fault` for both; `SIGNOFF_ARGS=--record` renews both configurations' rows of runs/signoff.csv |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run, which includes a chip-level timing of each model with its boundary constraints against the block's own timing of every port |
 | `make power`, `make power POWER_STAGE=final` | the flow's power estimate of the global-route or final database, with the workload's activity simulated on that netlist |
