@@ -253,3 +253,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - base DEF identical to r23's; ECO 61 cells, 162 nets rerouted, 60.80%
+   * - r27 release 1.4: SIGNOFF PASS for both configurations, records compared
+     - b2d4d26
+     - sign-off, PASS (release 1.3's and the ECO's), figures compared
+     - +0.292
+     - 0
+     - +0.065
+     - none
+     - 0 (router, KLayout deck)
+     - both final DEFs identical to r26's; records 17 of 17 and 17 of 17

@@ -58,16 +58,21 @@ flops, the 16 response registers and one scan link excepted by name. Its
 targets (specification, section Ring node revision 1) stand as goals on the
 frozen check's figures. The plan was reviewed before the stage was built
 (E1 to E7 in doc/design_review.rst). The stage's trials are in
-runs/r25_eco_trials.rst, and runs/ring_node.png shows the ring node's
-neighbourhood with the ECO's cells in red.
+runs/r25_eco_trials.rst, the sign-off runs in r26_release_candidate.rst and
+r27_release.rst, and runs/ring_node.png shows the ring node's neighbourhood
+with the ECO's cells in red.
 
 Sign-off: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of the
 candidate, commit 243dea0 (run r26, 96 minutes), ended with **SIGNOFF PASS**
 for both configurations: tideway_hog (release 1.3's, 29 checks passed) and
 tideway_hog_eco1 (the ECO's, 30 passed, the frozen check among them), with
 every project check of both, `make handoff`, `make check-handoff` and `make
-check-handoff-fault` passing. R27_SUMMARY The ECO's targets, from run r26's
-sign-off:
+check-handoff-fault` passing. `make signoff` on a clean checkout of the
+release commit b2d4d26 (run r27, 89 minutes) rebuilt both layouts with final
+DEFs byte for byte run r26's and ended with **SIGNOFF PASS** for both
+configurations (30 and 31 checks passed) with runs/signoff.csv compared
+(17 of 17 figures for each), every project check and the hand-off checks
+passing. The ECO's targets, from run r26's sign-off:
 
 | ECO target (specification) | Measured | State |
 |---|---|---|
