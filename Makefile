@@ -39,4 +39,3 @@ signoff:
 -include scripts/clocks.mk
 -include flow/handoff.mk
 -include flow/power.mk
--include eco/eco1.mk

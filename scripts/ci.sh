@@ -49,8 +49,7 @@ signoff_step() {
 }
 
 # Thread counts: the flow's stages take 8 threads, synthesis 4, and the jobs beside them
-# share the other cores of a 15-core machine. The ECO stage's 8 threads run beside the
-# sign-off lanes for about five minutes, mostly in detailed routing.
+# share the other cores of a 15-core machine.
 
 # tools and the restricted views, which every later step reads
 step tools "" make tools-check
@@ -66,16 +65,8 @@ function_checks() {
   step held_row_fault "" make bench-held-row-fault
   step coverage "" signoff_step build/signoff/ci_coverage --only coverage -j 3
 }
-# ECO 1: the patched sources, their bench and synthesis
-eco1_function_checks() {
-  step eco1_sources views make eco1-sources
-  step eco1_function eco1_sources signoff run signoff/tideway_hog_eco1.toml --out build/signoff/ci_eco1_function \
-    --only lock,design,bench -j 2
-  step eco1_synth eco1_sources make eco1-synth
-}
 lane mutants mutants
 lane function function_checks
-lane eco1_function eco1_function_checks
 
 # own checks, each shown to fail on a bad input
 step cell_list_fault views make check-cells-fault
@@ -126,11 +117,6 @@ proofs_and_clocks() {
   step equiv_fault finish make equiv-fault
   step clocks finish make check-clocks
   step clocks_fault finish make check-clocks-fault
-
-  # ECO 1 on the final database, through detailed routing, and its proof against the patched RTL
-  step eco1 "finish eco1_synth" make eco1
-  step eco1_equiv "eco1 equiv" make eco1-equiv
-  step eco1_equiv_fault eco1_equiv make eco1-equiv-fault
 }
 lane layout layout_signoff
 lane timing timing_signoff

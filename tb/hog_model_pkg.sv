@@ -246,6 +246,7 @@ package hog_model_pkg;
     bit          enable;
     logic [15:0] geometry;
     bit          geometry_error;
+    logic [15:0] scratch;
 
     function new();
       reset();
@@ -255,6 +256,7 @@ package hog_model_pkg;
       enable = 1'b0;
       geometry = {8'd135, 8'd240};
       geometry_error = 1'b0;
+      scratch = 16'h0000;
     endfunction
 
     static function bit geometry_valid(logic [15:0] value);
@@ -268,10 +270,11 @@ package hog_model_pkg;
 
     function logic [15:0] read(int address);
       case (address)
-        0: return 16'h4804;
+        0: return {8'h48, 4'd1, 4'd4};
         1: return {15'd0, enable};
         2: return geometry;
         3: return {14'd0, geometry_error, 1'b0};
+        5: return scratch;
         default: return 16'h0000;
       endcase
     endfunction
@@ -289,6 +292,7 @@ package hog_model_pkg;
           if (data[1])
             geometry_error = 1'b0;
         end
+        5: scratch = data;
         default: ;
       endcase
     endfunction
