@@ -18,7 +18,7 @@ EQUIV_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(BUILD)/v
   $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 EQUIV_PHYSICAL_CELLS := sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__diode_*
 
-.PHONY: equiv-synth equiv equiv-fault
+.PHONY: equiv-synth equiv equiv-fault equiv-fault-register equiv-synth-fault-register
 
 # references
 
@@ -83,3 +83,44 @@ equiv-fault: $(EQUIV_DIR)/layout/in/synth.v $(EQUIV_DIR)/layout/in/net.v tools/e
 	$(call equiv_inputs,$(EQUIV_DIR)/fault,tools/equiv_layout.yaml)
 	( $(call equiv_run,$(EQUIV_DIR)/fault) ); status=$$?; \
 	if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "the check of swapped outputs ended with exit $$status, not 1 or 2"; exit 1; fi
+
+# An inverter at the D pin of one register that keeps its RTL name must end as a difference (exit 1) that
+# the report traces to that register. A pass or no answer fails here. Against the synthesized netlist such
+# a fault also ends as no answer: once a point differs, the checker pairs registers by name or behaviour and
+# finds no partner for the readout's cloned clock gates. The layout netlist is therefore compared with its
+# own faulted copy under the layout job.
+EQUIV_FAULT_REGISTER_CASE := tests/cases/inverted_register_d.txt
+equiv_fault_register = $(strip $(file < $(EQUIV_FAULT_REGISTER_CASE)))
+
+# report check
+# The candidate's point at the register's data pin must be among the differences or the failing points.
+equiv_names_register = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+  entries = report["comparison"]["differences"] + (report.get("diagnosis") or {}).get("failing", []); \
+  named = sorted({entry["candidate"] for entry in entries if entry["candidate"].split(":")[0].split("$$")[0] == sys.argv[2]}); \
+  print(*named, sep="\n") if named else sys.exit(f"the report traces no difference to register {sys.argv[2]}")' \
+  $(1)/report.json '$(equiv_fault_register)'
+
+equiv_expect_difference = ( $(call equiv_run,$(1)) ); status=$$?; \
+  if [ $$status -ne 1 ]; then echo "the check of the inverted register ended with exit $$status, not 1"; exit 1; fi
+
+equiv-fault-register: $(EQUIV_DIR)/layout/in/net.v tools/equiv_layout.yaml scripts/invert_register_d.py $(EQUIV_FAULT_REGISTER_CASE)
+	rm -rf $(EQUIV_DIR)/fault_register
+	mkdir -p $(EQUIV_DIR)/fault_register/in
+	cp $(EQUIV_DIR)/layout/in/net.v $(EQUIV_DIR)/fault_register/in/synth.v
+	python3 scripts/invert_register_d.py --top $(EQUIV_TOP) --register '$(equiv_fault_register)' \
+	  $(EQUIV_DIR)/layout/in/net.v $(EQUIV_DIR)/fault_register/in/net.v
+	$(call equiv_inputs,$(EQUIV_DIR)/fault_register,tools/equiv_layout.yaml)
+	$(call equiv_expect_difference,$(EQUIV_DIR)/fault_register)
+	$(call equiv_names_register,$(EQUIV_DIR)/fault_register)
+
+# The same fault in the synthesized netlist, checked against the RTL as equiv-synth checks it.
+equiv-synth-fault-register: $(EQUIV_DIR)/synth/in/ref.v $(EQUIV_DIR)/synth/in/net.v tools/equiv_synth.yaml \
+  scripts/invert_register_d.py $(EQUIV_FAULT_REGISTER_CASE)
+	rm -rf $(EQUIV_DIR)/synth_fault_register
+	mkdir -p $(EQUIV_DIR)/synth_fault_register/in
+	cp $(EQUIV_DIR)/synth/in/ref.v $(EQUIV_DIR)/synth/in/ref.v.boxes $(EQUIV_DIR)/synth_fault_register/in/
+	python3 scripts/invert_register_d.py --top $(EQUIV_TOP) --register '$(equiv_fault_register)' \
+	  $(EQUIV_DIR)/synth/in/net.v $(EQUIV_DIR)/synth_fault_register/in/net.v
+	$(call equiv_inputs,$(EQUIV_DIR)/synth_fault_register,tools/equiv_synth.yaml)
+	$(call equiv_expect_difference,$(EQUIV_DIR)/synth_fault_register)
+	$(call equiv_names_register,$(EQUIV_DIR)/synth_fault_register)
