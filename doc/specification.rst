@@ -595,6 +595,18 @@ from its sum register around the macro's side to the write register beside
 the macros' pin positions by the floorplan script and recorded in the run
 records.
 
+Pins
+~~~~
+
+The pins are the agreement with chip integration. The outline, the rows and
+every pin's layer, shape and place are held in the pin contract
+(``constraints/pins.def``), which ``scripts/pin_contract.py`` generated from
+release 1.4's final layout, whose pins release 1.3 placed. The floorplan
+stage takes the die and the pins from it and fixes the pins, so the placer
+sees the final pins from the start. The pins change only in a new revision
+of the agreement, made by generating the contract again.
+
+
 Power
 -----
 
@@ -1297,6 +1309,155 @@ setup, hold             no negative slack; the    only ``ring_clk`` paths change
                         within 0.010 ns of        but where the router moves a neighbour
                         release 1.3's
 ======================= ========================= ===========================================
+
+Spare cells
+-----------
+
+Release 1.5 places islands of spare cells in every standard-cell region, so
+that a later fix can be made in metal alone. A spare is an approved cell
+whose inputs are tied low by its island's own tie cell and whose outputs
+stay open. A metal-only fix cuts the tie of the inputs that it needs, and
+joins them and the output to the design's nets on met1 to met4. The base
+layers do not change.
+
+Mix
+~~~
+
+The fixes that a metal-only change usually needs are an inverted or gated
+control, a missed term in a decode, a register added to a path, and a reset
+or enable that acts in the wrong cycle or under the wrong condition. The mix
+covers each with cells that the design already uses widely (inverters 9,015,
+two-input NANDs 6,091, buffers 5,653, AND-OR gates and scan flops 18,362 in
+release 1.4's layout), and keeps every cell strong enough to drive the
+distance to the farthest logic.
+
+======= ============== ====== ================================================
+Type    Cell           Count  Typical use
+======= ============== ====== ================================================
+inv     ``inv_2``      2      inverted control, polarity of a decode term
+buf     ``buf_2``      1      repeater on a longer fix wire
+nand2   ``nand2_2``    2      gated control, a term with one input inverted
+and2    ``and2_2``     1      gated enable
+or2     ``or2_2``      1      missed term in a decode
+and3    ``and3_2``     1      missed term with two conditions
+a21o    ``a21o_2``     1      enable or set added to a term
+o21a    ``o21a_2``     1      synchronous reset added to a term
+mux2    ``mux2_2``     1      hold or select in front of a register
+flop    ``sdfxtp_2``   2      register added to a path, the design's own flop
+tie     ``conb_1``     1      the island's tie-off
+======= ============== ====== ================================================
+
+An island holds 16 cells of 133.9 um2. Every cell is at drive 2, because at
+drive 1 the mix's forms cannot drive the distance below. Inverting complex
+gates (``nor2``, ``a21oi``, ``o21ai``, ``a22oi``, ``xor2``) are left out for
+the same reason: even at drive 2 they reach the constraints' 0.75 ns slew
+limit at ss within 140 to 180 um. Their functions are made from the mix
+with one more cell.
+
+The table below is the output slew at ss (``make spare-slew``), for a wire
+routed 1.2 times the Manhattan distance at the mean capacitance of met2 and
+met3 in the platform's wire model, with 5 fF of pin load at its end and
+0.3 ns of slew at the inputs.
+
+=============== ======= ======= ======= ======= =======
+Cell            100 um  150 um  200 um  250 um  300 um
+=============== ======= ======= ======= ======= =======
+``inv_2``       0.217   0.287   0.357   0.427   0.499
+``nand2_2``     0.250   0.328   0.406   0.486   0.570
+``o21a_2``      0.238   0.321   0.403   0.486   0.571
+``sdfxtp_2``    0.223   0.302   0.381   0.461   0.541
+``buf_1``       0.497   0.688   0.878   1.069   1.259
+``nand2_1``     0.436   0.595   0.757   0.920   1.082
+``sdfxtp_1``    0.399   0.550   0.701   0.853   1.005
+``nor2_2``      0.492   0.662   0.836   1.011   1.186
+=============== ======= ======= ======= ======= =======
+
+At drive 2 every type of the mix stays within 0.49 ns at 250 um, so the
+specification keeps 250 um as the distance limit, with 0.26 ns of room for a
+longer route. At drive 1 the forms reach 0.75 ns between 166 um
+(``buf_1``) and 264 um (``inv_1``), which would have set a limit of about
+160 um and twice as many islands.
+
+Islands
+~~~~~~~
+
+The islands are placed by query of the floorplan in every standard-cell
+region, each region with a row of them at an even pitch:
+
+==================== ======================================= =========== ======
+Region               Rows of islands                         Pitch (um)  Name
+==================== ======================================= =========== ======
+band, north edge     30 um below the north macros             300         ``slot_a``, ``linebuf`` under the line buffers, ``ring`` from the line buffers' east edge to slot A bank 3
+band, middle         half way up the band                     300         ``lane0`` to ``lane3`` in each lane's region, ``xbar`` elsewhere
+band, south edge     30 um above the south macros             300         ``slot_b``, ``xbar`` over the south gap
+north edge channel   half way up                              300         ``pix_in`` over the line buffers, ``slot_a`` elsewhere
+south edge channel   half way up, beside the gap              300         ``slot_b``
+channels between     one island half way up each channel,     one each    ``slot_a``, ``linebuf`` between the line buffers, ``slot_b``
+macros               and at each end of a row
+south gap            at 17%, 50% and 83% of its height        260         ``readout``
+==================== ======================================= =========== ======
+
+The band is 356 to 375 um high, so its rows lie about 160 um apart, and no
+point of the band is more than 150 um along a row and 80 um across it from
+an island centre (230 um). An edge channel is about 45 um deep (150 plus
+22 um). The south gap's rows lie 130 um apart (130 plus 65 um). The channels
+between macros are 70 to 86 um wide and 400 um high, and their islands
+leave no point farther than about 100 um up and 43 um across. The nearest
+spare of a type lies up to 20 um from its island's centre. With the
+floorplan of release 1.4 the rule gives 104 islands: 45 in the band, 26 in
+the edge channels, 12 in the channels between macros and 21 in the south
+gap.
+
+An island's cells stand in two rows (three in the channels between macros)
+on either side of its centre, with two free sites between cells and beside
+every tap, which keeps the placement padding of each cell clear. In the
+south gap an island takes the two rows of an entry's read mux, or rows
+outside the entries, and never a row of entry registers, so that every
+entry still finds its sites at the same x (section Readout entry rows).
+Each instance is named ``spare_REGION_NN_TYPE_K`` (``spare_readout_04_nand2_1``),
+and the island's tie net ``spare_REGION_NN_lo``. The integration notes list
+every island.
+
+Tie-off and keeping
+~~~~~~~~~~~~~~~~~~~
+
+Every input of every spare, the flops' clock, data, scan data and scan
+enable pins included, is on the low output of the island's tie cell. The
+tie cell's high output and every spare output stay open. The spare flops
+are therefore no clock sink and on no chain, and the chains keep exactly
+the functional flops.
+
+The islands are made at the start of the placement stage, after the
+macros, the lane regions, the pins, the taps and the grid, and before the
+first global placement, and are fixed there. Placement, repair, the clock
+tree, hold repair, fill, decap and the closure ECO stage move no fixed cell.
+The gates, the tie cells and the tie nets are also marked not to be
+touched, so that no repair resizes, buffers or removes them. The spare flops
+are not marked, because the tree builder stops on a flop that may not be
+touched. They carry no clock and lie on no timing path, so no repair
+reaches them. Scan stitching and the project's scan checks leave every
+instance named ``spare_`` out.
+
+Targets
+~~~~~~~
+
+==================================== ============================ ============================================
+Figure                               Target                       Derivation
+==================================== ============================ ============================================
+spare area                           1% to 2% of the standard-    enough islands for the distance below,
+                                     cell area, without fill,     and no more; 104 islands of 133.9 um2 are
+                                     tap and decap cells          1.5% of release 1.4's 0.889 mm2
+cells                                approved, at drive 1 or 2    the cell list, and the slews above
+distance from any logic cell to the  250 um (Manhattan) for       every type of the mix at drive 2 drives
+nearest spare of each type           every type                   250 um within 0.49 ns at ss
+islands in each region               at least one                 a fix in every unit finds its spares close
+==================================== ============================ ============================================
+
+``make spare-report`` measures these on the final layout: the counts, the
+area, the count per region, and the worst and 95th-percentile distance for
+each type, with its checks on the tie-off. ``make spare-report-fault``
+removes one region's islands from a copy of the layout and must see the
+report fail.
 
 Budgets
 -------
