@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, S1 to S5 from a second
-review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows, and E1 to E7 from the review of the ECO for ring node revision 1. Bench runs are named as in the testbench (``+test=NAME``).
+review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows, E1 to E7 from the review of the ECO for ring node revision 1, and P1 to P5 from the review of release 1.5's spare cells and pin contract. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -621,3 +621,90 @@ nine leaves of 11 to 14 sinks).
      - The table shows the revision field and scratch, and says which
        revision has them.
      - the documents
+
+Spare cells and the pin contract
+--------------------------------
+
+P1 to P5 come from a review of release 1.5's plan (specification, sections
+Spare cells and Floorplan, Pins) by a reader who had no part in it. The
+reader worked three metal-only fixes on the first trial placement with 104
+islands and a limit of 250 um (a status bit of the ring node read inverted,
+an extra term in lane 0's votes, a readout entry's clock enable gated by a
+new condition), with the timer at ss on the placement's wire estimates and
+ideal clocks, and recomputed the plan's figures from the placed DEF and the
+Liberty views. Sign-off itself was not run for the review. No fault was
+found in the islands' room against the closure ECO stage's hold cells
+(spares take 0.14% to 0.24% of a lane region, whose free area is 42%), in
+the tied flop clocks against the tree builder and the project's clock check
+(the 208 spare clock pins sit on tie nets, and the timer lists them only as
+unclocked register pins), in the tie nets (31 inputs, 85 to 92 fF against
+the tie cell's 1.92 pF limit, antenna ratio about 5), in the leakage (8.2 uW
+at ss and 6 nW at tt for every island together, nothing switching, so no
+change to the IR drop), or in the equivalence proof (the layout netlist with
+the spares against the synthesized one, equivalent with 208 unpaired
+registers on the layout side). The placed pins and rows matched the
+contract exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The slew derivation judged only the spare's output. A fix also hangs
+       the new wire on the design's driver, and 79% of the logic cells and
+       17,719 of the 18,362 flops are at drive 0 or 1. An extra term in lane
+       0's magnitude bit 10 through an AND spare 173 um away took its
+       ``xnor2_1`` driver to 1.027 ns of slew and the path from +0.711 to
+       -0.601 ns at ss.
+     - high
+     - The limit is derived from both ends: 200 um, which ``sdfxtp_1``
+       (216 um) and ``nand2_1`` (197 um) drive within 0.75 ns. The islands
+       were made denser (138, at 200 um in the band), and the plan states
+       the path cost of a fix and what a fix with a weaker driver does.
+     - ``make spare-report`` on the final layout (worst distance per type
+       against 200 um); the run record of release 1.5
+   * - P2
+     - A lane's vote enable does not exist in the netlist: synthesis
+       removes every ``u_laneN.valid_stage``, which only an assertion of
+       the crossbar reads. Gating one lane means gating its 11-bit
+       magnitude, which takes the AND cells of two islands.
+     - medium
+     - None in the islands. The plan states that gating one lane's votes is
+       not a planned metal-only fix, because the RTL keeps release 1.4's
+       function and a lane enable belongs in the RTL.
+     - the specification, section Spare cells
+   * - P3
+     - Spare flops far from any clock sink: 27 of 104 islands had no
+       register within 200 um, up to 548 um away, where a leaf sized for
+       65 fF would take 60 to 130 fF more and miss the 0.21 ns sink slew.
+     - medium
+     - The spare report gives each spare flop's distance to the nearest
+       register, and the plan directs a fix that adds a register to an
+       island near registers. The flops stay in every island so that the
+       distance rule holds for every type.
+     - ``make spare-report`` (the spare flops' distance figure)
+   * - P4
+     - The pin contract's rows were neither used nor checked: the rows
+       follow from the margin setting, and a margin of 5 um would give rows
+       other than the contract's 2,290 without an error.
+     - low
+     - The floorplan stage stops unless its rows, cut at the macros, are
+       the contract's one for one. ``make check-pins`` compares the
+       contract's abstract with the hand-off abstract.
+     - the floorplan stage on a contract with one row moved (stops with
+       "the floorplan's 2290 rows differ"), ``make check-pins-fault``
+   * - P5
+     - Figures of the plan were wrong: an island of 14 cells, not 16, the
+       regions' island counts, the outline's size, the share of 1.57% of
+       the standard-cell area, the rows' spacing in the band and the gap,
+       the argument for the channels between macros, and the south edge
+       channel under the gap, which held the worst points.
+     - low
+     - The section was rewritten with the figures of the second trial and
+       an island row in the south edge channel under the gap.
+     - ``make spare-report`` on the final layout

@@ -552,7 +552,7 @@ and ``malformed``.
 Floorplan
 ---------
 
-The outline is 4,461 x 1,274 um (aspect 3.50, 5.69 mm2), fixed at RTL
+The outline is 4,459.69 x 1,274.20 um (aspect 3.50, 5.68 mm2), fixed at RTL
 freeze. It follows from the first synthesis at four lanes (52,993 cells of
 0.62 mm2) and the macros (2.48 mm2) at 55% of the core, and the floorplan of
 run r10 measured 55.1%. The plan's first figure, 4,800 x 1,372 um, assumed
@@ -603,8 +603,11 @@ every pin's layer, shape and place are held in the pin contract
 (``constraints/pins.def``), which ``scripts/pin_contract.py`` generated from
 release 1.4's final layout, whose pins release 1.3 placed. The floorplan
 stage takes the die and the pins from it and fixes the pins, so the placer
-sees the final pins from the start. The pins change only in a new revision
-of the agreement, made by generating the contract again.
+sees the final pins from the start, and it stops unless its rows, cut at the
+macros, are the contract's one for one. The pins change only in a new
+revision of the agreement, made by generating the contract again.
+``make check-pins`` compares an abstract of the contract with the hand-off
+abstract (outline, pins, and each pin's direction, layers and shapes).
 
 
 Power
@@ -1343,21 +1346,32 @@ and3    ``and3_2``     1      missed term with two conditions
 a21o    ``a21o_2``     1      enable or set added to a term
 o21a    ``o21a_2``     1      synchronous reset added to a term
 mux2    ``mux2_2``     1      hold or select in front of a register
-flop    ``sdfxtp_2``   2      register added to a path, the design's own flop
+flop    ``sdfxtp_2``   1      register added to a path, the design's own flop
 tie     ``conb_1``     1      the island's tie-off
 ======= ============== ====== ================================================
 
-An island holds 16 cells of 133.9 um2. Every cell is at drive 2, because at
-drive 1 the mix's forms cannot drive the distance below. Inverting complex
-gates (``nor2``, ``a21oi``, ``o21ai``, ``a22oi``, ``xor2``) are left out for
-the same reason: even at drive 2 they reach the constraints' 0.75 ns slew
-limit at ss within 140 to 180 um. Their functions are made from the mix
-with one more cell.
+An island holds 12 spares and its tie cell, 13 cells of 106.4 um2. Every
+spare is at drive 2, because at drive 1 the mix's forms cannot drive the
+distance below. Inverting complex gates (``nor2``, ``a21oi``, ``o21ai``,
+``a22oi``, ``xor2``) are left out for the same reason: even at drive 2 they
+reach the constraints' 0.75 ns slew limit at ss within 140 to 180 um. Their
+functions are made from the mix with one more cell.
 
-The table below is the output slew at ss (``make spare-slew``), for a wire
-routed 1.2 times the Manhattan distance at the mean capacitance of met2 and
-met3 in the platform's wire model, with 5 fF of pin load at its end and
-0.3 ns of slew at the inputs.
+Note that the design's lanes have no vote enable in the netlist. Synthesis
+removes each lane's valid stage, because only an assertion of the crossbar
+reads it, so gating one lane's votes means gating its 11-bit magnitude,
+which takes two islands' AND cells. Such a change is not planned as a
+metal-only fix.
+
+Distance
+~~~~~~~~
+
+A fix adds two wires: one from the design's driver to the spare's input,
+and one from the spare's output to the load, each about as long as the
+distance from the logic to the island. The table below is the output slew at
+ss (``make spare-slew``) for a wire routed 1.2 times that distance at the
+mean capacitance of met2 and met3 in the platform's wire model, with 5 fF
+of pin load at its end and 0.3 ns of slew at the inputs.
 
 =============== ======= ======= ======= ======= =======
 Cell            100 um  150 um  200 um  250 um  300 um
@@ -1366,17 +1380,25 @@ Cell            100 um  150 um  200 um  250 um  300 um
 ``nand2_2``     0.250   0.328   0.406   0.486   0.570
 ``o21a_2``      0.238   0.321   0.403   0.486   0.571
 ``sdfxtp_2``    0.223   0.302   0.381   0.461   0.541
-``buf_1``       0.497   0.688   0.878   1.069   1.259
+``inv_1``       0.344   0.465   0.587   0.713   0.839
 ``nand2_1``     0.436   0.595   0.757   0.920   1.082
 ``sdfxtp_1``    0.399   0.550   0.701   0.853   1.005
+``buf_1``       0.497   0.688   0.878   1.069   1.259
 ``nor2_2``      0.492   0.662   0.836   1.011   1.186
+``nor2_1``      0.779   1.072   1.367   1.661   1.954
 =============== ======= ======= ======= ======= =======
 
-At drive 2 every type of the mix stays within 0.49 ns at 250 um, so the
-specification keeps 250 um as the distance limit, with 0.26 ns of room for a
-longer route. At drive 1 the forms reach 0.75 ns between 166 um
-(``buf_1``) and 264 um (``inv_1``), which would have set a limit of about
-160 um and twice as many islands.
+The spares at drive 2 stay within 0.49 ns at 250 um. The design's own
+drivers are mostly at drive 1, and 17,719 of the 18,362 flops are
+``sdfxtp_1``. These reach 0.75 ns over the new wire at about 216 um
+(``sdfxtp_1``), 197 um (``nand2_1``) and 264 um (``inv_1``). The limit is
+therefore 200 um from any logic cell to the nearest spare of each type,
+which the commonest drivers and every spare can drive. A fix whose driver
+is weaker than ``nand2_1`` (``nor2_1`` reaches the limit at about 100 um)
+takes its signal after that driver's own load, or uses the island's
+``buf_2`` at a nearer island. A fix also adds a spare's delay and two wires
+to its path, about 0.4 to 0.6 ns at ss for 200 um, which the path's slack
+must hold.
 
 Islands
 ~~~~~~~
@@ -1384,29 +1406,33 @@ Islands
 The islands are placed by query of the floorplan in every standard-cell
 region, each region with a row of them at an even pitch:
 
-==================== ======================================= =========== ======
+==================== ======================================= =========== =====================================
 Region               Rows of islands                         Pitch (um)  Name
-==================== ======================================= =========== ======
-band, north edge     30 um below the north macros             300         ``slot_a``, ``linebuf`` under the line buffers, ``ring`` from the line buffers' east edge to slot A bank 3
-band, middle         half way up the band                     300         ``lane0`` to ``lane3`` in each lane's region, ``xbar`` elsewhere
-band, south edge     30 um above the south macros             300         ``slot_b``, ``xbar`` over the south gap
-north edge channel   half way up                              300         ``pix_in`` over the line buffers, ``slot_a`` elsewhere
-south edge channel   half way up, beside the gap              300         ``slot_b``
-channels between     one island half way up each channel,     one each    ``slot_a``, ``linebuf`` between the line buffers, ``slot_b``
-macros               and at each end of a row
-south gap            at 17%, 50% and 83% of its height        260         ``readout``
-==================== ======================================= =========== ======
+==================== ======================================= =========== =====================================
+band, north edge     30 um below the north macros            200         ``linebuf`` under the line buffers,
+                                                                         ``ring`` from the line buffers' east
+                                                                         edge to slot A bank 3, ``slot_a``
+band, middle         half way up the band                    200         ``lane0`` to ``lane3`` in each lane's
+                                                                         region, ``xbar`` elsewhere
+band, south edge     30 um above the south macros            200         ``xbar`` over the south gap,
+                                                                         ``slot_b``
+north edge channel   half way up                             220         ``pix_in`` over the line buffers,
+                                                                         ``slot_a``
+south edge channel   half way up                             220         ``readout`` under the gap, ``slot_b``
+channels between     half way up each channel, and at each   one each    ``linebuf`` between the line buffers,
+macros               end of a row                                        ``slot_a``, ``slot_b``
+south gap            at 35% and 75% of its height            190         ``readout``
+==================== ======================================= =========== =====================================
 
-The band is 356 to 375 um high, so its rows lie about 160 um apart, and no
-point of the band is more than 150 um along a row and 80 um across it from
-an island centre (230 um). An edge channel is about 45 um deep (150 plus
-22 um). The south gap's rows lie 130 um apart (130 plus 65 um). The channels
-between macros are 70 to 86 um wide and 400 um high, and their islands
-leave no point farther than about 100 um up and 43 um across. The nearest
-spare of a type lies up to 20 um from its island's centre. With the
-floorplan of release 1.4 the rule gives 104 islands: 45 in the band, 26 in
-the edge channels, 12 in the channels between macros and 21 in the south
-gap.
+The band is 356 to 375 um high and its rows lie about 150 um apart, so no
+point of the band is more than 100 um along a row and 75 um across it from
+an island centre (175 um). An edge channel is about 45 um deep (110 plus
+22 um). In the south gap the edge row and the gap's two rows lie 160 um
+apart (95 plus 80 um). The channels between macros are 70 to 86 um wide and
+about 400 um high, so their farthest points lie about 100 um up and 43 um
+across from their own island, or close to an edge-channel island. The
+nearest spare of a type lies up to 20 um from its island's centre. With the
+floorplan of release 1.4 the rule gives 138 islands.
 
 An island's cells stand in two rows (three in the channels between macros)
 on either side of its centre, with two free sites between cells and beside
@@ -1418,14 +1444,21 @@ Each instance is named ``spare_REGION_NN_TYPE_K`` (``spare_readout_04_nand2_1``)
 and the island's tie net ``spare_REGION_NN_lo``. The integration notes list
 every island.
 
+A fix that adds a register takes its clock from the leaf of the nearest
+register, whose net grows by about 0.2 fF per um of new wire. The islands
+in the channels between macros and at the ends of the rows lie far from any
+register (up to about 520 um), so a fix there takes the flop of an island
+nearer the registers. The spare report gives each spare flop's distance to
+the nearest register.
+
 Tie-off and keeping
 ~~~~~~~~~~~~~~~~~~~
 
 Every input of every spare, the flops' clock, data, scan data and scan
-enable pins included, is on the low output of the island's tie cell. The
-tie cell's high output and every spare output stay open. The spare flops
-are therefore no clock sink and on no chain, and the chains keep exactly
-the functional flops.
+enable pins included, is on the low output of the island's tie cell, 27
+inputs on each tie net. The tie cell's high output and every spare output
+stay open. The spare flops are therefore no clock sink and on no chain, and
+the chains keep exactly the functional flops.
 
 The islands are made at the start of the placement stage, after the
 macros, the lane regions, the pins, the taps and the grid, and before the
@@ -1444,20 +1477,21 @@ Targets
 ==================================== ============================ ============================================
 Figure                               Target                       Derivation
 ==================================== ============================ ============================================
-spare area                           1% to 2% of the standard-    enough islands for the distance below,
-                                     cell area, without fill,     and no more; 104 islands of 133.9 um2 are
-                                     tap and decap cells          1.5% of release 1.4's 0.889 mm2
+spare area                           1% to 2% of the standard-    enough islands for the distance below, and
+                                     cell area, without fill,     no more; 138 islands of 106.4 um2 are 1.65%
+                                     tap and decap cells          of release 1.4's 0.889 mm2
 cells                                approved, at drive 1 or 2    the cell list, and the slews above
-distance from any logic cell to the  250 um (Manhattan) for       every type of the mix at drive 2 drives
-nearest spare of each type           every type                   250 um within 0.49 ns at ss
+distance from any logic cell to the  200 um (Manhattan) for       the commonest drive-1 drivers and every
+nearest spare of each type           every type                   spare drive 200 um within 0.75 ns at ss
 islands in each region               at least one                 a fix in every unit finds its spares close
 ==================================== ============================ ============================================
 
 ``make spare-report`` measures these on the final layout: the counts, the
-area, the count per region, and the worst and 95th-percentile distance for
-each type, with its checks on the tie-off. ``make spare-report-fault``
-removes one region's islands from a copy of the layout and must see the
-report fail.
+area, the count per region, the worst and 95th-percentile distance for each
+type and the worst by unit, the spare flops' distance to the nearest
+register, and its checks of the tie-off. ``make spare-report-fault`` removes
+one region's islands from a copy of the layout and must see the report
+fail.
 
 Budgets
 -------
