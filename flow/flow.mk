@@ -33,6 +33,7 @@ SIGNAL_LAYERS ?= met1-met4
 CLOCK_LAYERS ?= met3-met4
 PIN_HOR_LAYER ?= met3
 PIN_VER_LAYER ?= met2
+PIN_CONTRACT ?= constraints/pins.def
 
 # scan
 # SCAN_CHAIN_CLOCKS names the clock port of each chain, from scan_in[0] to scan_in[7], and
@@ -44,6 +45,19 @@ SCAN_CHAIN_CLOCKS ?= clk clk clk clk clk clk clk ring_clk
 SCAN_RESETS ?= rst_n=0 ring_rst_n=0
 SCAN_RESET_CYCLES ?= 4
 
+# spare islands
+# (Tideway-HOG specification, section Spare cells) Each entry of the mix is a
+# type, its cell and its count in one island.
+SPARE_MIX ?= inv sky130_fd_sc_hd__inv_2 2 buf sky130_fd_sc_hd__buf_2 1 nand2 sky130_fd_sc_hd__nand2_2 2 \
+  and2 sky130_fd_sc_hd__and2_2 1 or2 sky130_fd_sc_hd__or2_2 1 and3 sky130_fd_sc_hd__and3_2 1 \
+  a21o sky130_fd_sc_hd__a21o_2 1 o21a sky130_fd_sc_hd__o21a_2 1 mux2 sky130_fd_sc_hd__mux2_2 1 \
+  flop sky130_fd_sc_hd__sdfxtp_2 1
+SPARE_TIE ?= sky130_fd_sc_hd__conb_1
+SPARE_BAND_PITCH ?= 200
+SPARE_BAND_INSET ?= 30
+SPARE_EDGE_PITCH ?= 220
+SPARE_GAP_PITCH ?= 190
+
 # placement
 PLACE_DENSITY ?= 0.62
 PLACE_ROUTABILITY ?= 0
@@ -54,9 +68,10 @@ READOUT_ROWS ?= 1
 # settings by stage
 FLOW_SETTINGS := PNR_HOOKS FLOW_NETLIST FLOW_SDC FLOW_TECH_LEF FLOW_RC_TCL FLOW_CELL_LEF FLOW_MACRO_LEFS FLOW_SLOW_LIBS
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN EDGE_CHANNEL MACRO_CHANNEL SOUTH_GAP MACRO_HALO GCELL_PITCH \
-  GCELL_OFFSET LANE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS PIN_HOR_LAYER PIN_VER_LAYER
+  GCELL_OFFSET LANE_DENSITY TAP_CELL TAP_DISTANCE SIGNAL_LAYERS CLOCK_LAYERS PIN_HOR_LAYER PIN_VER_LAYER PIN_CONTRACT
 SCAN_SETTINGS := SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAIN_CLOCKS SCAN_RESETS SCAN_RESET_CYCLES
-PLACE_SETTINGS := PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING READOUT_ROWS
+SPARE_SETTINGS := SPARE_MIX SPARE_TIE SPARE_BAND_PITCH SPARE_BAND_INSET SPARE_EDGE_PITCH SPARE_GAP_PITCH
+PLACE_SETTINGS := $(SPARE_SETTINGS) PLACE_DENSITY PLACE_ROUTABILITY PLACE_PADDING READOUT_ROWS
 
 export FLOW_THREADS $(FLOW_SETTINGS) $(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
 
@@ -70,7 +85,8 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
 
-FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/grid.tcl
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/grid.tcl \
+  $(PIN_CONTRACT)
 
 .PHONY: floorplan scan place check-floorplan check-floorplan-bad
 
@@ -89,7 +105,8 @@ $(SCAN_DIR)/scan.odb: $(FLOORPLAN_DIR)/floorplan.odb \
 	STAGE_DIR=$(SCAN_DIR) INPUT_DB=$< $(PNR) flow/scan.tcl 2>&1 | tee $(SCAN_DIR)/scan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(PLACE_DIR)/place.odb: $(SCAN_DIR)/scan.odb \
-  $$(call stage_key,place,flow/load.tcl flow/place.tcl flow/readout_rows.tcl flow/stitch.tcl flow/pins.tcl $(PNR_HOOKS) $(FLOW_SDC),$(PLACE_KEYED))
+  $$(call stage_key,place,flow/load.tcl flow/place.tcl flow/spares.tcl flow/readout_geometry.tcl flow/readout_rows.tcl flow/stitch.tcl \
+  $(PNR_HOOKS) $(FLOW_SDC),$(PLACE_KEYED))
 	mkdir -p $(PLACE_DIR)
 	STAGE_DIR=$(PLACE_DIR) INPUT_DB=$< $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -282,3 +282,40 @@ handoff-groups: $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/ports_%.txt) $(HANDOFF_
 	  --corner $(firstword $(subst _, ,$(corner)))=$(HANDOFF_CHECK_DIR)/ports_$(corner).txt,$(HANDOFF_CHECK_DIR)/model_ports_$(corner).txt) \
 	  > $(HANDOFF_CHECK_DIR)/groups.rst
 	cat $(HANDOFF_CHECK_DIR)/groups.rst
+
+# pin contract
+# The contract is generated once from a released layout's final DEF and then committed. check-pins
+# compares the hand-off abstract with an abstract of the contract: the outline, every pin, and each pin's
+# direction, layers and shapes.
+PIN_CONTRACT_SOURCE ?=
+PIN_CONTRACT_RELEASE ?=
+PIN_CHECK_DIR := $(BUILD)/check/pins
+
+.PHONY: pin-contract check-pins check-pins-fault
+pin-contract:
+	@test -n "$(PIN_CONTRACT_SOURCE)" -a -n "$(PIN_CONTRACT_RELEASE)" \
+	  || { echo "pin-contract: PIN_CONTRACT_SOURCE names a final DEF, PIN_CONTRACT_RELEASE its release"; exit 1; }
+	python3 scripts/pin_contract.py --def $(PIN_CONTRACT_SOURCE) --release "$(PIN_CONTRACT_RELEASE)" --out $(PIN_CONTRACT)
+
+$(PIN_CHECK_DIR)/%.lef: $(PIN_CHECK_DIR)/%.def $(FLOW_CELL_LEF)
+	printf '%s\n' 'read_lef $(FLOW_TECH_LEF)' 'read_lef $(FLOW_CELL_LEF)' 'read_def $<' 'write_abstract_lef $@' \
+	  > $(PIN_CHECK_DIR)/$*.tcl
+	openroad -exit -no_init $(PIN_CHECK_DIR)/$*.tcl > $(PIN_CHECK_DIR)/$*.log 2>&1 || { tail -5 $(PIN_CHECK_DIR)/$*.log; exit 1; }
+
+$(PIN_CHECK_DIR)/contract.def: $(PIN_CONTRACT)
+	mkdir -p $(@D)
+	cp $< $@
+
+check-pins: $(PIN_CHECK_DIR)/contract.lef $(HANDOFF_DIR)/tideway_hog.lef scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $(PIN_CHECK_DIR)/contract.lef $(HANDOFF_DIR)/tideway_hog.lef
+
+# A contract with one pin moved by a track must fail on its shapes.
+$(PIN_CHECK_DIR)/moved.def: $(PIN_CONTRACT) tests/cases/pin_moved.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/pin_moved.sed $< > $@
+	! cmp -s $< $@
+
+check-pins-fault: $(PIN_CHECK_DIR)/moved.lef $(HANDOFF_DIR)/tideway_hog.lef scripts/compare_abstracts.py
+	! python3 scripts/compare_abstracts.py $(PIN_CHECK_DIR)/moved.lef $(HANDOFF_DIR)/tideway_hog.lef > $(PIN_CHECK_DIR)/moved.txt
+	cat $(PIN_CHECK_DIR)/moved.txt
+	grep -q '^FAIL shapes: 1 pins differ' $(PIN_CHECK_DIR)/moved.txt

@@ -1,51 +1,51 @@
+# The pins come from the pin contract, as fixed shapes on the layers and at
+# the places that chip integration holds. The grid makes the supply pins.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
-set line_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tech [[ord::get_db] getTech]
+set contract [open $::env(PIN_CONTRACT)]
+set text [read $contract]
+close $contract
 
-# edge spans from the macros
-set line_left [[[find_macro u_linebuf/u_lb0/u_macro $line_master] getBBox] xMin]
-set line_right [[[find_macro u_linebuf/u_lb1/u_macro $line_master] getBBox] xMax]
-set gap_left [[[find_macro u_slot_b/u_bank2/u_sram/u_macro $bank_master] getBBox] xMax]
-set gap_right [[[find_macro u_slot_b/u_bank3/u_sram/u_macro $bank_master] getBBox] xMin]
-set band_bottom [[[find_macro u_slot_b/u_bank0/u_sram/u_macro $bank_master] getBBox] yMax]
-set band_top [[[find_macro u_slot_a/u_bank0/u_sram/u_macro $bank_master] getBBox] yMin]
-
-set sides [list \
-  top    {pix_*} $line_left $line_right \
-  bottom {hist_*} $gap_left $gap_right \
-  left   {clk rst_n ring_clk ring_rst_n ring_in_* scan_*} $band_bottom $band_top \
-  right  {ring_out_*} $band_bottom $band_top]
-
-# ports by name
-set placed {}
-foreach {side patterns low high} $sides {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# one entry per pin, from its name to the semicolon that ends it
+set entries {}
+set inside 0
+foreach line [split $text \n] {
+  if {[regexp {^PINS } $line]} {
+    set inside 1
+  } elseif {[regexp {^END PINS} $line]} {
+    set inside 0
+  } elseif {$inside && [regexp {^    - (\S+) \+ NET } $line -> name]} {
+    lappend entries $name $line
+  } elseif {$inside && [llength $entries]} {
+    lset entries end "[lindex $entries end] $line"
   }
-  if {[llength $names] == 0} {
-    error "no port for the $side edge"
+}
+
+set placed 0
+foreach {name body} $entries {
+  if {[string match {*+ SPECIAL*} $body]} {
+    continue
   }
-  set low [expr {$low / double($dbu)}]
-  set high [expr {$high / double($dbu)}]
-  set_io_pin_constraint -pin_names $names -region $side:$low-$high
-  puts [format "pins: %d on the %s edge from %.1f to %.1f um" [llength $names] $side $low $high]
-  lappend placed {*}$names
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin contract: $name is not a port of the design"
+  }
+  if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body -> layer x1 y1 x2 y2]
+    || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $body -> x y]} {
+    error "pin contract: $name has no shape on one layer at an unturned place"
+  }
+  if {[llength [$bterm getBPins]]} {
+    error "pin contract: $name is placed twice"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $pin setPlacementStatus FIRM
+  incr placed
 }
 
 foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
-    error "port [$bterm getName] has no edge"
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "pin contract: port [$bterm getName] has no pin"
   }
 }
-
-place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER)
+puts "pins: $placed from the pin contract $::env(PIN_CONTRACT)"

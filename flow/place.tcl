@@ -17,13 +17,15 @@ run_hook place_timing
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# placement with pins free, then chains and pins by connection
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+# spare islands, fixed before any placement
+source flow/spares.tcl
+
+# first placement, then the chains by location
+global_placement -density $::env(PLACE_DENSITY)
 if {$::env(READOUT_ROWS)} {
   source flow/readout_rows.tcl
 }
 source flow/stitch.tcl
-source flow/pins.tcl
 
 # timing-driven placement
 set options [list -timing_driven -density $::env(PLACE_DENSITY)]

@@ -73,10 +73,10 @@ proc hilbert {order x y} {
   return $index
 }
 
-# scan flops by clock
+# scan flops by clock, the spares aside
 set flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]]} {
+  if {![regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_of $inst]

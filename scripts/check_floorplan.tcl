@@ -267,11 +267,16 @@ verdict pins [expr {$count > 0 && [llength $bad] == 0}] \
   "$count ports on their sides and on [join $pin_layers {, }][expr {[llength $bad] ? ": [join [lrange $bad 0 9] {, }]" : ""}]"
 
 # scan flops
+# Spare flops stay out of the chains with their pins tied, which the spare
+# report checks.
 set scan_enable [$block findNet scan_en]
 set plain {}
 set scan 0
 set loose {}
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[regexp {^sky130_fd_sc_hd__(s?e?df|dl[xr])} $master] && ![regexp {^sky130_fd_sc_hd__sdfxtp_} $master]} {
     lappend plain [$inst getName]
@@ -363,7 +368,7 @@ proc clock_of {inst} {
 }
 
 proc is_scan_flop {inst} {
-  return [regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]]
+  return [expr {[regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 set chain_clocks [expr {[info exists ::env(SCAN_CHAIN_CLOCKS)] ? $::env(SCAN_CHAIN_CLOCKS) : {}}]

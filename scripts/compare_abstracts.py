@@ -4,6 +4,10 @@ import argparse
 import sys
 
 
+def nanometres(words):
+    return tuple(round(float(word) * 1000) for word in words)
+
+
 def read_abstract(path):
     size = None
     pins = {}
@@ -15,7 +19,7 @@ def read_abstract(path):
             if not words:
                 continue
             if words[0] == "SIZE" and pin is None:
-                size = (words[1], words[3])
+                size = nanometres([words[1], words[3]])
             elif words[0] == "PIN":
                 pin = words[1]
                 pins[pin] = {"direction": None, "shapes": []}
@@ -24,7 +28,7 @@ def read_abstract(path):
             elif pin is not None and words[0] == "LAYER":
                 layer = words[1]
             elif pin is not None and words[0] == "RECT":
-                pins[pin]["shapes"].append((layer, tuple(words[1:5])))
+                pins[pin]["shapes"].append((layer, nanometres(words[1:5])))
             elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pins[pin]["shapes"].sort()
                 pin = None
@@ -45,9 +49,10 @@ def main():
 
     # outline
     if base_size == other_size:
-        print(f"PASS outline: {base_size[0]} x {base_size[1]} um in both")
+        print(f"PASS outline: {base_size[0] / 1000} x {base_size[1] / 1000} um in both")
     else:
-        print(f"FAIL outline: {base_size[0]} x {base_size[1]} um against {other_size[0]} x {other_size[1]} um")
+        print(f"FAIL outline: {base_size[0] / 1000} x {base_size[1] / 1000} um against "
+              f"{other_size[0] / 1000} x {other_size[1] / 1000} um")
         failed += 1
 
     # pins
