@@ -39,3 +39,4 @@ signoff:
 -include scripts/clocks.mk
 -include flow/handoff.mk
 -include flow/power.mk
+-include scripts/spares.mk

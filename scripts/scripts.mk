@@ -75,3 +75,18 @@ check-power:
 check-power-fault:
 	! $(POWER_CHECK) --report tests/cases/power_report_bad.json
 	! $(POWER_CHECK) --report tests/cases/power_report_met.json
+
+# slew of the spare cells over the distance to their loads
+# (Tideway-HOG specification, section Spare cells)
+SPARE_SLEW_CELLS ?= $(addprefix sky130_fd_sc_hd__,inv_2 inv_1 buf_2 buf_1 nand2_2 nand2_1 and2_2 and2_1 or2_2 or2_1 \
+  and3_2 and3_1 a21o_2 a21o_1 o21a_2 o21a_1 mux2_2 mux2_1 sdfxtp_2 sdfxtp_1 nor2_2 nor2_1 a21oi_2 o21ai_2 a22oi_2 \
+  xor2_2 xnor2_2)
+SPARE_SLEW_DISTANCES ?= 100 150 200 250 300
+
+.PHONY: spare-slew
+spare-slew: $(VIEWS)/sky130_fd_sc_hd__ss_100C_1v60.lib scripts/spare_slew.tcl
+	mkdir -p $(BUILD)/spares
+	SLEW_LIB=$< SLEW_DIR=$(BUILD)/spares SLEW_CELLS='$(SPARE_SLEW_CELLS)' SLEW_DISTANCES='$(SPARE_SLEW_DISTANCES)' \
+	  sta -no_init -exit scripts/spare_slew.tcl > $(BUILD)/spares/slew.log 2>&1 || { tail -5 $(BUILD)/spares/slew.log; exit 1; }
+	sed -n '/^cell /,$$p' $(BUILD)/spares/slew.log | tee $(BUILD)/spares/slew.txt
+	test $$(grep -c '^sky130' $(BUILD)/spares/slew.txt) -eq $(words $(SPARE_SLEW_CELLS))
