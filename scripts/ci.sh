@@ -111,10 +111,16 @@ simulations() {
   step scan_shift_fault finish make scan-shift-fault
   step xcheck finish make xcheck
   step xcheck_fault finish make xcheck-fault
+  step spare_report finish make spare-report
+  step spare_report_fault spare_report make spare-report-fault
+  step pins finish make check-pins
+  step pins_fault pins make check-pins-fault
 }
 proofs_and_clocks() {
   step equiv finish make equiv
   step equiv_fault finish make equiv-fault
+  step equiv_fault_register equiv make equiv-fault-register
+  step equiv_synth_fault_register equiv make equiv-synth-fault-register
   step clocks finish make check-clocks
   step clocks_fault finish make check-clocks-fault
 }

@@ -15,7 +15,8 @@ fi
 
 # the project's own checks
 # the clock check passes with open figures, which it names
-for target in check-cells check-floorplan check-clocks scan-shift xcheck equiv; do
+for target in check-cells check-floorplan check-clocks scan-shift xcheck equiv equiv-fault equiv-fault-register \
+  equiv-synth-fault-register spare-report spare-report-fault; do
   if make "$target" > "$logs/$target.log" 2>&1; then
     echo "PASS $target$(grep -h -m1 -E '^clock check: .* [1-9][0-9]* open$' "$logs/$target.log" | sed 's/^clock check:/,/')"
   else
@@ -43,7 +44,7 @@ for target in check-power check-power-fault power-breakdown power-breakdown-faul
 done
 
 # the hand-off views, checked against this sign-off run, and their check seen to fail on bad views
-for target in handoff check-handoff check-handoff-fault; do
+for target in handoff check-handoff check-handoff-fault check-pins check-pins-fault; do
   if make "$target" > "$logs/$target.log" 2>&1; then
     echo "PASS $target"
   else
