@@ -52,3 +52,12 @@ spare-report-fault: $$(CELL_LEF) $$(SRAM_LEFS)
 	  done; \
 	  rm -f $(SPARE_FAULT_DEF); \
 	  echo "the spare report failed on the layout without $(SPARE_FAULT_REGION) islands, on its region and on reach, as it should"
+
+# the layout with its islands marked
+SPARE_IMAGE ?= $(SPARE_DIR)/layout_spares.png
+.PHONY: spare-image
+spare-image: $$(CELL_LEF) flow/spare_image.tcl scripts/mark_islands.py
+	mkdir -p $(SPARE_DIR)
+	IMAGE_DEF=$(SPARE_DEF) IMAGE_PNG=$(SPARE_DIR)/die.png IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_TOOL) flow/spare_image.tcl > $(SPARE_DIR)/image.log 2>&1 || { tail -5 $(SPARE_DIR)/image.log; exit 1; }
+	python3 scripts/mark_islands.py --def $(SPARE_DEF) --lef $(CELL_LEF) --picture $(SPARE_DIR)/die.png --out $(SPARE_IMAGE)
