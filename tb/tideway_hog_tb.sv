@@ -1065,6 +1065,7 @@ module tideway_hog_tb;
 
   task automatic run_gaps();
     int frames;
+    int base;
 
     frames = 0;
     start_up(8, 3);
@@ -1079,6 +1080,20 @@ module tideway_hog_tb;
     push_frame(image_random(128, 32), 3);
     wait_drain();
     frames += 2;
+
+    // no gap: at an odd height the row-0 slot alternates, and back to back no frame waits for a slot
+    set_config(1'b1, 8, 3);
+    base = beats_accepted;
+    stall_count = 0;
+    for (int f = 0; f < 4; f++)
+      push_frame(image_random(64, 24));
+    wait_source(20000);
+    if (stall_count > 0)
+      fail($sformatf("%0d stall cycles over four 64 x 24 frames back to back, the first at cycle %0d before beat %0d (frame %0d line %0d word %0d)",
+                     stall_count, stall_cycle[0], stall_beat[0] - base, (stall_beat[0] - base) / 384,
+                     ((stall_beat[0] - base) % 384) / 16, (stall_beat[0] - base) % 16));
+    wait_drain();
+    frames += 4;
     finish_run(frames);
   endtask
 
@@ -1314,6 +1329,7 @@ module tideway_hog_tb;
 
   task automatic run_malformed();
     int base;
+    int start;
 
     start_up(8, 4);
 
@@ -1380,6 +1396,43 @@ module tideway_hog_tb;
     ready_mode = READY_HIGH;
     wait_drain();
     check_status(1'b1, "after a start of frame queued behind line 5");
+    clear_status();
+
+    // abandoned with the FIFO full: the slots are cleared without emission, so the next frame's
+    // lines 0 to 12, which reserve no entry, must be taken while hist_tready stays low
+    set_config(1'b1, 16, 6);
+    ready_mode = READY_LOW;
+    base = frames_started;
+    push_frame(image_random(128, 48), 0, 0, 29 * 32);
+    push_frame(image_scene(128, 48, 5));
+    wait_frame_beats(base + 1, 29 * 32);
+    start = cycle;
+    while (!(frames_started == base + 2 && frame_beats_taken >= 13 * 32) && cycle - start < 3000)
+      @(posedge clk);
+    if (frames_started != base + 2 || frame_beats_taken < 13 * 32)
+      fail($sformatf("with hist_tready low and the FIFO full of the abandoned frame's rows 0 and 1, the next frame took %0d beats in %0d cycles, short of its lines 0 to 12 (%0d beats), which reserve no entry",
+                     frames_started == base + 2 ? frame_beats_taken : 0, cycle - start, 13 * 32));
+    ready_mode = READY_HIGH;
+    wait_drain();
+    check_status(1'b1, "after a start of frame in line 29 with the FIFO full");
+    clear_status();
+
+    // row 0 begun at width 256 is finished to column 31
+    set_config(1'b1, 32, 3);
+    push_frame(image_random(256, 24), 0, 0, 13 * 64 + 20);
+    push_frame(image_random(256, 24));
+    wait_drain();
+    check_status(1'b1, "after a start of frame in line 13 at width 256");
+    clear_status();
+
+    // rows 2 and 3 begun and finished, in both slots
+    set_config(1'b1, 8, 6);
+    push_frame(image_random(64, 48), 0, 0, 29 * 16 + 8);
+    push_frame(image_random(64, 48), 0, 0, 37 * 16 + 8);
+    push_frame(image_random(64, 48), 0, 0, 29 * 16 + 8);
+    push_frame(image_scene(64, 48, 6));
+    wait_drain();
+    check_status(1'b1, "after starts of frame in lines 29 and 37");
     finish_run(FRAMES_FROM_MODEL);
   endtask
 
