@@ -124,7 +124,7 @@ Registers
 ~~~~~~~~~
 
 The ring node has a revision, which reads back in the identity register.
-Release 1.3 has revision 0. Release 1.4 has revision 1, which adds the
+Release 1.3 has revision 0. Releases 1.4 and 1.5 have revision 1, which adds the
 revision field and the scratch register. The Rev column gives the first
 revision that has each field.
 

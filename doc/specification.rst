@@ -1132,14 +1132,17 @@ Ring node revision 1
 
 Revision 1 of the ring node adds the revision field of the identity register
 (bits 7:4 read 1) and a 16-bit scratch register at address 0x05
-(Tideway-HOG interface, section Registers). Release 1.4 makes the change as
-an ECO on release 1.3's final database. rtl/, tb/, the constraints and every
-stage script of the flow stay as release 1.3 has them, so make still
-rebuilds that database. The RTL change is a patch to the ring node and the
-testbench change a patch to tb/, both in eco/, which make applies to copies
-under the build folder. The ECO stage (eco/ring_revision1.tcl) starts from
+(Tideway-HOG interface, section Registers). From release 1.5 the RTL and
+the testbench carry the change, exactly as the ECO's patches made it, and
+the layout is built from them. This section keeps the record of release
+1.4, which made the change as an ECO on release 1.3's final database and is
+built from its own commit. There, rtl/, tb/, the constraints and every stage
+script of the flow stayed as release 1.3 had them, so make still rebuilt
+that database. The RTL change was a patch to the ring node and the
+testbench change a patch to tb/, both in eco/, which make applied to copies
+under the build folder. The ECO stage (eco/ring_revision1.tcl) started from
 the final database, and the synthesis, placement and clock tree of the base
-are not run again. The core is not touched.
+were not run again. The core was not touched.
 
 Cells
 ~~~~~
