@@ -433,6 +433,48 @@ if {[llength $leaves]} {
 set_scene [lindex $slow_scenes 0]
 set macro_gate [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 set mean [mean_clock_arrival clk func_ss]
+
+# port registers on the routed design
+# Routing moved a leaf of the pixel input's registers 0.25 ns later than
+# the tree stage's estimate, and a register on a port path to +0.469 ns
+# from the mean at ss, past the clock check's 0.4 ns (run r29). Every
+# port register is measured first on the extracted wires, because a moved
+# pin spoils the extraction of its nets for the ones after it. A leaf that
+# holds a register later than ECO_PORT_WINDOW is then taken a level up as
+# a whole, its buffer fed from the net above its own input, so that no
+# register gets a new wire. An early register gets a clock buffer in front
+# of it. The port registers are measured before the macro gates are mended
+# and mended after them.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni $::env(PORT_CLOCK_UNBUDGETED)} {
+    lappend inputs $port
+  }
+}
+set port_cells [lsort -unique [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
+set late_leaves {}
+set early {}
+foreach cell $port_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance [get_full_name $cell] in the database"
+  }
+  set clock_input [$inst findITerm CLK]
+  if {$clock_input eq "NULL" || [$clock_input getNet] eq "NULL"} {
+    continue
+  }
+  if {[catch {pin_arrival $clock_input} arrival]} {
+    continue
+  }
+  set offset [expr {$arrival - $mean}]
+  if {$offset > $::env(ECO_PORT_WINDOW)} {
+    dict set late_leaves [$clock_input getNet] [list $inst $offset]
+  } elseif {$offset < -$::env(ECO_PORT_WINDOW)} {
+    lappend early $inst $offset
+  }
+}
+
 set mended {}
 set rerouted_nets {}
 foreach gate [$block getInsts] {
@@ -479,6 +521,52 @@ foreach gate [$block getInsts] {
   }
   set_dont_touch $gate_cell
 }
+
+set port_moves 0
+dict for {leaf latest} $late_leaves {
+  lassign $latest inst offset
+  set driver [$leaf getFirstOutput]
+  set moved 0
+  if {$driver ne "NULL" && [regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set parent [$input getNet]
+    set above [$parent getFirstOutput]
+    if {$above ne "NULL" && [regexp {__clkbuf_\d+$} [[[$above getInst] getMaster] getName]]} {
+      set grandparent [[[$above getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $grandparent
+      lappend rerouted_nets $parent $grandparent
+      incr port_moves
+      set moved 1
+      puts [format "eco: port register %s %+.3f ns from the mean at ss, leaf %s taken a level up" \
+        [$inst getName] $offset [$leaf getName]]
+    }
+  }
+  if {!$moved} {
+    puts [format "eco: port register %s %+.3f ns from the mean at ss, no level above its leaf" [$inst getName] $offset]
+  }
+}
+foreach {inst offset} $early {
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_input [$inst findITerm CLK]
+  set net [$clock_input getNet]
+  set pad [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] \
+    -buffer_cell $::env(MACRO_CLOCK_PAD) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_clock_pad -net_name port_clock_pad]
+  if {[catch {$pad getName} pad_name]} {
+    set pad_name [get_full_name $pad]
+  }
+  set pad [$block findInst $pad_name]
+  [$clock_input getNet] setSigType CLOCK
+  set_dont_touch [get_cells $pad_name]
+  lappend mended $pad
+  lappend rerouted_nets $net [$clock_input getNet]
+  incr port_moves
+  puts [format "eco: port register %s %+.3f ns from the mean at ss, a clock buffer in front of it" [$inst getName] $offset]
+}
+puts "eco: [llength $port_cells] port registers, [dict size $late_leaves] late leaves and [expr {[llength $early] / 2}] early registers, $port_moves mended"
+
 if {[llength $rerouted_nets]} {
   global_route -start_incremental
   if {[llength $mended]} {
