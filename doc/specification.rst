@@ -1100,7 +1100,14 @@ delays (0.55 and 0.35, release 1.0's insertion ratios). The buffer target
 is the designed structure's count with 5% to spare; the job's aims of
 2,000 buffers and 30 mW of clock power at tt stand apart from the check.
 The 0.71 ns inside the tree is the constraints' limit of 0.75 ns less 5%,
-which the ECO stage also judges against. After its reroutes the ECO stage
+which the ECO stage also judges against. Routing can move a leaf by 0.25 ns
+from the tree stage's estimate, which put a leaf of the pixel input's skid
+registers 0.469 ns after the mean at ss in release 1.5's first candidate
+(run r29). The ECO stage therefore measures every register on a port path
+on the extracted wires, takes a leaf that holds one later than 0.35 ns up a
+level as a whole (its buffer fed from the net above its own input, so that
+no register gets a new wire), and puts a clock buffer in front of one
+earlier than -0.35 ns. After its reroutes the ECO stage
 also grows the driver of any clock net whose register or macro clock pins
 see more than 0.20 ns at ss, because a reroute round a changed cell once
 led a leaf net the long way (run r18). The SRAM clock pins' slew lies far

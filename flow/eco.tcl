@@ -434,47 +434,6 @@ set_scene [lindex $slow_scenes 0]
 set macro_gate [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 set mean [mean_clock_arrival clk func_ss]
 
-# port registers on the routed design
-# Routing moved a leaf of the pixel input's registers 0.25 ns later than
-# the tree stage's estimate, and a register on a port path to +0.469 ns
-# from the mean at ss, past the clock check's 0.4 ns (run r29). Every
-# port register is measured first on the extracted wires, because a moved
-# pin spoils the extraction of its nets for the ones after it. A leaf that
-# holds a register later than ECO_PORT_WINDOW is then taken a level up as
-# a whole, its buffer fed from the net above its own input, so that no
-# register gets a new wire. An early register gets a clock buffer in front
-# of it. The port registers are measured before the macro gates are mended
-# and mended after them.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni $::env(PORT_CLOCK_UNBUDGETED)} {
-    lappend inputs $port
-  }
-}
-set port_cells [lsort -unique [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
-set late_leaves {}
-set early {}
-foreach cell $port_cells {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance [get_full_name $cell] in the database"
-  }
-  set clock_input [$inst findITerm CLK]
-  if {$clock_input eq "NULL" || [$clock_input getNet] eq "NULL"} {
-    continue
-  }
-  if {[catch {pin_arrival $clock_input} arrival]} {
-    continue
-  }
-  set offset [expr {$arrival - $mean}]
-  if {$offset > $::env(ECO_PORT_WINDOW)} {
-    dict set late_leaves [$clock_input getNet] [list $inst $offset]
-  } elseif {$offset < -$::env(ECO_PORT_WINDOW)} {
-    lappend early $inst $offset
-  }
-}
-
 set mended {}
 set rerouted_nets {}
 foreach gate [$block getInsts] {
@@ -522,7 +481,75 @@ foreach gate [$block getInsts] {
   set_dont_touch $gate_cell
 }
 
+if {[llength $rerouted_nets]} {
+  global_route -start_incremental
+  if {[llength $mended]} {
+    foreach inst [legalize $mended] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend rerouted_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [lsort -unique $rerouted_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $dir/eco_drc_macro.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+puts "eco: [llength $mended] clock buffers in front of macro gates, [llength [lsort -unique $rerouted_nets]] nets routed again"
+
+# port registers on the routed design
+# Routing moved a leaf of the pixel input's registers 0.25 ns later than
+# the tree stage's estimate, and a register on a port path to +0.469 ns
+# from the mean at ss, past the clock check's 0.4 ns (run r29). Every
+# port register is measured first on the extracted wires, because a moved
+# pin spoils the extraction of its nets for the ones after it. A leaf that
+# holds a register later than ECO_PORT_WINDOW is then taken a level up as
+# a whole, its buffer fed from the net above its own input, so that no
+# register gets a new wire. An early register gets a clock buffer in front
+# of it. They are measured after the macro gates' mend, on a new
+# extraction, because a gate taken a level up loads the nets above the
+# leaves.
+extract_scenes $dir
+set_scene [lindex $slow_scenes 0]
+set mean [mean_clock_arrival clk func_ss]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni $::env(PORT_CLOCK_UNBUDGETED)} {
+    lappend inputs $port
+  }
+}
+set port_cells [lsort -unique [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
+set late_leaves {}
+set early {}
+foreach cell $port_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance [get_full_name $cell] in the database"
+  }
+  set clock_input [$inst findITerm CLK]
+  if {$clock_input eq "NULL" || [$clock_input getNet] eq "NULL"} {
+    continue
+  }
+  if {[catch {pin_arrival $clock_input} arrival]} {
+    continue
+  }
+  set offset [expr {$arrival - $mean}]
+  if {$offset > $::env(ECO_PORT_WINDOW)} {
+    dict set late_leaves [$clock_input getNet] [list $inst $offset]
+  } elseif {$offset < -$::env(ECO_PORT_WINDOW)} {
+    lappend early $inst $offset
+  }
+}
+
 set port_moves 0
+set mended {}
+set rerouted_nets {}
 dict for {leaf latest} $late_leaves {
   lassign $latest inst offset
   set driver [$leaf getFirstOutput]
@@ -584,9 +611,8 @@ if {[llength $rerouted_nets]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $dir/eco_drc_macro.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $dir/eco_drc_port.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
-puts "eco: [llength $mended] clock buffers in front of macro gates, [llength [lsort -unique $rerouted_nets]] nets routed again"
 
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
