@@ -64,14 +64,19 @@ def read_png(path):
 
 
 def write_png(path, image):
+    # six levels a channel, so that the picture fits a palette of 216 colours and stays small
     height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[line].tobytes() for line in range(height))
+    levels = (image.astype(np.int32) * 5 + 127) // 255
+    index = (levels[:, :, 0] * 36 + levels[:, :, 1] * 6 + levels[:, :, 2]).astype(np.uint8)
+    palette = bytes(channel * 51 for red in range(6) for green in range(6) for blue in range(6)
+                    for channel in (red, green, blue))
+    raw = b"".join(b"\x00" + index[line].tobytes() for line in range(height))
 
     def chunk(kind, body):
         return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
 
-    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                           + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0))
+                           + chunk(b"PLTE", palette) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 def main():
