@@ -9,73 +9,65 @@ and brings its supplies out as horizontal straps on met5. It has two clocks
 (``func``) and scan shift (``shift``). Its ports and registers are specified
 in the interface manual (Tideway-HOG interface, section Ports).
 
-The figures below that depend on the layout come from run r23 (commit
-36075fa), the candidate of release 1.3. The release run r24 rebuilt it from
-a clean checkout of the release commit ef06c95 and compared its sign-off
-figures with those that run r23 recorded. The views in the hand-off folder are written
-from that layout, with the constraints of release 1.3, which are those of
-release 1.2.
+The figures below that depend on the layout come from run r30 (commit
+a005d89), the candidate of release 1.5, where a table or paragraph names
+that run. The release run r31 rebuilt the layout from a clean checkout of
+the release commit and compared its sign-off figures with those that run
+r30 recorded. Tables and paragraphs that name run r23 give release 1.3's
+figures, which were not measured again on release 1.5's layout: the
+hand-off check (``make check-handoff``) passed on the new views in run
+r30. The views in the hand-off folder are written from release 1.5's
+layout, with the constraints of release 1.3, which are those of release
+1.2.
 
-Release 1.3 changed the placement of the readout and the clock tree, not
-the ports. The pin table (section Tideway-HOG pin positions) is written
-again from its abstract: 103 histogram pins and ``scan_en`` moved along
-their edges by up to 18.4 um against release 1.2, on the same edges and
-layers, because the pins are placed by connection after the first
-placement.
-
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is release 1.3 with one functional ECO, revision 1 of the ring
-node: identity bits 7:4 read 1, and a 16-bit scratch register at 0x05
-(Tideway-HOG interface, section Registers). Every other register, port and
-cycle of timing is that of release 1.3. The ECO was made on release 1.3's
-final database (Tideway-HOG specification, section Ring node revision 1).
-It added 61 cells beside the ring node and routed 162 nets again, and no
-cell of release 1.3 moved, changed size or left, but for fill cells under
-the new ones. The clock trees keep their cells and places, and the 16 new
-flops hang on existing leaves of ``ring_clk`` (run r26, commit 243dea0,
-the candidate of release 1.4).
-
-``make handoff`` writes release 1.3's views into ``build/handoff/`` and
-release 1.4's into ``build/eco1/handoff/``, with the same files, and
-``make check-handoff`` checks both. What changes for chip integration:
+Release 1.5 is a new implementation of the block, from synthesis to GDS.
+Its function is release 1.4's, cycle for cycle at the ports and registers:
+the RTL is release 1.3's with ring node revision 1 applied exactly as
+release 1.4's ECO patch made it (Tideway-HOG interface, section Registers).
+It adds islands of spare cells for later metal-only fixes, and it takes its
+pins from the pin contract (Tideway-HOG specification, sections Spare cells
+and Floorplan, Pins).
 
 ==================== ========================================================
-View                 Change in release 1.4
+View                 Change in release 1.5
 ==================== ========================================================
-GDS                  61 cells and 78 fill cells in the ring node's
-                     neighbourhood (x 3,015 to 3,251 um, y 717 to 836 um)
-                     replace 141 fill cells, and the wires of the rerouted
-                     nets change there. The rest is release 1.3's
-netlists             the 61 cells and their nets, the D inputs of the
-                     response flops ``ring_out_data[15:0]``, and chain 7,
-                     which now runs through the 16 scratch flops. The
-                     ports are the same
-abstract (LEF)       none. The two abstracts have the same outline, the
-                     same 288 pins and the same 378 pin shapes
-timing models        the same pins and pin capacitances. At ss the setup
-                     and hold tables of ``ring_in_*`` move by up to 1.24 ns,
-                     because the flit bits now also reach the scratch flops,
-                     those of ``ring_clk`` by up to 0.17 ns, those of
-                     ``ring_out_*``, ``scan_in`` and ``scan_out`` by up to
-                     47 ps, and those of ``clk`` and the pixel and histogram
-                     ports by less than 1 ps
-SPEF                 the rerouted nets
-SDC                  the same constraints, with ``ring_clk``'s mean arrival
-                     written in as 5.768 ns at ss (5.749 in release 1.3)
+GDS                  new: every cell is placed and routed again, and 138
+                     spare islands are added
+netlists             new: the same ports, new cell and net names, the spare
+                     cells with their tie nets, and new chain orders
+abstract (LEF)       the same outline, the same 288 pins and the same 378
+                     pin shapes as release 1.4, by ``make check-pins``
+                     (run r30)
+timing models        new, from the new layout, with the same pins
+SPEF                 new
+SDC                  the same constraints, with the new mean clock arrivals
+                     written in
 ==================== ========================================================
 
-The pins are fixed from release 1.3 on. Release 1.3 placed the pins by
-connection after the first placement, which moved 103 histogram pins and
-``scan_en`` against release 1.2, but an ECO keeps them: the ECO's sign-off
-configuration holds ports, pins, pin order and outline unchanged against
-release 1.3's final database (its frozen check), and ``make
-check-handoff`` compares the two abstracts. The pin table at the end of this
-manual serves both releases.
+The pins are the agreement with chip integration. From release 1.5 they are
+held in the pin contract, generated from release 1.4's final layout, and the
+floorplan fixes them before placement, so a new implementation keeps them.
+They change only in a new revision of that agreement. The pin table at the
+end of this manual gives them.
 
-Chain 7 has 122 flops in release 1.4 (section Scan), and ``ring_clk``
-arrives at the registers as the Clocks table gives for release 1.4.
+Spare islands
+~~~~~~~~~~~~~
+
+Each island holds two ``inv_2``, a ``buf_2``, two ``nand2_2``, an
+``and2_2``, an ``or2_2``, an ``and3_2``, an ``a21o_2``, an ``o21a_2``, a
+``mux2_2`` and an ``sdfxtp_2``, whose every input, the flop's clock and scan
+pins too, is held low by the island's own ``conb_1`` on the tie net
+``spare_REGION_NN_lo``. Their outputs are open. A metal-only fix cuts the
+inputs that it uses from the tie net and wires them and the output on met1
+to met4. The spare flop is on no scan chain. A fix that adds a register
+hangs it on the leaf of the nearest register of its clock, and scan can
+stitch it in a later revision. The table below lists the islands of the
+release layout with their places.
+
+.. include:: integration_spares.rst
 
 Outline and orientation
 -----------------------
@@ -176,33 +168,35 @@ block's ports at the port clock's arrival at the block's pin plus these
 figures.
 
 ========================================================== ========== ========== ==========
-Figure (run r23, commit 36075fa)                           ss 100 C   tt 25 C    ff -40 C
+Figure (run r30, commit a005d89)                           ss 100 C   tt 25 C    ff -40 C
 ========================================================== ========== ========== ==========
-``clk`` mean arrival at the registers (ns)                 6.054      3.315      2.141
-``ring_clk`` mean arrival at the registers (ns)            5.749      3.161      2.044
-``ring_clk`` mean arrival in release 1.4 (ns, run r26)     5.768      3.171      2.051
-``clk`` port register farthest from the mean (ns)          0.377      0.206      0.133
-``ring_clk`` port register farthest from the mean (ns)     0.007      0.004      0.003
-``clk`` pin capacitance (pF)                               0.0672     0.0630     0.0589
-``ring_clk`` pin capacitance (pF)                          0.1261     0.1212     0.1110
+``clk`` mean arrival at the registers (ns)                 6.265      3.446      2.213
+``ring_clk`` mean arrival at the registers (ns)            5.802      3.205      2.082
+``clk`` port register farthest from the mean (ns)          0.333      0.182      0.106
+``ring_clk`` port register farthest from the mean (ns)     0.005      0.003      0.002
+``clk`` pin capacitance (pF)                               0.0721     0.0677     0.0634
+``ring_clk`` pin capacitance (pF)                          0.1201     0.1193     0.1089
 ========================================================== ========== ========== ==========
+
+Release 1.4 (run r26) had ``clk`` at 6.054, 3.315 and 2.141 ns and
+``ring_clk`` at 5.768, 3.171 and 2.051 ns. Release 1.5's tree is new, and
+its ``clk`` arrives 0.21 ns later at ss.
 
 The arrivals and the port register figures come from the sign-off command's
 clock check, the pin capacitances from the hand-off timing models. The
 spread of the port registers and the 5% derate on the tree are charged to
 the block's share of each port path, so the chip does not count them.
 
-Inside the block the ``clk`` registers arrive 1.060 ns apart at ss (0.536 ns
-at tt, 0.324 ns at ff), which the block's own timing covers. That spread is
+Inside the block the ``clk`` registers arrive 1.122 ns apart at ss (0.582 ns
+at tt, 0.348 ns at ff), which the block's own timing covers. That spread is
 over the specification's target of 0.6 ns at ss and is open (Tideway-HOG
 specification, section Clock distribution); it does not reach the ports,
-whose registers lie within 0.38 ns of the mean.
+whose registers lie within 0.34 ns of the mean.
 
-The 24 SRAM clock pins arrive within -0.265 to +0.240 ns of the registers'
-mean at ss (-0.148 to +0.116 ns at tt, -0.097 to +0.063 ns at ff), each
-driven by its own clock gate 8 to 19 um away, with 0.110 to 0.121 ns of
-slew at ss and at most 0.069 ns at tt (the project's clock check and
-``make clock-pins`` on run r23's layout). No port path passes through a
+The 24 SRAM clock pins arrive within -0.299 to +0.265 ns of the registers'
+mean at ss (-0.169 to +0.117 ns at tt, -0.107 to +0.058 ns at ff), each
+driven by its own clock gate (the project's clock check on run r30's
+layout). No port path passes through a
 macro, so these figures concern only the block's own timing.
 
 Port budgets
@@ -244,9 +238,9 @@ The far side is thus taken to be a register clocked at the block's mean
 arrival. A chip register placed there has T - B for its clock-to-output and
 wire up to an input pin, or for its wire and setup from an output pin. For
 example the pixel inputs at ss take a maximum input delay of
-6.054 + 10.0 - 4.0 = 12.054 ns. The minimum delays leave no margin beyond the
+6.265 + 10.0 - 4.0 = 12.265 ns. The minimum delays leave no margin beyond the
 mean, so hold at the ports rests on the chip's clock-to-output and wire
-delays. Run r23 met hold at ff by 0.065 ns on its worst path, so a
+delays. Run r30 met hold at ff by 0.030 ns on its worst path, so a
 chip register that launches these inputs must not see its edge earlier than
 the mean arrival by more than its shortest clock-to-output and wire delay.
 
@@ -466,7 +460,7 @@ the clocks. The ``ring_clk`` flops form chain 7 alone, and ``ring_clk`` must
 carry the tester clock in shift for that chain to move.
 
 ================ ============== =============== ================ ==========================
-Chain            Clock          Input           Output           Flops (run r23, 36075fa)
+Chain            Clock          Input           Output           Flops (run r30, a005d89)
 ================ ============== =============== ================ ==========================
 0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,605
 1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,606
@@ -475,12 +469,12 @@ Chain            Clock          Input           Output           Flops (run r23,
 4                ``clk``        ``scan_in[4]``  ``scan_out[4]``  2,606
 5                ``clk``        ``scan_in[5]``  ``scan_out[5]``  2,606
 6                ``clk``        ``scan_in[6]``  ``scan_out[6]``  2,606
-7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  106 (122 in release 1.4)
+7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  122
 ================ ============== =============== ================ ==========================
 
-The lengths are the stitching's report of run r23, and the project's scan
+The lengths are the stitching's report of run r30, and the project's scan
 shift simulation of that run shifts a pattern through every chain of the
-routed netlist. Every chain ends on a flop that the reset sets, so no scan
+routed netlist. The spare flops are on no chain. Every chain ends on a flop that the reset sets, so no scan
 output is unknown after a reset.
 
 In shift the data ports have half the tester cycle on each side, and the
@@ -512,14 +506,15 @@ edge, so a chip strap that feeds one from its end must reach into the
 outline to meet it.
 
 =========================================== ============ ============ ============
-Figure (run r23, commit 36075fa)            ss 100 C     tt 25 C      ff -40 C
+Figure (run r30, commit a005d89)            ss 100 C     tt 25 C      ff -40 C
 =========================================== ============ ============ ============
 supply (V)                                  1.60         1.80         1.95
-power over the workload (mW)                not measured 220.6        not measured
-of which SRAM macros (mW)                   not measured 101.0        not measured
-of which clock network (mW)                 not measured 32.6         not measured
+power over the workload (mW)                not measured 220.3        not measured
+of which SRAM macros (mW)                   not measured 100.9        not measured
+of which clock network (mW)                 not measured 32.0         not measured
 of which leakage (mW)                       not measured 0.13         not measured
-supply current (mA)                         not measured 122.5        not measured
+of which the spare cells' leakage (nW)      not measured 7.3          not measured
+supply current (mA)                         not measured 122.4        not measured
 =========================================== ============ ============ ============
 
 The power was measured by the sign-off command at tt only, on the testbench's
@@ -539,16 +534,16 @@ Rail       Block drop (mV)  Block drop (%)   Worst place (um)                   
 ========== ================ ================ ==================================== ================
 ``VDD``    0.741            0.041            ``u_slot_a.u_bank0.u_sram.u_macro``  53.3 mV (2.959%)
                                              (330.1, 1023.7)
-``VSS``    0.795            0.044            ``u_linebuf.u_lb1.u_macro``          53.2 mV (2.956%)
+``VSS``    0.794            0.044            ``u_linebuf.u_lb1.u_macro``          53.2 mV (2.956%)
                                              (2331.6, 1014.2)
 ========== ================ ================ ==================================== ================
 
-These are run r23's figures, static, at tt and the workload's power. The
+These are run r30's figures, static, at tt and the workload's power. The
 analysis held the met5 straps ideal over their whole length, so the block's
 drop runs from the met5 straps down to the cells and macros, and the drop
 along the straps belongs to the chip's share. That drop has not been
 analysed. As an estimate, a strap is 4,452 um long, or 2,783 squares of the
-kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 122.5 mA spread
+kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 122.4 mA spread
 evenly over the 46 ``VDD`` straps (2.7 mA each), a strap fed at both ends
 drops about 26 mV at its middle, and one fed at a single end about 105 mV.
 Straps fed only at their ends would therefore take more than half of the

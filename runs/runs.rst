@@ -262,3 +262,30 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - both final DEFs identical to r26's; records 17 of 17 and 17 of 17
+   * - r28 spare islands and the pin contract, trials 1 and 2 for release 1.5
+     - e567a4c
+     - final stage; sign-off on trial 2, PASS
+     - +0.219
+     - 0
+     - +0.030
+     - none
+     - 0 (router, KLayout deck)
+     - 138 islands, spares 1.63% of the 0.899 mm2 of standard cells
+   * - r29 release 1.5, first candidate
+     - a6a98d7
+     - sign-off, PASS; the clock check failed on one port register
+     - +0.219
+     - 0
+     - +0.030
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to trial 2's
+   * - r30 release 1.5 candidate: SIGNOFF PASS, figures recorded
+     - a005d89
+     - sign-off, PASS; every project check and the hand-off checks passing
+     - +0.219
+     - 0
+     - +0.030
+     - none
+     - 0 (router, KLayout deck)
+     - 138 islands, spares 1.63%; 61.0% with the spares; pins and outline as the contract
