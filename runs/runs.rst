@@ -289,3 +289,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 138 islands, spares 1.63%; 61.0% with the spares; pins and outline as the contract
+   * - r31 release 1.5: SIGNOFF PASS, records compared
+     - 1c9cbc7
+     - sign-off, PASS, figures compared; CI dry run 40 of 40 in 26 min 33 s
+     - +0.219
+     - 0
+     - +0.030
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r30's; record 17 of 17

@@ -18,8 +18,8 @@ standard-cell rows to the nearest island.
 
 ## Release 1.5
 
-Release 1.5 is the commit that records run r30's figures in
-runs/signoff.csv on top of the candidate a005d89, a full implementation of
+Release 1.5 is commit 1c9cbc7, which records run r30's figures in
+runs/signoff.csv on top of the candidate a005d89: a full implementation of
 the block from synthesis to GDS with release 1.4's function. It does two things that a
 production block needs and release 1.4 lacked:
 
@@ -46,16 +46,19 @@ applied exactly (commit af37c66), and the ECO 1 files left main. The
 testbench then took tests for mutant survivors, only added (commit
 4077ec7). The plan was reviewed before the flow was changed (P1 to P5 in
 doc/design_review.rst). The trials are in runs/r28_spare_trials.rst, the
-first candidate in r29_first_candidate.rst and the candidate in
-r30_release_candidate.rst.
+first candidate in r29_first_candidate.rst, the candidate in
+r30_release_candidate.rst and the release run in r31_release.rst.
 
 Sign-off: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of the
 candidate, commit a005d89 (run r30, 79 minutes), ended with
 **SIGNOFF PASS** (29 checks passed) with every project check,
 `make handoff`, `make check-handoff` and the pin contract's check passing.
-`make signoff` on a clean checkout of the release commit is run r31, and a
-dry run of CI on a clean checkout of it with an empty HOME is made beside
-it.
+`make signoff` on a clean checkout of the release commit 1c9cbc7 (run r31)
+rebuilt the layout with a final DEF byte for byte run r30's and ended with
+**SIGNOFF PASS** (30 checks passed) with runs/signoff.csv compared (17 of
+17 figures), with every project check, `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault` passing (77 minutes). A dry run of CI (`bash .ci/run` with an empty
+HOME) on another clean checkout of the release commit, beside it, passed
+40 of 40 steps in 26 min 33 s.
 
 | Release 1.5 target | Measured (run r30) | State |
 |---|---|---|
@@ -69,7 +72,7 @@ it.
 | clock tree: at most 2,400 buffers; SRAM clock pins and sink slew in the clock check's windows | 2,331 buffers on clk; SRAM clock pins -0.299 to +0.265 ns at ss; sink slew 0.204 ns at ss (clock check) | met |
 | power at tt within 1% of release 1.4's 220.49 mW, spares' leakage reported | 220.31 mW (-0.08%); the spare cells leak 7.3 nW | met |
 | scan: 8 chains, every scan flop of release 1.4, no spare flop | 7 chains of 2,605 or 2,606 clk flops and one of 122 ring_clk flops (18,362, as in release 1.4); no spare flop; shifted through in the scan shift simulation | met |
-| CI at most 30 minutes, dry run on a clean checkout of the release commit | the dry run is made on the release commit (run r31) | in progress |
+| CI at most 30 minutes, dry run on a clean checkout of the release commit | 26 min 33 s, 40 of 40 steps passed, `bash .ci/run` with an empty HOME on a clean checkout of 1c9cbc7, beside run r31's `make signoff` | met |
 
 Sign-off's frozen check cannot take the pin contract as its start, because
 the contract holds no cell: a trial configuration with `[frozen] start =
@@ -136,13 +139,14 @@ islands:
 
 ## Status
 
-Release 1.5's candidate is signed off (run r30); the release run r31 repeats it on the release commit. Two of the project's own
+Release 1.5 is **signed off** (runs r30 and r31): the sign-off command
+ended in SIGNOFF PASS with every project check passing. Two of the project's own
 clock figures stay open, as in releases 1.3 and 1.4: the skew among the clk
 registers and the clock power. They stand in tb/pending with their figures
 and causes, and the clock check and `make check-power` report them as open.
 Figures come from run r30 on a clean checkout of commit a005d89,
-whose layout run r31 rebuilt from the release commit; the records are in
-runs/.
+whose layout run r31 rebuilt byte for byte from the release commit
+1c9cbc7; the records are in runs/.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -188,7 +192,8 @@ spare report; the power estimate and breakdown; the clock check, the power
 check, the scan shift and four-state simulations; the equivalence proofs
 and their fault cases; the hand-off views, their boundary constraints and
 their check; `make signoff` from a clean checkout (runs r13, r14, r16, r17,
-r19, r20, r23, r24, r26, r27, r30 and r31).
+r19, r20, r23, r24, r26, r27, r30 and r31); the CI dry run on the release
+commit.
 
 Open:
 
@@ -266,7 +271,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, aimed at 30 minutes): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist and its fault cases, the clock check, the spare report and the pin contract's check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
+| `make ci` | the test command (CI runs it through `.ci/run`, 26 min 33 s in a dry run on a clean checkout of the release commit 1c9cbc7 with an empty HOME, beside a `make signoff`): the function checks, coverage and mutants, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proof of the routed netlist and its fault cases, the clock check, the spare report and the pin contract's check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
 | `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list, floorplan, clock check, scan shift, four-state simulation, equivalence and its fault cases, spare report and its fault case), `signoff run` with every check, both modes and all three corners on signoff/tideway_hog.toml, then the power checks and the power breakdown against that run, `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run, which includes a chip-level timing of each model with its boundary constraints against the block's own timing of every port |
 | `make power`, `make power POWER_STAGE=final` | the flow's power estimate of the global-route or final database, with the workload's activity simulated on that netlist |
