@@ -40,3 +40,4 @@ signoff:
 -include flow/handoff.mk
 -include flow/power.mk
 -include scripts/spares.mk
+-include eco/eco2.mk

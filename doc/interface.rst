@@ -125,16 +125,18 @@ Registers
 
 The ring node has a revision, which reads back in the identity register.
 Release 1.3 has revision 0. Releases 1.4 and 1.5 have revision 1, which adds the
-revision field and the scratch register. The Rev column gives the first
-revision that has each field.
+revision field and the scratch register. Release 1.6 has revision 2, which
+adds the geometry lock. The Rev column gives the first revision that has
+each field.
 
 ======== ========= ====== ======= ==== =============================================
 Address  Name      Bits   Reset   Rev  Access and function
 ======== ========= ====== ======= ==== =============================================
 0x00     identity  15:8   0x48    0    read. Block code
-                   7:4    1       1    read. Revision of the ring node
+                   7:4    2       1    read. Revision of the ring node
                    3:0    4       0    read. LANES
 0x01     control   0      0       0    read, write. Enable
+                   1      0       2    read, write 1 to set. Lock
 0x02     geometry  7:0    240     0    read, write. Width in cells, 8 to 240
                    15:8   135     0    read, write. Height in cells, 2 to 255
 0x03     status    0      0       0    read. Busy
@@ -151,7 +153,9 @@ write to status clears the error bits whose data bits 3:1 are 1.
 
 Revision 0 reads 0 in identity bits 7:4 and 0 at address 0x05, and ignores
 writes there. Revision 1 reads 1 in identity bits 7:4, so its identity reads
-0x4814 at four lanes.
+0x4814 at four lanes. Revision 2 reads 2 there, and its identity reads 0x4824
+at four lanes. Revisions 0 and 1 read 0 in control bit 1 and ignore it in a
+write.
 
 The scratch register takes all 16 data bits of a write to 0x05, which leaves
 as an idle flit like any other write to this node. Only the ring reset clears
@@ -161,6 +165,14 @@ after a write returns the new value.
 
 A geometry write is taken whole, width and height together. A value outside
 the range leaves the register unchanged and sets the geometry error.
+
+Software sets Lock once it has written the frame size, so that a stray
+write cannot change the geometry of a running product. A write to control
+takes Enable from data bit 0 and sets Lock when data bit 1 is 1. Writing 0
+to bit 1 leaves Lock as it is, and only the ring reset clears it. A core
+reset alone leaves it set. While Lock is 1, a geometry write leaves the
+register unchanged and sets the geometry error, as a value out of range
+does, and Enable stays writable.
 
 Busy, the frame count and the error events come from the core. A read
 returns the last value that the status crossing carried, so it trails the
@@ -198,6 +210,25 @@ enable cleared while a frame runs           the running frame completes, the nex
 read of status while the core is in reset   the last value carried before the reset
                                             until the core's side resumes
 emissions of both slots                     never in the same cycle, by schedule
+write to control with data bits 1:0 = 11    Enable and Lock are both 1 from the next
+                                            ``ring_clk`` cycle
+geometry write in the flit after the one    ignored, and the geometry error is set: Lock
+that sets Lock                              is 1 from the cycle after the write to
+                                            control
+read of control in the flit after the one   reads Lock as 1
+that sets Lock
+write to control with bit 1 = 0 while Lock  Enable takes bit 0 and Lock stays 1
+is 1
+geometry write while Lock is 1, out of      the register is unchanged and the geometry
+range or in range                           error is set, once for each write
+write 1 to status bit 1 in the flit after   the bit is clear after the status write; the
+a locked geometry write                     next locked geometry write sets it again
+ring reset while Lock is 1, in the same     the reset wins: Lock is 0 after the reset,
+cycle as a write that sets it               and the first write after it is taken as in
+                                            an unlocked node
+core reset while Lock is 1                  Lock stays 1, and the core takes the
+                                            locked geometry with the next configuration
+                                            word
 =========================================== ===========================================
 
 Resets
