@@ -14,18 +14,3 @@ tideway_hog,setup_slack_ns,0.218856
 tideway_hog,synth_cells,52480
 tideway_hog,timed_endpoints,75172
 tideway_hog,wire_length_um,4.33948e+06
-tideway_hog_eco1,bench_beats_per_kcycle,1000
-tideway_hog_eco1,cell_area_um2,889128
-tideway_hog_eco1,core_area_um2,5.61805e+06
-tideway_hog_eco1,die_area_um2,5.68254e+06
-tideway_hog_eco1,die_aspect,3.49999
-tideway_hog_eco1,excepted_endpoints,88
-tideway_hog_eco1,exceptions,10
-tideway_hog_eco1,hold_slack_ns,0.065279
-tideway_hog_eco1,max_delays_ns,10
-tideway_hog_eco1,period_ns,10
-tideway_hog_eco1,power_mw,220.488
-tideway_hog_eco1,setup_slack_ns,0.291958
-tideway_hog_eco1,synth_cells,52480
-tideway_hog_eco1,timed_endpoints,75178
-tideway_hog_eco1,wire_length_um,4.41604e+06

@@ -1,0 +1,290 @@
+Tideway-HOG release notes
+=========================
+
+Every release of Tideway-HOG is one commit on main, signed off by two runs
+of ``make signoff`` on clean checkouts. The candidate run writes its figures
+into runs/signoff.csv (``SIGNOFF_ARGS=--record``), and the release run, on
+the release commit, rebuilds the layout and compares them. Release 1.5 is
+the current release.
+
+The figures below are the sign-off command's, as each release's
+runs/signoff.csv holds them. Setup is the worst slack at ss, hold the
+worst slack at any corner and power the figure at tt over the workload.
+
+======= ======== ============== =========== ========== ========= ==========
+Release Commit   Candidate run  Release run Setup (ns) Hold (ns) Power (mW)
+======= ======== ============== =========== ========== ========= ==========
+1.5     1c9cbc7  r30, a005d89   r31         +0.219     +0.030    220.31
+1.4     b2d4d26  r26, 243dea0   r27         +0.292     +0.065    220.49
+1.3     ef06c95  r23, 36075fa   r24         +0.292     +0.065    220.57
+1.2     c20f4ab  r19, fe53715   r20         +0.120     +0.034    220.60
+1.1     1686f4a  r16, 7d4999c   r17         +0.233     +0.067    241.07
+1.0     54d5a5e  r13, b3cf12e   r14         +0.233     +0.067    241.07
+======= ======== ============== =========== ========== ========= ==========
+
+Release 1.4's figures are those of its ECO configuration. Release 1.1's
+layout is release 1.0's byte for byte (run r16).
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 1c9cbc7, which records run r30's figures in
+runs/signoff.csv on top of the candidate a005d89. It is a full
+implementation of the block from synthesis to GDS with release 1.4's
+function, and it adds two things that a production block needs and release
+1.4 lacked.
+
+Spare cells
+   A fix after the masks are made must be metal-only, and the block had no
+   spare cells to make one with. 138 islands of 12 spares (two ``inv_2``,
+   ``buf_2``, two ``nand2_2``, ``and2_2``, ``or2_2``, ``and3_2``,
+   ``a21o_2``, ``o21a_2``, ``mux2_2``, ``sdfxtp_2``) and a tie cell stand in
+   every standard-cell region. They are made and fixed by query before the
+   first global placement (flow/spares.tcl). Every spare input, the flop's
+   clock and scan pins included, is tied low by the island's own tie cell,
+   and every output is open. No spare flop is on a chain or a clock. The mix,
+   the drive, the 200 um distance limit and the island pitch are derived in
+   the specification (Tideway-HOG specification, section Spare cells).
+
+The pins as a contract
+   Release 1.3 placed the pins by connection after the first placement, so
+   any new implementation could move them. constraints/pins.def, generated
+   by scripts/pin_contract.py from release 1.4's final DEF, holds the
+   outline, the rows and every pin. The floorplan stage takes them from it,
+   fixes the pins before placement and stops if its rows differ.
+
+rtl/ is release 1.3's rtl/ with release 1.4's ring node patch applied
+exactly, and tb/ is release 1.3's tb/ with release 1.4's testbench patch
+applied exactly (commit af37c66). The ECO 1 files left main in the same
+commit. Tests for mutant survivors were then added to the testbench, and
+nothing in it was removed (commit 4077ec7). The plan was reviewed before
+the flow was changed (findings P1 to P5 in the Tideway-HOG design review).
+The records are run r28 (trials), run r29 (first candidate), run r30
+(candidate) and run r31 (release).
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of the candidate
+a005d89 (run r30, 79 minutes) ended in **SIGNOFF PASS** with 29 checks
+passed. Every project check, ``make handoff``, ``make check-handoff`` and
+the pin contract's check passed. ``make signoff`` on a clean checkout of
+the release commit 1c9cbc7 (run r31, 77 minutes) rebuilt the layout with a
+final DEF byte for byte run r30's and ended in **SIGNOFF PASS** with 30
+checks passed and runs/signoff.csv compared (17 of 17 figures). Every
+project check passed in run r31, and so did ``make handoff``, ``make
+check-handoff``, ``make check-handoff-fault``, ``make check-pins`` and
+``make check-pins-fault``. A dry run of CI (``bash .ci/run`` with an empty
+HOME) on another clean checkout of the release commit, beside run r31,
+passed 40 of 40 steps in 26 min 33 s.
+
+Release targets
+~~~~~~~~~~~~~~~
+
+The targets of the release itself, measured in run r30 (commit a005d89).
+The block's targets against the specification are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (run r30)
+     - State
+   * - sign-off: SIGNOFF PASS, every project check passing
+     - SIGNOFF PASS, 29 checks passed. Every project check passed (clock
+       check 51 passed, 0 failed, 3 open)
+     - met
+   * - function: rtl/ and tb/ equal to release 1.4's patched copies, tests
+       only added
+     - equal (commit af37c66 shows both diffs). 53 testbench lines added,
+       none removed (commit 4077ec7)
+     - met
+   * - pins and outline equal to release 1.4's: 288 pins, 378 shapes, the
+       same outline
+     - the floorplan took 286 signal pins and 2,290 rows from the pin
+       contract. The hand-off abstract against the contract's has the same
+       outline, 288 pins and 378 pin shapes (``make check-pins``)
+     - met
+   * - spare cells: 1% to 2% of the standard-cell area
+     - 1.63% (14,677 um2 in 1,794 cells of 138 islands, of 0.899 mm2 of
+       standard cells)
+     - met
+   * - spare cells: at most 200 um from any logic cell to each type (the
+       specification's figure, under 250)
+     - worst 174.2 to 189.1 um by type, 95th percentile 139.6 to 142.8 um
+     - met
+   * - logic cells (apart from the spares)
+     - 52,480 synthesized, 71,035 logic cells placed and routed (with the
+       tree, repair and port buffers), cell area without the spares
+       0.885 mm2
+     - \-
+   * - setup at ss and hold at ff not negative (release 1.4: +0.292 and
+       +0.065 ns)
+     - setup +0.219 ns at ss, hold +0.030 ns at ff. Setup lost 0.073 ns on
+       release 1.4's worst path, the crossbar's ``group_merge`` select,
+       whose buffer tree was placed anew (run r30)
+     - met
+   * - clock tree: at most 2,400 buffers, SRAM clock pins and sink slew in
+       the clock check's windows
+     - 2,331 buffers on clk, SRAM clock pins -0.299 to +0.265 ns at ss,
+       sink slew 0.204 ns at ss (clock check)
+     - met
+   * - power at tt within 1% of release 1.4's 220.49 mW, spares' leakage
+       reported
+     - 220.31 mW (-0.08%). The spare cells leak 7.3 nW
+     - met
+   * - scan: 8 chains, every scan flop of release 1.4, no spare flop
+     - 7 chains of 2,605 or 2,606 clk flops and one of 122 ring_clk flops
+       (18,362, as in release 1.4), no spare flop, shifted through in the
+       scan shift simulation
+     - met
+   * - CI at most 30 minutes, dry run on a clean checkout of the release
+       commit
+     - 26 min 33 s, 40 of 40 steps passed, ``bash .ci/run`` with an empty
+       HOME on a clean checkout of 1c9cbc7, beside run r31's ``make
+       signoff``
+     - met
+
+Sign-off's frozen check cannot take the pin contract as its start, because
+the contract holds no cell. A trial configuration with ``[frozen] start =
+"constraints/pins.def"`` and ``keep = ["ports", "pins", "pin_order",
+"outline"]`` ended ``error run: .../frozen/start.v holds no cell in
+tideway_hog`` (run r28). signoff/tideway_hog.toml has no frozen table for
+that reason, and ``make check-pins``, which compares an abstract of the
+contract with the hand-off abstract, stands in. The frozen check is not
+configured, so it has no pending row.
+
+Closed items
+~~~~~~~~~~~~
+
+At release 1.5 these items are closed:
+
+* the specification, interface manual, review table and integration notes
+* the two protocol models (``make model``) and the bit-exact reference
+  model
+* the whole RTL at full size with ring node revision 1
+* the testbench (twelve runs) and the lane bench
+* the cell-list script and its checker, and the constraints for both modes
+* the pin contract
+* the flow from synthesis through floorplan, scan, spare islands,
+  placement with the readout's entry rows, clock trees with the macro
+  branches, routing, the ECO stage with its room, pin mend and port
+  register mend, fill and GDS, keyed on content
+* the spare report, the power estimate and breakdown, the clock check, the
+  power check, and the scan shift and four-state simulations
+* the equivalence proofs and their fault cases
+* the hand-off views, their boundary constraints and their check
+* ``make signoff`` from a clean checkout (runs r13, r14, r16, r17, r19,
+  r20, r23, r24, r26, r27, r30 and r31) and the CI dry run on the release
+  commit
+
+The open items are in the README.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These are listed and left alone.
+
+* Sign-off's frozen check cannot take the pin contract, which holds no
+  cell, as its start. The abstract comparison (``make check-pins``) stands
+  in for it.
+* Sign-off's mutant draws with seeds 1, 2 and 3 left 11 survivors on
+  release 1.5's RTL after the added tests (3, 3 and 5), none of which a
+  test at the ports can see. They are a 2,048-frame count bit, a tag bit
+  that is always 0, resets and loads whose effect another register masks,
+  a bank column bit inverted for every access, and the row-0 slot after an
+  abandonment, whose only effect is a one-cycle shift that the documents
+  leave free (run r28).
+* A fix with a spare adds about 0.4 to 0.6 ns to its path at ss for
+  200 um, and a fix whose driver is weaker than ``nand2_1`` cannot drive
+  the wire to a spare at the limit. Gating one lane's votes is not a
+  planned metal-only fix, because synthesis removes the lanes' valid
+  stage. 35 of 138 spare flops lie more than 100 um from any register.
+* Against the synthesized netlist, the equivalence checker ends a swapped
+  pair of outputs or an inverted register in the layout netlist as no
+  answer (exit 2) rather than a difference. The register case ends as a
+  difference against the layout netlist's own copy and, in the synthesized
+  netlist, against the RTL (``make equiv-fault-register``, ``make
+  equiv-synth-fault-register``).
+* Sign-off's rtl check rests 64 of 56,560 compare points on random
+  simulation rather than a proof. The project's own proof covers them
+  through the synthesized netlist.
+* The timing models cover mode ``func`` only, and ``shift`` is timed on the
+  hand-off netlist with its SPEF and SDC. The boundary constraints were
+  checked only at the drivers and loads that the constraints assume.
+* The SRAM timing and power rest on the macros' typical-only views, and the
+  macro delays at their clock pins are extrapolated beyond the views'
+  characterized slew.
+* Power, current and IR drop were measured at tt only.
+* The old-word select for a first touch that matches an operation in
+  flight (rtl/hog_bank.sv, two lines) is never reached at the legal widths,
+  so line coverage is 99.8%.
+* Routing moves single clock leaves by up to 0.25 ns and SRAM pins by up to
+  0.52 ns from the tree stage's estimate, which the ECO stage's mends
+  correct on the extracted wires.
+* The integration notes' figures that are not marked as release 1.5's come
+  from release 1.3's layout (run r23).
+
+Building
+~~~~~~~~
+
+``make`` (or ``make gds``) builds release 1.5's database and GDS from a
+clean checkout, ``make handoff`` writes its views into build/handoff/, and
+``make signoff`` runs the sign-off command and every project check.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b2d4d26. It is release 1.3's layout with one
+functional ECO, ring node revision 1 (the revision field of the identity
+register and a scratch register at 0x05), made on release 1.3's final
+database with 61 cells and 162 rerouted nets. Runs r26 (candidate 243dea0)
+and r27 (release commit) signed it off with SIGNOFF PASS for both its
+configurations, release 1.3's and the ECO's. The records are run r25 (ECO
+trials), run r26, run r27 and the picture runs/ring_node.png.
+
+Release 1.4's figures are the ECO configuration's rows of runs/signoff.csv
+at commit b2d4d26, as run r26 recorded them. Setup is +0.292 ns at ss,
+hold +0.065 ns at ff and power 220.49 mW at tt. Release 1.5 carries the
+ring node revision in its RTL, so those rows are no longer kept on main.
+
+Release 1.4 is built from its own commit. After ``git checkout b2d4d26``,
+``make gds eco1-gds`` builds release 1.3's database and the ECO on top of
+it, and ``make handoff`` writes release 1.4's views into
+build/eco1/handoff/.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ef06c95, a clock release of the signed-off design,
+signed off by run r24 (``make signoff`` on a clean checkout, SIGNOFF PASS
+with runs/signoff.csv compared against run r23's figures). It placed each
+macro clock gate beside its SRAM pin, made room for the ECO stage's cells
+and placed the readout's FIFO entries in rows. That took the clock tree
+from 3,220 to 2,248 buffers and setup at ss from +0.120 to +0.292 ns. The
+records are run r21 (clock causes), run r22 (clock trials), run r23
+(candidate) and run r24 (release).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit c20f4ab, a power release that brought the block from
+241.1 to 220.6 mW at tt. Run r20 signed it off (``make signoff`` on a clean
+checkout, SIGNOFF PASS with runs/signoff.csv compared against run r19's
+figures). The records are run r18 (power trials), run r19 (candidate) and
+run r20 (release).
+
+Releases 1.1 and 1.0
+--------------------
+
+Release 1.1 is commit 1686f4a, signed off by run r17. Its candidate run
+r16 rebuilt release 1.0's layout byte for byte. Release 1.0 is commit
+54d5a5e, signed off by run r14. The records are runs r13 and r14 for
+release 1.0 and runs r16 and r17 for release 1.1.
+
+Building an earlier release
+---------------------------
+
+Releases 1.0 to 1.3 are built from their own commits with ``make gds``, and
+``make handoff`` writes their views into build/handoff/. Release 1.4 is
+built as its section gives.
