@@ -167,11 +167,26 @@ def box_distance(points, boxes, chunk=4096):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.lines = []
         self.failed = 0
+        self.open = 0
+        self.pending = set(pending)
+        self.listed = set()
 
+    # A check on the open list that fails is reported as open, and one that passes fails, because its row
+    # would then stand for a figure that is met.
     def add(self, name, passed, figure):
+        row = "spare-" + name.replace(" ", "-")
+        if row in self.pending:
+            self.listed.add(row)
+            if passed:
+                self.lines.append(f"FAIL {name}: {figure}, met but listed open as {row}")
+                self.failed += 1
+            else:
+                self.lines.append(f"OPEN {name}: {figure}, listed as {row}")
+                self.open += 1
+            return
         self.lines.append(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
         self.failed += not passed
 
@@ -196,8 +211,23 @@ def analyse(design, masters, cell_masters, args, checks):
             raise InputError(f"cannot read the distance limit {item} (TYPE=UM for a type in the list)")
         limits[kind] = float(value)
 
+    # pins of the nets that name a spare
+    pin_net, repeated = {}, []
+    for net, pins in design["nets"].items():
+        for component, pin in pins:
+            key = (unescape(component), pin)
+            if key in pin_net:
+                repeated.append(f"{key[0]}/{pin}")
+            pin_net[key] = unescape(net)
+
+    # With --used-as-logic, a spare whose output is on a net has been taken by a change and counts as logic.
+    def used(name, master):
+        return args.used_as_logic and any((name, pin) in pin_net for pin in master["outputs"]) \
+            and not re.search(rf"_{re.escape(args.tie_type)}_\d+$", name)
+
     # classify components
     logic_names, logic_xy, spare_cells, register_xy = [], [], {}, []
+    used_spares = []
     macros, unknown, kinds = [], [], collections.Counter()
     area = collections.Counter()
     for raw, (master_name, status, x, y, orient) in design["components"].items():
@@ -221,11 +251,13 @@ def analyse(design, masters, cell_masters, args, checks):
             kind = "physical"
         elif master["subclass"] == "ANTENNACELL":
             kind = "diode"
-        elif name.startswith("spare_"):
+        elif name.startswith("spare_") and not used(name, master):
             kind = "spare"
             spare_cells[name] = {"raw": raw, "master": master_name, "status": status, "box": box}
         else:
             kind = "logic"
+            if name.startswith("spare_"):
+                used_spares.append(f"{name} ({master_name.replace('sky130_fd_sc_hd__', '')})")
             logic_names.append(name)
             logic_xy.append((x + width / 2, y + height / 2))
             if master["clocked"]:
@@ -266,6 +298,9 @@ def analyse(design, masters, cell_masters, args, checks):
                   f"{area['diode']:,.1f} um2), not fill, tap or decap cells ({kinds['physical']})")
     report.append(f"logic cells {kinds['logic']} (no spare, macro, fill, tap, decap or diode), macros {kinds['macro']}")
     report.append(f"islands holding every type: {sum(island['complete'] for island in islands.values())} of {len(islands)}")
+    if args.used_as_logic:
+        report.append(f"spares used by a change and counted as logic: {len(used_spares)}")
+        report += [f"  {name}" for name in sorted(used_spares)]
     report.append("")
 
     per_region = collections.Counter()
@@ -353,13 +388,7 @@ def analyse(design, masters, cell_masters, args, checks):
 
     # tie-off
     nets_by_name = {unescape(net): pins for net, pins in design["nets"].items()}
-    pin_net, repeated = {}, []
-    for net, pins in design["nets"].items():
-        for component, pin in pins:
-            key = (unescape(component), pin)
-            if key in pin_net:
-                repeated.append(f"{key[0]}/{pin}")
-            pin_net[key] = unescape(net)
+    logic_ties = []
     unconnected, misplaced, tie_faults, outputs = [], [], [], []
     for island_name, island in islands.items():
         tie_net = f"{island_name}_lo"
@@ -390,8 +419,16 @@ def analyse(design, masters, cell_masters, args, checks):
             cell = spare_cells.get(component)
             master = masters[cell["master"]] if cell else None
             if component not in members or not (pin in master["inputs"] or (component in ties and pin == args.tie_low)):
-                tie_faults.append(f"{tie_net} holds {component}/{pin}")
+                entry = design["components"].get(component)
+                if args.used_as_logic and entry and component not in spare_cells and pin in masters[entry[0]]["inputs"]:
+                    logic_ties.append(f"{component}/{pin} on {tie_net}")
+                else:
+                    tie_faults.append(f"{tie_net} holds {component}/{pin}")
     tie_faults += [f"{pin} is on two nets" for pin in repeated]
+    if args.used_as_logic:
+        report.append(f"logic inputs tied low by an island's tie cell: {len(logic_ties)}")
+        report += [f"  {pin}" for pin in logic_ties]
+        report.append("")
     figure = []
     if unconnected:
         figure.append(f"{count(len(unconnected), 'spare input')} on no net: {listing(unconnected)}")
@@ -583,6 +620,10 @@ def main():
     parser.add_argument("--run", help="the run that made the DEF, for the table's first line")
     parser.add_argument("--map", type=Path, help="distance map in PNG")
     parser.add_argument("--pixel", type=float, default=5.0, help="um per pixel of the map")
+    parser.add_argument("--pending", type=Path,
+                        help="the list of open items, whose rows spare-CHECK (such as spare-distance-or2) stand open")
+    parser.add_argument("--used-as-logic", action="store_true",
+                        help="count a spare whose output is on a net as logic, and allow logic inputs on a tie net")
     parser.add_argument("--drop-region", help="write the DEF without this region's islands to --write-def and stop")
     parser.add_argument("--write-def", type=Path)
     args = parser.parse_args()
@@ -603,8 +644,15 @@ def main():
     if args.table and not args.run:
         parser.error("--table needs --run")
 
+    pending = []
+    if args.pending:
+        try:
+            pending = [line.split()[0] for line in args.pending.read_text().splitlines()
+                       if line.strip().startswith("spare-")]
+        except OSError as error:
+            parser.error(f"cannot read the open list: {error}")
     started = time.monotonic()
-    checks = Checks()
+    checks = Checks(pending)
     lines = [f"spare cells of {args.def_path}"]
     try:
         masters, cell_masters = {}, {}
@@ -634,9 +682,13 @@ def main():
     except InputError as error:
         checks.add("input", False, str(error))
 
+    for row in sorted(checks.pending - checks.listed):
+        checks.lines.append(f"FAIL pending: {row} names no check of this report")
+        checks.failed += 1
     lines += checks.lines
-    lines.append("spare report: PASS" if not checks.failed else
-                 f"spare report: FAIL ({count(checks.failed, 'check')})")
+    opened = f", {checks.open} open" if checks.open else ""
+    lines.append(f"spare report: PASS{opened}" if not checks.failed else
+                 f"spare report: FAIL ({count(checks.failed, 'check')}{opened})")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
