@@ -268,13 +268,26 @@ verdict pins [expr {$count > 0 && [llength $bad] == 0}] \
 
 # scan flops
 # Spare flops stay out of the chains with their pins tied, which the spare
-# report checks.
+# report checks. A spare whose output a metal-only change has put on a net
+# is logic from then on, and a spare flop so used belongs in a chain.
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set scan_enable [$block findNet scan_en]
 set plain {}
 set scan 0
 set loose {}
 foreach inst $cells {
-  if {[string match spare_* [$inst getName]]} {
+  if {[unused_spare $inst]} {
     continue
   }
   set master [[$inst getMaster] getName]
@@ -368,7 +381,7 @@ proc clock_of {inst} {
 }
 
 proc is_scan_flop {inst} {
-  return [expr {[regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+  return [expr {[regexp {^sky130_fd_sc_hd__sdfxtp_} [[$inst getMaster] getName]] && ![unused_spare $inst]}]
 }
 
 set chain_clocks [expr {[info exists ::env(SCAN_CHAIN_CLOCKS)] ? $::env(SCAN_CHAIN_CLOCKS) : {}}]
