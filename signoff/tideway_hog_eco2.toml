@@ -77,8 +77,9 @@ reason = "held words, loaded only while no request is outstanding and taken by t
 
 [frozen]
 start = "build/final/tideway_hog.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: every new gate and register is a spare cell that release 1.5 already places, and only metal and via layers change"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_ring_02_flop_0"]
+reason = "a metal-only change: every new gate and register is a spare cell that release 1.5 already places, and only metal and via layers change; the clock tree keeps its cells and places, and its one new sink is Lock, the spare flop spare_ring_02_flop_0, whose clock pin moves from its island's tie net to the nearest ring_clk leaf"
 
 # the ECO's targets on the frozen check's figures
 # (Tideway-HOG specification, section Ring node revision 2, Targets)
