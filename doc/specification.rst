@@ -474,9 +474,10 @@ chains from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is approved,
 and on the chip ``clk`` and ``ring_clk`` have trees of their own, so a chain
 that passed from one clock's flops to the other's would see the skew between
 the two trees as a hold margin on every shift. No chain therefore crosses
-between the clocks: chain 7 holds the 106 ``ring_clk`` flops and chains 0 to
-6 share the 18,216 ``clk`` flops, 2,602 or 2,603 each (placement of run
-r10). Each clock's flops are
+between the clocks: chain 7 holds the 122 ``ring_clk`` flops and chains 0 to
+6 share the 18,240 ``clk`` flops, 2,605 or 2,606 each (release 1.5's
+stitching). Release 1.6 adds the lock register to chain 7, which then holds
+123 (section Ring node revision 2). Each clock's flops are
 cut by height into one strip per chain, and a chain runs east along the
 north half of its strip and back west along the south half, so that both
 ends lie at the west edge beside the scan ports. No chain ends on a
@@ -1323,6 +1324,269 @@ setup, hold             no negative slack; the    only ``ring_clk`` paths change
                         release 1.3's
 ======================= ========================= ===========================================
 
+Ring node revision 2
+--------------------
+
+Revision 2 of the ring node adds the geometry lock (Tideway-HOG interface,
+section Registers). Control bit 1 is Lock: a write to control sets it when
+data bit 1 is 1, writing 0 leaves it, and only the ring reset clears it.
+While Lock is 1 a geometry write is ignored and sets the geometry error, as
+a value out of range does. The identity's revision field reads 2.
+
+Release 1.6 makes the change in metal alone, on release 1.5's final
+database. rtl/ and tb/ stay as release 1.5 has them. The RTL change is a
+patch to the ring node and the test change a patch to the testbench, both in
+eco/, which make applies to copies under the build folder. make first
+rebuilds release 1.5's database from release 1.5's sources and then runs
+the ECO stage (eco/ring_revision2.tcl) on it. Every gate and the register of
+the change is a spare cell that release 1.5 already places (section Spare
+cells), so no cell is added, removed, resized or moved, and only met1 to
+met4 and their vias (mcon, via, via2, via3) change.
+
+The figures in this section are the ECO stage's own report
+(``build/eco2/final/eco2.txt``) on release 1.5's database. The release's
+sign-off run writes them again, and its run record quotes them.
+
+Logic
+~~~~~
+
+The change is small enough to be built as sum-of-products terms around the
+nets that release 1.5 already has.
+
+=================== ==========================================================
+Term                Form
+=================== ==========================================================
+address 1           ``in_address == 0x01`` alone, the eight address bits of
+                    the flit without its valid, node or op
+lock next           ``~ring_rst & (lock | address 1 & write & data bit 1)``,
+                    where write is the control decode's own-flit write
+geometry load       release 1.5's active-low load ORed with ``lock``, so that a
+                    locked write neither loads the geometry nor counts as in
+                    range, and the geometry error takes it as refused
+control read        ``address 1 & lock`` ORed into response bit 1's read term,
+                    which the response's own-flit read qualifies further on
+revision            identity bit 4 loses the identity read, bit 5 gains it
+                    (0x4814 becomes 0x4824)
+=================== ==========================================================
+
+The geometry error needs no term of its own. In release 1.5's netlist the
+active-low load reaches both the hold of the 16 geometry registers and the
+set of ``error_sticky[0]``, which counts a write whose load is not taken as
+refused. ORing ``lock`` into that one net therefore gives both the ignored
+write and the error.
+
+Taps
+~~~~
+
+The stage finds every net by query from the registers of the RTL and the
+logic around them, and stops where that logic has another form. It logs
+each net with its driver and polarity.
+
+============================ ============ ========================================================
+Net (driver)                 Polarity     Function in release 1.5's routed netlist
+============================ ============ ========================================================
+``_036803_`` (``nand4_1``)   active low   control write, the select of the hold mux in front of
+                                          ``u_ring.control_enable``
+``_001245_`` (``nor2_4``)    true         address bits 7:3 all 0, the literal that the control
+                                          write's decode and Enable's read share
+``net2184`` (inverter chain) inverted     ``ring_in_data[16]``, address bit 0 of the flit, which
+                                          the decode takes as 1 through a spare inverter
+``net2186`` (inverter chain) true         ``ring_in_data[17]``, address bit 1, taken as 0
+``net2194`` (inverter chain) true         ``ring_in_data[18]``, address bit 2, taken as 0
+``net10450`` (``clkinv_4``)  true         the control write's fourth input: a valid flit for this
+                                          node with the write op
+``net18322`` (``inv_8``)     true         ``ring_in_data[1]``, data bit 1 of the flit
+``net5126`` (``clkinv_4``)   inverted     ``ring_rst``, from the ring reset's distribution
+``_001536_`` (``nand3_1``)   active low   geometry load, which reaches the 16 geometry registers
+                                          and ``error_sticky[0]``
+``_001472_`` (``nor2_2``)    true         read of the identity (address 0x00), in response bits
+                                          14, 11 and 4 alone
+``_001276_`` (``a22o_1``)    true         read term of response bit 1
+``_001479_``                 true         release 1.5's D of response bit 5
+============================ ============ ========================================================
+
+The control write's decode and Enable's read share three literals,
+``_001245_``, ``_001255_`` and ``_001256_``. The last two come from drive-1
+gates, which cannot take a new wire to an island 100 um away within the
+slew limit: on the first trial of the stage the ``nor2_1`` behind
+``_001255_`` reached 0.92 ns at ss. Each such literal is replaced by its
+driver's inputs, a nor's inputs inverted, or a nand's one input that the
+other literals do not already hold, inverted. ``_001255_`` is
+``nor2(net2186, net2184)`` and ``_001256_`` is ``nand3(_001245_, _001255_,
+net2194)``, so address 1 is ``_001245_ & ~net2186 & ~net2184 & ~net2194``. The flit bits come about 3 mm
+from the west edge through chains of inverters, and only the last segment
+of each reaches the ring node, so the decode inverts them with spare
+inverters there. The third inverted literal masks the AND through a mux2
+whose A1 stays on the island's tie net.
+
+Spares
+~~~~~~
+
+Eleven spares build the change, nine of them from island ``ring_02``, which
+lies 140 um west of the ring node's registers, and two from ``slot_a_06``,
+76 um east of them, each the nearest unused spare of its type to the pins
+that it joins. The wire column gives the new or changed wire at each pin,
+before and after the change. The slew is the worst at the spare's output at
+ss on the extracted wires, against the constraints' 0.75 ns limit.
+
+========================== ======== ====================================== ========================== ========
+Spare                      Cell     Function                               Wire per pin, um           Slew, ns
+========================== ======== ====================================== ========================== ========
+``spare_ring_02_inv_0``    inv_2    address literal, not ``net2186``       A 682 to 691, Y 11         0.087
+``spare_ring_02_inv_1``    inv_2    address literal, not ``net2184``       A 10 to 166, Y 10          0.063
+``spare_ring_02_and3_0``   and3_2   ``_001245_`` and the two literals      A 23 to 133, X 14          0.096
+``spare_ring_02_mux2_0``   mux2_2   address 1, masked by ``net2194``       S 724 to 753, X 219        0.456
+``spare_ring_02_and2_0``   and2_2   write and data bit 1                   A 25 to 124, B 521 to 528  0.089
+``spare_ring_02_a21o_0``   a21o_2   set or hold of Lock                    A1 219, B1 249, X 4        0.060
+``spare_ring_02_o21a_0``   o21a_2   synchronous ring reset                 B1 229 to 276, X 15        0.068
+``spare_ring_02_flop_0``   sdfxtp_2 Lock                                   CLK 106 to 119, Q 249      0.468
+``spare_ring_02_or2_0``    or2_2    geometry load with Lock                A 5 to 89, X 108           0.224
+``spare_slot_a_06_a21o_0`` a21o_2   control read of bit 1                  B1 6 to 98, X 104          0.201
+``spare_slot_a_06_or2_0``  or2_2    identity read into bit 5               B 34 to 133, X 13          0.116
+========================== ======== ====================================== ========================== ========
+
+Response bit 4 is the one place where a start cell's input changes net
+without a spare: the OR input (B1) of the ``a21oi`` in front of its flop
+leaves the identity read for the tie net of ``slot_a_06``, 91 um away, so
+that bit 4 reads 0.
+
+Each input that the change uses leaves its island's tie net: the pin is
+taken off the tie net and joined to the tapped net, and the tie net is
+routed again without it. The inputs that the form does not need stay on the
+tie net, the mux2's A1 (the mask's 0) and the o21a's A2 (so that X is
+``A1 & B1``). Every used spare drives a load. The spares that the change
+does not use keep their inputs on the tie net and their outputs open.
+
+Spares left near the ring node
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the change island ``slot_a_06`` still holds two inverters, the
+buffer, two nand2, the and2, and3, o21a, mux2 and the flop, and ``ring_02``
+the buffer and two nand2. That is enough for one more OR or AND-OR term made
+from nands and inverters. No a21o or or2 is left within 200 um of the ring
+node: the nearest lie in islands ``xbar_17`` and ``slot_a_29``, about 230
+to 250 um away. The spare report on the ECO's database counts the used
+spares as logic, and five types then reach further than the 200 um limit
+from the ring node's logic (inv 207.4, and2 202.9, or2 263.5, a21o 260.3
+and flop 205.5 um). Those figures stand in the open list, and the report
+holds them open.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Lock is a ``ring_clk`` register with the ring node's synchronous reset, so
+the island's spare scan flop builds it without a reset pin. It takes the
+``ring_clk`` leaf whose sinks' centre lies nearest, ``clknet_leaf_0_ring_clk``
+17 um away, which grows from 106 to 119 um of wire. The tree's cells and
+places do not change.
+
+Chain 7 holds the 122 ``ring_clk`` registers. The stage traces it from each
+register's SCD back to the flop or port that drives it, and inserts Lock
+into the link nearest to it that does not invert, between
+``u_ring.u_config_sender.held[16]`` and ``held[12]``, as flop 3 of 123. Its
+SCE takes the ``scan_en`` net of ``held[16]``. The chain report under the
+ECO's build folder gives the new length to the scan shift check, which runs
+through every chain of the ECO's netlist.
+
+Routing, layers and what needs a cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 27 nets whose pins changed, 11 new nets among them, lose their wires and
+are routed again incrementally, globally and then in detail. The rerouted
+clock leaf is held to 1.3 times its bounding box plus 20 um, as the flow
+holds every clock net. The signal layers are met1 to met4, as in the flow,
+and met5 keeps only the power straps, so the layers that may change are
+met1 to met4, mcon, via, via2 and via3. An XOR of both GDS by layer
+(``make gds-layers``) lists the layers that differ.
+
+A metal-only change cannot take a new cell, so the stage stops where one
+would be needed, and the fix is made with what the layers allow:
+
+- an antenna on a new wire is fixed by a layer jump near the gate, by
+  routing the net again with its long run on a higher layer, never by a
+  diode;
+- a hold miss (below ``ECO_HOLD_MARGIN``, 0.03 ns, at tt or ff) is fixed by
+  a spare buffer in the path or a longer route, never by a new delay cell;
+- a slew or capacitance miss at ss (judged against ``ECO_SLEW_TARGET``,
+  0.71 ns) is fixed by a stronger tap on the same tree or a spare buffer.
+
+The stage found no router violation, no antenna violation, no slew or
+capacitance miss and no hold miss on its ends, so none of these fixes was
+needed.
+
+Note that ``eco2_net_address1`` decodes the address alone. Both of its uses
+are qualified further on, the set by the own-flit write and the read by the
+response's own-flit read, but a later fix that reads it as an own-flit
+decode would act on other nodes' flits too.
+
+Timing
+~~~~~~
+
+Only ``ring_clk`` paths change. The stage reports the worst paths to every
+end that the change reaches, before on release 1.5's extraction and after on
+its own. The ring clock's 40 ns period leaves them far from their limits.
+
+============ ============================= =============================
+Scene        Setup before / after, ns      Hold before / after, ns
+============ ============================= =============================
+func_ss      +12.468 / +11.194             +1.115 / +0.905
+func_tt      +15.454 / +14.952             +0.534 / +0.445
+func_ff      +16.748 / +16.495             +0.295 / +0.259
+shift_ss     +12.468 / +11.194             +1.115 / +0.905
+shift_ff     +16.748 / +16.495             +0.295 / +0.259
+============ ============================= =============================
+
+Among these ends the worst hold after the change is Lock's SCD at ff
+(+0.259 ns), and the worst setup ``geometry_height[7]`` at ss. The stage
+also times every ``ring_clk`` register and every end of the block before
+and after, because the tapped nets' other loads and the other sinks of
+Lock's leaf see longer wires. The ``clk`` paths keep their cells and wires
+but where the router moves a neighbour.
+
+Kept and changed
+~~~~~~~~~~~~~~~~
+
+========================= =================================================
+Kept                      Allowed to change
+========================= =================================================
+cells, their names,       nothing: the base layers are compared by name,
+masters, places and       and the used spares keep their ``spare_`` names
+orientation, fill, decap
+and tap cells
+ports, pins, pin order    nothing
+and outline
+clock tree: cells and     one new sink, Lock, on ``clknet_leaf_0_ring_clk``
+places
+logic                     the connections of 11 spares, the B1 pin of one
+                          ``a21oi``, the D pin of response bit 5, the loads
+                          of the geometry load and of response bit 1's read
+                          term, and one SCD link of chain 7
+wires                     the 27 nets whose pins change and the nets that
+                          the router moves beside them
+========================= =================================================
+
+Targets
+~~~~~~~
+
+========================= ========================= ===========================================
+Figure                    Target                    Derivation
+========================= ========================= ===========================================
+cells added, removed,     0 each                    every cell is a spare that release 1.5
+resized, moved                                      places
+nets rerouted             at most 60                27 nets whose pins change, and as many
+                                                    again moved beside them
+GDS layers that differ    met1 to met4, mcon, via,  the signal layers and their vias
+                          via2, via3 only
+chain 7                   123 flops                 122 and Lock
+setup, hold               no negative slack; the    only ``ring_clk`` paths change
+                          ``clk`` figures within
+                          0.02 ns of release 1.5's
+                          (+0.219 ns at ss, +0.030
+                          ns at ff)
+power at tt               within 1% of 220.31 mW    eleven gates on the ring clock, whose
+                                                    flits arrive at most every fourth cycle
+========================= ========================= ===========================================
+
 Spare cells
 -----------
 
@@ -1479,7 +1743,9 @@ touched, so that no repair resizes, buffers or removes them. The spare flops
 are not marked, because the tree builder stops on a flop that may not be
 touched. They carry no clock and lie on no timing path, so no repair
 reaches them. Scan stitching and the project's scan checks leave every
-instance named ``spare_`` out.
+instance named ``spare_`` out until a metal-only change puts its output on a
+net. A spare so used is logic from then on, and a used spare flop belongs
+in a chain.
 
 Targets
 ~~~~~~~
@@ -1515,9 +1781,10 @@ bank loop                           about 5 ns, local to one bank
 SRAM read to register               half a cycle less 0.5 ns of macro delay with its
                                     10% derate, so about 4 ns of wire and no logic
 cells                               52,427 synthesized at four lanes (run r19)
-flops                               18,346: 18,240 on ``clk`` in seven chains of
-                                    2,605 or 2,606, and 106 on ``ring_clk`` in
-                                    chain 7
+flops                               18,362 in release 1.5: 18,240 on ``clk`` in
+                                    seven chains of 2,605 or 2,606, and 122 on
+                                    ``ring_clk`` in chain 7; 18,363 in release
+                                    1.6 with the lock register in chain 7
 power at the typical corner         220.6 mW (122.5 mA at 1.8 V) over the workload,
                                     of which macros 101.0 mW with the allowance and
                                     the clock network 32.6 mW (run r23). Release 1.1
