@@ -212,11 +212,12 @@ proc sta_pin {inst pin} {
 
 proc worst_paths {label ends} {
   foreach scene {func_ss func_tt func_ff shift_ss shift_ff} {
-    set line [format "%-6s %-9s" $label $scene]
+    set line [format "%-11s %-9s" $label $scene]
     foreach {kind delay} {setup max hold min} {
       set worst inf
       set end ""
-      foreach path [find_timing_paths -to $ends -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+      set to [expr {[llength $ends] ? [list -to $ends] : {}}]
+      foreach path [find_timing_paths {*}$to -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
         if {[get_property $path slack] < $worst} {
           set worst [get_property $path slack]
           set end [get_full_name [get_property $path endpoint]]
@@ -416,6 +417,22 @@ foreach inst [concat $geometry_registers [list $error0 [response 1] [response 4]
 }
 worst_paths before $reached
 
+# Every ring_clk register and every end of the design are timed too, since a
+# tap's load and the lock register's leaf see longer wires.
+proc register_ends {registers} {
+  set ends {}
+  foreach inst $registers {
+    foreach pin {D SCD SCE} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend ends [sta_pin $inst $pin]
+      }
+    }
+  }
+  return $ends
+}
+worst_paths ring_before [register_ends $ring_registers]
+worst_paths all_before {}
+
 # spares
 # The spare of each type nearest to the pins that it will join, among the
 # islands' unused cells. An unused spare has no net on its output.
@@ -449,6 +466,7 @@ proc take_spare {type point} {
     error "no unused spare $type"
   }
   lappend ::used $best
+  dict set ::kept $best [$best isDoNotTouch]
   $best setDoNotTouch 0
   return $best
 }
@@ -779,8 +797,10 @@ set nearest [lindex [lsort -real -index 1 [lmap inst $chain {list $inst [distanc
 join_pin $lock_flop SCE [pin_net $nearest SCE]
 log "chain 7: [$lock_flop getName] between [$chain_from getName] and [$chain_to getName] (position $link), [expr {[llength $chain] + 1}] flops; scan enable from [$nearest getName]"
 
+# each used spare keeps the marking that the spare cells carry: the gates
+# stay untouchable, and the flop stays unmarked for the tree builder
 foreach inst $::used {
-  $inst setDoNotTouch 1
+  $inst setDoNotTouch [dict get $::kept $inst]
 }
 set changed_nets [lsort -unique $changed_nets]
 log "spares used: [join [lmap inst $::used {$inst getName}] {, }]"
@@ -844,6 +864,8 @@ log "base layers: [llength $base_after] instances with the masters, places and o
 extract_scenes $dir
 lappend reached [sta_pin $lock_flop D] [sta_pin $lock_flop SCD] [sta_pin $chain_to SCD]
 worst_paths after $reached
+worst_paths ring_after [register_ends [concat $ring_registers [list $lock_flop]]]
+worst_paths all_after {}
 close $timing
 
 # slew and capacitance of the changed nets at ss
