@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it.
 Each finding below gives its failing case, its severity, the fix that the
 specification now holds, and the test or run that covers it. Findings R1 to
 R11 come from the first review of the plan, S1 to S5 from a second
-review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows, E1 to E7 from the review of the ECO for ring node revision 1, and P1 to P5 from the review of release 1.5's spare cells and pin contract. Bench runs are named as in the testbench (``+test=NAME``).
+review, K1 to K17 from the reviews of the clock distribution, W1 to W5 from the review of the power recovery, M1 to M5 from the review of release 1.3's macro branches, ECO room and readout entry rows, E1 to E7 from the review of the ECO for ring node revision 1, P1 to P5 from the review of release 1.5's spare cells and pin contract, and R2-1 to R2-7 from the review of release 1.6's metal-only ECO for ring node revision 2. Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------
@@ -708,3 +708,266 @@ contract exactly.
      - The section was rewritten with the figures of the second trial and
        an island row in the south edge channel under the gap.
      - ``make spare-report`` on the final layout
+
+Ring node revision 2
+--------------------
+
+R2-1 to R2-7 come from a review of the ECO plan for release 1.6
+(specification, section Ring node revision 2, with sections Spare cells,
+Scan, Ring node and crossings and Minimum reset length, and the interface
+manual's register table and Requests that meet) by a reader who had no part
+in it. The reader worked the cases below on the netlists themselves:
+release 1.5's routed netlist, the ECO's netlist and DEF as the stage built
+them from commit c668181, and the synthesis of the patched RTL. The gate
+functions were taken from the Liberty views. Sign-off was not run for the
+review, and neither was the testbench, whose patch is not in the repository
+(R2-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Case
+     - How it was worked
+     - Result
+     - Extent
+   * - tapped nets, function and polarity
+     - Each of the 13 tapped nets traced back to ports and registers in
+       release 1.5's routed netlist, and its truth table compared
+       exhaustively with the RTL's term (up to 22 inputs). The geometry
+       load (32 inputs) was compared on random vectors.
+     - Every net has the function and polarity that the stage logs. The
+       specification describes two of them wrongly (R2-3).
+     - full
+   * - each reset alone and both together at their minimum length
+     - A cycle simulation of the ECO netlist's 123 ``ring_clk`` registers
+       without delays, 2,048 random start states at once, the pin low for
+       4 sampled edges and for 3 (the first edge lost to metastability),
+       with control writes of Lock during the reset.
+     - Lock is 0 when the ring reset ends, and ``ring_out_valid`` stays
+       low through the synchronized reset. Lock's cone holds no ``clk``
+       register and no ``rst_n`` term, so a core reset alone cannot
+       change it.
+     - ring side in full, core side in part
+   * - first flit after each reset
+     - In the same simulation, a geometry write on the first edge at
+       which the distribution flop ``u_rst_ring.rst`` is low, a control
+       write of 0x0003 on the next, then a geometry write, reads of
+       control and identity, a write to control and a response flit to
+       this node's address 1.
+     - The geometry is taken, the control write sets Lock, the next
+       geometry write is ignored and sets the geometry error, control
+       reads 0x0002 after a write of 0, identity reads 0x4824, the write
+       leaves as an all-zero idle flit and the response passes unchanged.
+     - ring side in full
+   * - hold at ff on the new paths
+     - OpenSTA on the ECO's extracted minimum wires and on release 1.5's,
+       with propagated clocks, 5% OCV and 0.05 ns hold uncertainty, every
+       ``ring_clk`` end (D and SCD) before and after the change.
+     - The stage's +0.259 ns at Lock's SCD is reproduced. Lock's D holds
+       +0.399 ns from the ring reset, +0.419 ns from its own Q and about
+       +1.06 ns from the flit. Of the 241 ends that release 1.5 has, none
+       lost more than 0.01 ns (R2-2).
+     - in part
+   * - scan order of chain 7
+     - SCD links traced from ``scan_in[7]`` to ``scan_out[7]`` through
+       repeaters and inverters, in the ECO netlist and in release 1.5's.
+     - 123 flops, Lock third between ``held[16]`` and ``held[12]``, every
+       link of even inversion, every SCE on ``scan_en`` without
+       inversion. Without Lock the order is release 1.5's.
+     - full
+   * - spares left near the ring node
+     - Unused spares (output open) and their places in the ECO's DEF, by
+       island.
+     - No a21o or or2 within 200 um (R2-5).
+     - full
+   * - equivalence with the patched RTL
+     - The layout proof's pairing read, and a proof of the ``ring_clk``
+       domain without any pairing of Lock (R2-6).
+     - The pairing is sound, and the proof holds without it after one
+       cycle of the ring reset.
+     - full for the ``ring_clk`` domain
+
+The parts not worked are these. The core, the ``clk`` side of the crossings
+and ``rst_n`` were not simulated at gate level, so a core reset alone and
+both resets together rest on Lock's cone and on the project's own tests.
+The simulation has no delays and models metastability only as a lost edge.
+Hold was timed at ff in mode ``func`` alone, not at tt or in mode
+``shift``, and setup was not timed again. The review's constraints
+approximate the project's (clocks, derates, uncertainty and input delay),
+and they reproduce the stage's +0.259 ns at Lock's SCD exactly.
+
+The hold figures at ff, from each release's extraction, are given below.
+A path from the flit counts from a minimum input delay of 0, so its slack
+grows by the constraints' minimum input delay, the ring clock's mean arrival
+(1.95 ns at ff on this extraction without OCV, 2.04 ns in section Clock
+insertion delay).
+
+====================================================== =========== ===========
+End                                                    Release 1.5 ECO
+====================================================== =========== ===========
+``spare_ring_02_flop_0/SCD`` from ``held[16]``         unused      +0.259 ns
+``spare_ring_02_flop_0/D`` from ``u_rst_ring.rst``     unused      +0.399 ns
+``spare_ring_02_flop_0/D`` from its own Q              unused      +0.419 ns
+``spare_ring_02_flop_0/D`` from ``ring_in_data[1]``    unused      -0.894 ns
+``u_ring.u_config_sender.held[12]/SCD``                +0.25 ns    +0.33 ns
+``u_ring.ring_out_data[1]/D`` from the flit            -0.99 ns    -0.99 ns
+``u_ring.ring_out_data[4]/D`` from the flit            -0.94 ns    -0.95 ns
+``u_ring.ring_out_data[5]/D`` from the flit            -1.02 ns    -0.95 ns
+worst ``ring_clk`` end, a synchronizer's second stage  +0.18 ns    +0.18 ns
+====================================================== =========== ===========
+
+The flit path to Lock is longer than those to the response registers, so
+the ECO adds no input path closer to the limit than release 1.5 already
+has, and Lock holds about +1.06 ns from the flit. The ``ring_clk``
+arrival at Lock's leaf grows by 5 ps.
+
+No fault was found in the taps, in the new logic's next-state functions
+(all 178 registers of the ring node and its crossings agree with the patched
+RTL's synthesis on 16,384 random vectors, Lock paired), in the reset order
+(Lock clears on the same distribution flop as the geometry, and a write that
+meets the first cycle of ``ring_rst_early`` is undone by the reset after it),
+in the scan chain, or in the ECO script's connections. The script takes
+every input of a used spare off the tie net except the two that the forms
+need there (the mux2's A1 and the o21a's A2), moves every load of the
+geometry load and of response bit 1's read term to the new nets, leaves no
+spare input open, and stops unless every instance keeps its master, place
+and orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case and finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - No committed simulation sets, reads or resets Lock. ``eco/eco2.mk`` builds
+       the patched testbench from ``eco/testbench.patch``, and
+       ``eco/design.json`` names it for the ECO's sign-off bench, but the
+       patch is not in the repository at commit 4b5d729. A clean checkout
+       therefore cannot build the ECO's bench, and no run of the
+       requirements' reset cases with Lock (each reset alone and both
+       together at the minimum length, the first access after each reset)
+       can be repeated from the repository.
+     - high
+     - Commit the patch with cases for the Lock rows of Requests that meet,
+       each reset alone and both at their minimum length with Lock set,
+       and a geometry write in the first ``ring_clk`` cycle after a ring
+       reset, then run it on the RTL and on the ECO's netlist.
+     - sign-off's bench on the ECO's configuration, ``make eco2-sources``
+       from a clean checkout
+   * - R2-2
+     - The stage times only the ends that the new logic drives (the
+       geometry registers, the geometry error, response bits 1, 4 and 5,
+       Lock's D and SCD and ``held[12]``'s SCD). The ends behind the nets
+       whose wires grew are not timed by it: ``_001245_`` (23 to 133 um),
+       ``net2184`` (10 to 166 um), ``net10450`` (25 to 124 um),
+       ``_001472_`` (34 to 133 um), ``net5126``, ``net320``, and the 13
+       other sinks of ``clknet_leaf_0_ring_clk``. The specification's
+       sentence "the worst hold after the change is Lock's SCD" holds only
+       for the stage's list, because the worst ``ring_clk`` end is a
+       synchronizer at +0.18 ns. The review's timing of all 241 ``ring_clk``
+       ends of release 1.5 found none that lost more than 0.01 ns.
+     - low
+     - Add the loads of every changed net and the sinks of every changed
+       leaf to the stage's list, or report the ``ring_clk`` group's worst
+       slack before and after, and say in the Timing section which ends the
+       table covers.
+     - sign-off's slack check on the ECO
+   * - R2-3
+     - The Logic table calls address 1 "``in_address == 0x01`` of an own
+       flit", and the Taps table calls ``_001245_`` an address literal
+       shared "with the rest of the own-flit decode". In release 1.5's
+       netlist ``_001245_`` is address bits 7:3 all 0, and
+       ``eco2_net_address1`` compares the 8 address bits alone, without
+       valid, node or op. The change is right because the set of Lock takes
+       the own-flit write from ``net10450`` and response bit 1's read term
+       ``_001276_`` is ORed in before the read qualification further down.
+       A later fix that took ``eco2_net_address1`` as an own-flit decode
+       would act on other nodes' flits and on responses.
+     - low
+     - Correct both rows: address 1 is the address compare alone, and the
+       flit's own-write and own-read qualifications are applied by the
+       terms it feeds.
+     - the documents
+   * - R2-4
+     - The Scan section still says that chain 7 holds the 106 ``ring_clk``
+       flops (run r10), and the Budgets table gives 106 on ``ring_clk``.
+       Release 1.5's chain 7 holds 122 and release 1.6's 123.
+     - low
+     - Give 122 for release 1.5 and 123 for release 1.6, as the chain
+       reports do.
+     - the chain report, the scan shift check (chain 7: 123 flops, 5,154
+       bits)
+   * - R2-5
+     - After the change no a21o or or2 is left within 200 um of the ring
+       node's registers. Measured from their centre (3,258, 782 um), the
+       nearest are in ``xbar_17`` (about 237 um) and ``slot_a_29`` (about
+       253 um). ``slot_a_06`` (about 85 um) still holds and2, and3, buf,
+       flop, two inv, mux2, two nand2 and o21a, and ``ring_02`` (about
+       127 um) a buf and two nand2. A later fix of the ring node that needs
+       an OR or an AND-OR has no spare of that type in reach.
+     - low
+     - None in metal for release 1.6. The Spare cells section should say
+       that such a fix builds the function at ``slot_a_06`` from two inv
+       and a nand2 (an OR) or two nand2 and an inv (an AND-OR), which its
+       cells allow once, or takes ``xbar_17``'s cells with a driver of
+       drive 2 or more.
+     - ``make spare-report`` on the ECO's DEF, the pending rows for the
+       or2 and a21o distances
+   * - R2-6
+     - The layout proof pairs Lock with ``u_ring.control_lock$_SDFFE_PP0P_``
+       through ``registers.txt``, which the ECO stage writes, so the pairing
+       comes from the same script as the change. A wrong pair makes a
+       register-by-register proof fail, not pass, so the pairing is only a
+       hint that the proof checks. Without it the checker found no relation
+       and gave no answer (exit 2). The review proved the ``ring_clk``
+       domain of the ECO's netlist equal to the patched synthesis with Lock
+       unpaired: every other register starts equal to its namesake, both
+       Locks start free, ``u_rst_ring.rst`` is 1 in the first cycle and
+       ``scan_en`` is 0. From the next cycle every register and
+       ``ring_out_valid``, and from the cycle after ``ring_out_data``, agree
+       (unbounded proof, abc pdr). With the or2's Lock input moved to the
+       tie net the same proof fails at step 3.
+     - none
+     - None needed. The specification could say that the pairing file is
+       written by the stage and checked by the proof.
+     - ``make eco2-equiv`` and ``make eco2-equiv-fault``
+   * - R2-7
+     - The stage marks every used spare not to be touched, Lock's flop
+       among them. Section Spare cells leaves the spare flops unmarked,
+       because the tree builder stops on a flop that may not be touched.
+       No later stage runs the tree builder on the ECO's database, so
+       nothing fails in release 1.6.
+     - low
+     - Leave Lock's flop unmarked like every other register, or state the
+       exception in section Ring node revision 2.
+     - the ECO stage
+
+Fixes
+~~~~~
+
+=========== ===================================================================== ====================================
+Finding     Fix as made                                                           Covered by
+=========== ===================================================================== ====================================
+R2-1        eco/testbench.patch is committed, written from the interface manual    sign-off's bench and gatesim on the
+            with the Lock rows of Requests that meet, each reset alone and both    ECO's configuration; make
+            at their minimum length with Lock set, and a geometry write in the     eco2-bench-on-base
+            first ``ring_clk`` cycle after a ring reset
+R2-2        the stage also times every ``ring_clk`` register and every end of the  the stage's ring_paths.txt in the
+            block before and after, and the Timing section says which ends the     release's candidate run; sign-off's
+            table covers                                                           slack check on the ECO
+R2-3        the Logic and Taps rows give address 1 as the address compare alone,   the specification
+            with a note on its qualification
+R2-4        the Scan section and the Budgets give 122 flops in chain 7 for         the chain report, make
+            release 1.5 and 123 for release 1.6                                    eco2-scan-shift
+R2-5        section Ring node revision 2 lists the spares left near the ring node  make eco2-spare-report, the five
+            and the distances held open                                            tb/pending rows
+R2-6        none needed: the stage writes the pairing file, and a wrong pair       make eco2-equiv, make
+            fails the register-by-register proof                                   eco2-equiv-fault
+R2-7        each used spare keeps the marking that it had, so Lock's flop stays    the ECO stage
+            unmarked like the other spare flops
+=========== ===================================================================== ====================================
