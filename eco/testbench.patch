@@ -193,7 +193,7 @@
      bit enable;
  
      start_up(8, 4);
-@@ -1255,8 +1351,71 @@
+@@ -1255,8 +1351,80 @@
      end
      $display("enable trials: %0d frames took the old word, %0d the new one", old_count, new_count);
  
@@ -222,6 +222,15 @@
 +    locked = '{{8'd2, 8'd16}, {8'd255, 8'd240}, {8'd4, 8'd7}, {8'd0, 8'd0}, {8'd4, 8'd8}};
 +    foreach (locked[i])
 +      locked_geometry_write(locked[i], "while idle");
++
++    // a clearing write to an address one bit away from status leaves the geometry error set
++    void'(ring_post(2'd1, 8'd2, {8'd2, 8'd16}));
++    for (int k = 2; k < 8; k++)
++      void'(ring_post(2'd1, 8'd3 | 8'(1 << k), 16'h000e));
++    ring_read(8'd3, value);
++    if (!registers.geometry_error)
++      fail("register model cleared the geometry error on a write to another address than status");
++    ring_write(8'd3, 16'h0002);
 +
 +    // a status write in the flit after a locked geometry write clears the error, and the next write sets it again
 +    first = ring_post(2'd1, 8'd2, {8'd2, 8'd16});
@@ -265,7 +274,7 @@
      finish_run(FRAMES_UNCHECKED);
    endtask
  
-@@ -1444,6 +1603,10 @@
+@@ -1444,6 +1612,10 @@
      start_up(16, 4);
      ring_background = 30;
  
@@ -276,7 +285,7 @@
      // mid-frame, with a ring read while the core is in reset
      push_frame(image_scene(128, 32, 1));
      push_frame(image_random(128, 32));
-@@ -1454,13 +1617,15 @@
+@@ -1454,13 +1626,15 @@
        core_reset_pulse(8);
        begin
          wait_cycles(4);
@@ -294,7 +303,7 @@
  
      // FIFO full under back-pressure, the input held by credit
      ready_mode = READY_LOW;
-@@ -1491,6 +1656,7 @@
+@@ -1491,6 +1665,7 @@
      id = ring_post(2'd2, 8'd2, 16'h0000);
      ring_wait(id);
      read_scratch(16'hc33c, "after a core reset of an idle core");
@@ -302,7 +311,7 @@
      finish_run(1);
    endtask
  
-@@ -1502,11 +1668,12 @@
+@@ -1502,11 +1677,12 @@
      start_up(16, 4);
      ring_background = 50;
  
@@ -316,7 +325,7 @@
      wait_frame_beats(2, 200);
      fork
        ring_reset_pulse(6);
-@@ -1517,6 +1684,7 @@
+@@ -1517,6 +1693,7 @@
          ring_read(8'd2, value);
          ring_read(8'd0, value);
          read_scratch(16'h0000, "after a ring reset in mid-frame");
@@ -324,7 +333,7 @@
        end
      join
      wait_drain();
-@@ -1552,8 +1720,36 @@
+@@ -1552,8 +1729,36 @@
      read_scratch(16'h4bd2, "written in the first cycle after a ring reset");
      wait_drain();
      set_config(1'b1, 16, 4);
@@ -362,7 +371,7 @@
    endtask
  
    task automatic run_reset_both();
-@@ -1568,6 +1764,7 @@
+@@ -1568,6 +1773,7 @@
      push_frame(image_random(128, 32));
      wait_frame_running(1);
      ring_write_read(8'd5, 16'h0ff0, value);
@@ -370,7 +379,7 @@
      wait_frame_beats(2, 400);
      fork
        both_reset_pulse(10, 5);
-@@ -1584,12 +1781,14 @@
+@@ -1584,12 +1790,14 @@
      join
      wait_drain();
      read_scratch(16'h0000, "after both resets, the core released first");
@@ -385,7 +394,7 @@
      wait_frame_beats(base + 1, 700);
      fork
        both_reset_pulse(30, 4);
-@@ -1606,6 +1805,7 @@
+@@ -1606,6 +1814,7 @@
      join
      wait_drain();
      read_scratch(16'h0000, "after both resets, the ring released first");
@@ -393,7 +402,7 @@
      push_frame(image_random(128, 32));
      finish_run(2);
    endtask
-@@ -1649,6 +1849,27 @@
+@@ -1649,6 +1858,27 @@
      ready_mode = READY_HIGH;
      frames = 1;
  
@@ -421,7 +430,7 @@
      // ring reset alone, and both together, in every ring cycle of a round
      for (int both = 0; both < 2; both++)
        for (int j = 0; j < 12; j++) begin
-@@ -1658,7 +1879,8 @@
+@@ -1658,7 +1888,8 @@
          push_frame(image_random(8 * width_cells, 8 * height_cells));
          wait_frame_beats(base + 1, $urandom_range(100, 16));
          void'(ring_post(2'd1, 8'd5, 16'($urandom_range(65535, 1))));
@@ -431,7 +440,7 @@
          ring_wait_sampled(id);
          repeat (j)
            @(posedge ring_clk);
-@@ -1678,8 +1900,7 @@
+@@ -1678,8 +1909,7 @@
            check_first_access(id, "a write of scratch");
            read_scratch(scratch, "written in the first cycle after a minimum ring reset");
          end
