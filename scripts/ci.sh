@@ -132,24 +132,30 @@ proofs_and_clocks() {
   step equiv_synth_fault_register equiv make equiv-synth-fault-register
   step clocks finish make check-clocks
   step clocks_fault finish make check-clocks-fault
+}
 
-  # ECO 2 on the final database, through detailed routing, its proofs against the patched RTL, its scan
-  # chains, its GDS layers against release 1.5's, and the frozen check of a metal-only change
-  step eco2 "finish eco2_synth" make eco2
+# ECO 2 on the final database, through detailed routing, then three groups side by side: the frozen check
+# of a metal-only change, the GDS layers against release 1.5's, and the ECO's scan chains, floorplan,
+# spares and proofs against the patched RTL
+eco2_checks() {
+  step eco2 "finish eco2_synth" make eco2 || return 0
+  ( step eco2_frozen eco2 signoff run signoff/tideway_hog_eco2.toml --out build/signoff/ci_eco2_frozen --only frozen -j 2 ) &
+  local frozen=$!
+  ( step eco2_gds eco2 make eco2-gds && step gds_layers eco2_gds make gds-layers ) &
+  local layers=$!
   step eco2_scan_shift eco2 make eco2-scan-shift
   step eco2_floorplan eco2 make eco2-check-floorplan
   step eco2_spare_report eco2 make eco2-spare-report
   step eco2_spare_report_fault eco2 make eco2-spare-report-fault
-  step eco2_equiv "eco2 equiv" make eco2-equiv
+  step eco2_equiv eco2 make eco2-equiv
   step eco2_equiv_fault eco2_equiv make eco2-equiv-fault
-  step eco2_gds eco2 make eco2-gds
-  step gds_layers eco2_gds make gds-layers
-  step eco2_frozen eco2_gds signoff run signoff/tideway_hog_eco2.toml --out build/signoff/ci_eco2_frozen --only frozen -j 2
+  wait $frozen $layers
 }
 lane layout layout_signoff
 lane timing timing_signoff
 lane simulations simulations
 lane proofs proofs_and_clocks
+lane eco2 eco2_checks
 
 passed=0
 failed=0
