@@ -298,3 +298,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - final DEF identical to r30's; record 17 of 17
+   * - r32 release 1.6 candidate: SIGNOFF PASS for both configurations, figures recorded
+     - 5b41809
+     - sign-off, PASS for tideway_hog and tideway_hog_eco2; every project check and the hand-off checks passing on both
+     - +0.219
+     - 0
+     - +0.030
+     - none
+     - 0 (router, KLayout deck)
+     - metal-only ECO: 11 spares, 0 cells added, removed, resized or moved, 28 nets rerouted; mcon and met1 to met4 with their vias differ
