@@ -4,7 +4,7 @@ Tideway-HOG release notes
 Every release of Tideway-HOG is one commit on main, signed off by two runs
 of ``make signoff`` on clean checkouts. The candidate run writes its figures
 into runs/signoff.csv (``SIGNOFF_ARGS=--record``), and the release run, on
-the release commit, rebuilds the layout and compares them. Release 1.5 is
+the release commit, rebuilds the layout and compares them. Release 1.6 is
 the current release.
 
 The figures below are the sign-off command's, as each release's
@@ -14,6 +14,7 @@ worst slack at any corner and power the figure at tt over the workload.
 ======= ======== ============== =========== ========== ========= ==========
 Release Commit   Candidate run  Release run Setup (ns) Hold (ns) Power (mW)
 ======= ======== ============== =========== ========== ========= ==========
+1.6     6c131e7  r32, 5b41809   r33         +0.219     +0.030    220.31
 1.5     1c9cbc7  r30, a005d89   r31         +0.219     +0.030    220.31
 1.4     b2d4d26  r26, 243dea0   r27         +0.292     +0.065    220.49
 1.3     ef06c95  r23, 36075fa   r24         +0.292     +0.065    220.57
@@ -22,8 +23,152 @@ Release Commit   Candidate run  Release run Setup (ns) Hold (ns) Power (mW)
 1.0     54d5a5e  r13, b3cf12e   r14         +0.233     +0.067    241.07
 ======= ======== ============== =========== ========== ========= ==========
 
-Release 1.4's figures are those of its ECO configuration. Release 1.1's
+Release 1.4's and release 1.6's figures are those of their ECO
+configurations (release 1.6: 220.311 mW against 220.306 for release 1.5's
+layout in the same run). Release 1.1's
 layout is release 1.0's byte for byte (run r16).
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 6c131e7, which records run r32's figures in
+runs/signoff.csv on top of the candidate 5b41809. It is release
+1.5's layout with ring node revision 2, the geometry lock, made in metal
+alone with eleven spare cells on release 1.5's final database
+(Tideway-HOG specification, section Ring node revision 2). rtl/ and tb/
+stay release 1.5's. The RTL change (eco/ring_node.patch) and the test
+change (eco/testbench.patch) are patches that make applies to copies under
+build/eco2/, and the ECO stage (eco/ring_revision2.tcl) runs on release
+1.5's final database, which make rebuilds first. The plan was reviewed
+before the release was built (findings R2-1 to R2-7 in the Tideway-HOG
+design review). The records are run r32 (candidate) and run r33 (release).
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of the candidate
+5b41809 (run r32, 102 minutes) rebuilt release 1.5's layout and ECO 2 on
+top of it, and ended in **SIGNOFF PASS** for both configurations:
+tideway_hog with 28 checks passed and tideway_hog_eco2 with 29, the frozen
+check among them. Every project check passed on both, and so did the
+hand-off views, their checks and the pin contract's check on both
+abstracts. ``make signoff`` on a clean checkout of the
+release commit 6c131e7 (run r33, 94 minutes) rebuilt both final DEFs byte
+for byte run r32's and ended in **SIGNOFF PASS** for both configurations,
+29 and 30 checks passed, each with its record compared (17 of 17 figures).
+Every project check, the hand-off views, their checks and the pin
+contract's check passed again in run r33. A dry run of CI (``bash .ci/run``
+with an empty HOME) on another clean checkout of the release commit, beside
+run r33, passed 54 of 54 steps in 26 min 24 s.
+
+Release targets
+~~~~~~~~~~~~~~~
+
+The targets of the release itself, measured in run r32 (commit 5b41809).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (run r32)
+     - State
+   * - SIGNOFF PASS for both configurations, every project check passing
+     - SIGNOFF PASS, 28 and 29 checks passed; every project check passed
+       (clock check 51 passed, 0 failed, 3 open, on both)
+     - met
+   * - metal-only: frozen check with base layers, placement, ports, pins,
+       pin order, outline and clock tree kept; cells added, removed,
+       resized and moved all 0
+     - 8 of 8 items passed, Lock's clock pin the one change allowed in the
+       clock tree; 0, 0, 0 and 0 cells; 28 nets rerouted
+     - met
+   * - masks: only met1 to met4, mcon, via, via2 and via3 differ from
+       release 1.5's GDS
+     - mcon, met1, via, met2, via2, met3, via3 and met4 differ; 442,189
+       placements and 197 cell layouts the same (``make gds-layers``)
+     - met
+   * - function: the patched testbench passes on the patched RTL and the
+       ECO's netlist and fails on release 1.5's RTL; equiv and rtl pass
+     - bench 16 of 16, gatesim 24 of 24, every run failing on release 1.5's
+       RTL (``make eco2-bench-on-base``), equiv and rtl passed, the
+       project's proofs passed and their fault case failed
+     - met
+   * - timing: no negative slack; clk within 0.02 ns of release 1.5's
+       +0.219 ns setup at ss and +0.030 ns hold at ff; ring_clk paths
+       through the new wires reported before and after
+     - setup +0.219 ns, hold +0.030 ns, each within 0.001 ns; the new
+       wires' ends +11.194 ns setup at ss and +0.259 ns hold at ff, every
+       ring_clk register +0.184 ns hold at ff before and after
+       (runs/r32_eco2.txt)
+     - met
+   * - scan: 8 chains, chain 7 of 123 ring_clk flops with the lock
+       register, the shift simulation through every chain
+     - 7 chains of 2,605 or 2,606 and chain 7 of 123, Lock its third flop;
+       every chain shifted (``make eco2-scan-shift``)
+     - met
+   * - spares: every cell of the change a spare, listed by island and type;
+       the spare report on the ECO counts the used spares as logic
+     - eleven spares, nine in ``ring_02`` and two in ``slot_a_06``
+       (specification, section Ring node revision 2); five types then
+       reach further than 200 um, and stand in tb/pending
+     - met, five distances open
+   * - power at tt within 1% of 220.31 mW
+     - 220.311 mW
+     - met
+   * - pins: ``make check-pins`` on the ECO's abstract
+     - the same outline, 288 pins and 378 shapes (``make
+       eco2-check-pins``)
+     - met
+   * - layout: no antenna violation, no diode added, DRC and LVS clean
+     - none, none, clean, clean
+     - met
+   * - CI at most 30 minutes in a dry run on a clean checkout of the
+       release commit
+     - 54 of 54 steps passed in 26 min 24 s on a clean checkout of
+       6c131e7 with an empty HOME, beside run r33
+     - met
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These are listed and left alone.
+
+* Sign-off's mutant draws on the patched copy (seeds 1 to 6 and the
+  default draw) put four mutants in the new lines, all caught, and none in
+  the lock register itself, the control read or the revision. Ten changes
+  made by hand to those lines were all caught (runs/r32_mutants.txt). The
+  draws left survivors in older logic that no test was added for in this
+  release: the readout's tag error, slot A column bit 5, the row-0 slot
+  after an abandonment (these three listed for release 1.5), status
+  receiver word bit 13, bank data and forward words, the crossbar's hold
+  and issue valids and group sum, a readout entry's clock gate, the control
+  unit's mode and queue decodes, the gradient's emit and line-buffer valid,
+  the skid buffer's spare last, and the configuration crossing's sender
+  load and receiver restart count.
+* The lock tests live in the existing runs, because the sign-off
+  configuration allows twelve runs. One minimum-reset case of release 1.5
+  moved by a cycle: its resets now fall 1 to 12 ring cycles after the
+  geometry write instead of 0 to 11. A write that sets Lock two cycles
+  into the ring reset is dropped inside the synchronized reset, and the
+  test sees only that Lock reads 0 afterwards.
+* The equivalence proof pairs registers by name, so its copy of the ECO's
+  netlist gives Lock the synthesized register's name; the layout keeps the
+  spare's. The stage writes that pairing, and a wrong pair fails the proof.
+* ``eco2_net_address1`` decodes the address alone. Its two uses are
+  qualified further on, and a later fix must not take it for an own-flit
+  decode.
+* No a21o or or2 spare is left within 200 um of the ring node, and five
+  types (inv, and2, or2, a21o, flop) now reach 202.9 to 263.5 um from the
+  ring node's farthest logic cells. They stand in tb/pending.
+* The release 1.5 weaknesses below still hold for release 1.6.
+
+Building
+~~~~~~~~
+
+``make eco2-gds`` builds release 1.5's database, then the ECO on top of it,
+and the GDS of both, from a clean checkout. ``make eco2-handoff`` writes
+release 1.6's views into build/eco2/handoff/. ``make signoff`` runs the
+sign-off command on both configurations and every project check.
 
 Release 1.5
 -----------

@@ -307,3 +307,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - metal-only ECO: 11 spares, 0 cells added, removed, resized or moved, 28 nets rerouted; mcon and met1 to met4 with their vias differ
+   * - r33 release 1.6: SIGNOFF PASS for both configurations, records compared
+     - 6c131e7
+     - sign-off, PASS for both, figures compared; CI dry run 54 of 54 in 26 min 24 s
+     - +0.219
+     - 0
+     - +0.030
+     - none
+     - 0 (router, KLayout deck)
+     - both final DEFs identical to r32's; record 17 of 17 on each
