@@ -244,6 +244,7 @@ package hog_model_pkg;
   // register file of the ring node, as far as it is predictable
   class hog_register_model;
     bit          enable;
+    bit          lock;
     logic [15:0] geometry;
     bit          geometry_error;
     logic [15:0] scratch;
@@ -254,6 +255,7 @@ package hog_model_pkg;
 
     function void reset();
       enable = 1'b0;
+      lock = 1'b0;
       geometry = {8'd135, 8'd240};
       geometry_error = 1'b0;
       scratch = 16'h0000;
@@ -263,6 +265,15 @@ package hog_model_pkg;
       return value[7:0] >= 8 && value[7:0] <= 240 && value[15:8] >= 2;
     endfunction
 
+    // a locked node keeps its geometry, so frames are sized from the register
+    function int width_cells();
+      return geometry[7:0];
+    endfunction
+
+    function int height_cells();
+      return geometry[15:8];
+    endfunction
+
     // status and the frame count depend on the core's timing
     function bit predicted(int address);
       return address != 3 && address != 4;
@@ -270,8 +281,8 @@ package hog_model_pkg;
 
     function logic [15:0] read(int address);
       case (address)
-        0: return {8'h48, 4'd1, 4'd4};
-        1: return {15'd0, enable};
+        0: return {8'h48, 4'd2, 4'd4};
+        1: return {14'd0, lock, enable};
         2: return geometry;
         3: return {14'd0, geometry_error, 1'b0};
         5: return scratch;
@@ -281,9 +292,13 @@ package hog_model_pkg;
 
     function void write(int address, logic [15:0] data);
       case (address)
-        1: enable = data[0];
+        1: begin
+          enable = data[0];
+          if (data[1])
+            lock = 1'b1;
+        end
         2: begin
-          if (geometry_valid(data))
+          if (geometry_valid(data) && !lock)
             geometry = data;
           else
             geometry_error = 1'b1;
