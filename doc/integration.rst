@@ -490,7 +490,8 @@ Minimum reset length. The cycle by cycle behaviour at the ports is given in
 the Tideway-HOG interface, section Resets.
 
 After a core reset the two slots are swept over their 256 words, so
-``pix_tready`` stays low for at least 256 cycles of ``clk``. It also stays
+``pix_tready`` stays low for at least 256 cycles of ``clk`` after the
+synchronized reset ends. It also stays
 low until a configuration word has crossed from the ring. The core therefore
 starts only while ``ring_clk`` runs and the ring node is out of reset.
 

@@ -77,9 +77,12 @@ Every beat taken before the mid-frame ``pix_tuser`` is processed. Every cell
 that those beats caused to be emitted leaves, the previous frame's last cell
 row included. A cell row whose emission had begun is emitted to its last
 column with ``hist_tlast``. No other cell of the abandoned frame leaves. The
-new frame starts once both slots are cleared, which takes about
-DRAIN_CYCLES (64) plus twice the abandoned frame's width in cells, in cycles
-of ``clk``.
+new frame starts once both slots are cleared. With ``hist_tready`` high, the
+waiting beat leaves the skid buffer DRAIN_CYCLES (64) plus 9 cycles of
+``clk`` after its handshake, or after the last step of a running
+end-of-frame line, plus one cycle for each column swept after the drain.
+These are the rest of a running sweep, the rest of a row whose emission had
+begun and the clearing sweep over the abandoned frame's width.
 
 Histogram output
 ----------------
@@ -175,16 +178,17 @@ register unchanged and sets the geometry error, as a value out of range
 does, and Enable stays writable.
 
 Busy, the frame count and the error events come from the core. A read
-returns the last value that the status crossing carried, so it trails the
-core by one crossing round.
+shows busy and the frame count as the core had them at most 9 cycles of
+``ring_clk`` plus 2 of ``clk`` before the read.
 
 Timing of configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The control and geometry registers reach the core in a four-phase handshake
 that repeats without pause. A round takes 6 cycles of ``ring_clk``, and a
-write reaches the core's copy within 6 cycles of ``ring_clk`` plus 3 cycles
-of ``clk`` (about 280 ns). After either reset the crossing waits about
+write reaches the core's copy within 6 cycles of ``ring_clk`` plus 3 of
+``clk`` (270 ns) of the ``ring_clk`` edge that takes the write flit. After
+either reset the crossing waits about
 270 ns before its first round. The core uses its copy at the next ``pix_tuser`` beat, so a frame
 starts with either the old or the new word, never a mix.
 
@@ -201,8 +205,9 @@ line-buffer read and write of one word      the read of a step comes first, the 
                                             of the new word one cycle later
 a frame ending while the next one starts    the end-of-frame line reads each word
                                             before the next frame's line 0 writes it
-write 1 to a status bit and a new event     the bit stays set
-of that kind in the same ``ring_clk`` cycle
+write of 1 to a status bit that is sampled  the bit stays set
+on the ``ring_clk`` edge at which a new
+event of that kind sets the bit
 geometry written while a frame runs         the running frame keeps its geometry,
                                             the next frame takes the new one
 enable cleared while a frame runs           the running frame completes, the next
@@ -265,7 +270,7 @@ Transfers on the edges before the synchronized reset starts complete
 normally and are then lost with the reset. The first cycle after each
 synchronized reset ends may carry a transfer: a ring flit in that
 ``ring_clk`` cycle is handled, and a pixel beat offered in that cycle waits
-in the skid buffer until ``pix_tready`` rises.
+at the port until ``pix_tready`` rises.
 
 Scan
 ----

@@ -442,10 +442,16 @@ its next word. Behind a minimum reset the wait lasts at least 270 ns on
 either side, which covers the four cycles of each clock that a cut-short
 handshake needs to cross both ways.
 
-A round takes 6 cycles of ``ring_clk`` (240 ns). A ring write reaches the
-core's copy within 6 cycles of ``ring_clk`` plus 3 of ``clk``, and a core
-event reaches the ring's sticky bit within about 10 cycles of ``ring_clk``.
-After a reset the wait adds to these.
+A round takes 6 cycles of ``ring_clk`` (240 ns). A write that just misses a
+load waits one round of exactly 6 ``ring_clk`` cycles, and the core takes the
+next word within 3 ``clk`` edges of its request, which gives the bound of the
+Tideway-HOG interface, section Timing of configuration. A core event sets the
+ring's sticky bit within 10 cycles of ``ring_clk`` plus 2 of ``clk`` of the
+``clk`` edge that records it (the take of a beat with a misplaced
+``pix_tlast``, or the start of an abandonment). The event is pending 2
+``clk`` cycles after it is recorded, the ring takes a status word every 6
+``ring_clk`` cycles and at most 3 after its load, and the sticky bit is set
+one ``ring_clk`` cycle after the take. After a reset the wait adds to these.
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -453,15 +459,18 @@ Status crossing
 Busy, the frame count and two event bits (tag error, frame error) return the
 same way. The core's event bits are set by errors and cleared when they are
 loaded into a held word, so each event is carried once. The ring ORs them
-into its sticky status bits. A write of 1 to a status bit in the same cycle
-as a new event of that kind leaves the bit set. An event that the core
+into its sticky status bits. A write of 1 to a status bit that is sampled
+on the ``ring_clk`` edge at which a new event of that kind sets the bit
+leaves it set. An event that the core
 records before a core reset and that the ring has not yet taken is lost with
 the reset. Busy and the frame count read 0 after a ring reset until the
 first status word arrives.
 
 Busy is set while a frame is active at the input, an end-of-frame line or a
 sweep runs, an abandonment is in progress, or the FIFO or its skid buffer
-holds a beat. The frame count rises by one when the sweep of a frame's row
+holds a beat. Busy does not count operations in the pipeline, so it can read
+0 between the end-of-frame line's last step and the start of the row R-1
+sweep. The frame count rises by one when the sweep of a frame's row
 R-1 finishes issuing, so abandoned and dropped frames are not counted. It
 restarts from 0 after a core reset.
 
@@ -1791,7 +1800,11 @@ power at the typical corner         220.6 mW (122.5 mA at 1.8 V) over the worklo
                                     drew 241.1 mW, and the first estimate was 150 mW
 static IR drop                      3% per rail (54 mV)
 throughput                          one beat per cycle with frames of one size back
-                                    to back
+                                    to back. A 1080p stream at 120 frame/s with a
+                                    pyramid of levels halved down to 15 x 8 cells
+                                    is 688,320 beats, with 450 cycles of waits at
+                                    the narrower levels, in the 833,333 cycles of
+                                    a frame time
 =================================== ===============================================
 
 The port budgets are the block's own share of the cycle, counted from the
