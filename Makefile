@@ -40,4 +40,3 @@ signoff:
 -include flow/handoff.mk
 -include flow/power.mk
 -include scripts/spares.mk
--include eco/eco2.mk

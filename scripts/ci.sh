@@ -65,17 +65,8 @@ function_checks() {
   step held_row_fault "" make bench-held-row-fault
   step coverage "" signoff_step build/signoff/ci_coverage --only coverage -j 3
 }
-# ECO 2: the patched sources, their testbench, the testbench on release 1.5's RTL, and synthesis
-eco2_function_checks() {
-  step eco2_sources views make eco2-sources
-  step eco2_function eco2_sources signoff run signoff/tideway_hog_eco2.toml --out build/signoff/ci_eco2_function \
-    --only lock,design,bench -j 2
-  step eco2_bench_on_base eco2_sources make eco2-bench-on-base
-  step eco2_synth eco2_sources make eco2-synth
-}
 lane mutants mutants
 lane function function_checks
-lane eco2_function eco2_function_checks
 
 # own checks, each shown to fail on a bad input
 step cell_list_fault views make check-cells-fault
@@ -133,29 +124,10 @@ proofs_and_clocks() {
   step clocks finish make check-clocks
   step clocks_fault finish make check-clocks-fault
 }
-
-# ECO 2 on the final database, through detailed routing, then three groups side by side: the frozen check
-# of a metal-only change, the GDS layers against release 1.5's, and the ECO's scan chains, floorplan,
-# spares and proofs against the patched RTL
-eco2_checks() {
-  step eco2 "finish eco2_synth" make eco2 || return 0
-  ( step eco2_frozen eco2 signoff run signoff/tideway_hog_eco2.toml --out build/signoff/ci_eco2_frozen --only frozen -j 2 ) &
-  local frozen=$!
-  ( step eco2_gds eco2 make eco2-gds && step gds_layers eco2_gds make gds-layers ) &
-  local layers=$!
-  step eco2_scan_shift eco2 make eco2-scan-shift
-  step eco2_floorplan eco2 make eco2-check-floorplan
-  step eco2_spare_report eco2 make eco2-spare-report
-  step eco2_spare_report_fault eco2 make eco2-spare-report-fault
-  step eco2_equiv eco2 make eco2-equiv
-  step eco2_equiv_fault eco2_equiv make eco2-equiv-fault
-  wait $frozen $layers
-}
 lane layout layout_signoff
 lane timing timing_signoff
 lane simulations simulations
 lane proofs proofs_and_clocks
-lane eco2 eco2_checks
 
 passed=0
 failed=0
