@@ -10,6 +10,10 @@ module tideway_hog_tb;
   localparam real RING_OFFSET = 3.3;
   localparam real SETTLE_NS = 2000.0;
   localparam int RING_SLOTS = 4096;
+  localparam real NEVER_NS = 1.0e18;
+
+  // a status read shows busy as the core had it up to about 9 ring cycles and 2 clk cycles earlier
+  localparam real STATUS_AGE_NS = 12 * RING_PERIOD;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -95,6 +99,8 @@ module tideway_hog_tb;
     logic        enable;
     logic [7:0]  width;
     logic [7:0]  height;
+    logic        pause;
+    logic [7:0]  phase;
   } source_entry_t;
 
   source_entry_t source_queue [$];
@@ -110,6 +116,8 @@ module tideway_hog_tb;
   int            stall_count;
   int            stall_cycle [8];
   int            stall_beat [8];
+  int            crossing_round;
+  int            abandonments_placed;
 
   hist_beat_t    received [$];
   hist_beat_t    captured [$];
@@ -146,6 +154,7 @@ module tideway_hog_tb;
   bit            ring_drive_valid;
   logic [31:0]   ring_drive_flit;
   int            ring_drive_id;
+  bit            ring_drive_poll;
   bit            ring_pending;
   bit            ring_pending_reset;
   bit            ring_pending_valid;
@@ -154,6 +163,18 @@ module tideway_hog_tb;
   logic [31:0]   ring_pending_mask;
   logic [31:0]   ring_pending_flit;
   int            ring_pending_id;
+  bit            ring_pending_poll;
+  real           ring_pending_time;
+
+  // status read in every free ring cycle, busy checked inside the window
+  bit            busy_poll;
+  bit            busy_expected;
+  int            busy_first_beat;
+  int            busy_last_beat;
+  real           busy_from_ns;
+  real           busy_until_ns;
+  int            busy_reads;
+  string         busy_where;
 
   // reset synchronizer copies, two flops and a distribution flop
   bit core_sync1;
@@ -196,6 +217,7 @@ module tideway_hog_tb;
     first_accept_cycle = -1;
     last_accept_cycle = -1;
     stall_count = 0;
+    abandonments_placed = 0;
     received.delete();
     captured.delete();
     captured_pixels.delete();
@@ -245,6 +267,7 @@ module tideway_hog_tb;
     ring_drive_valid = 1'b0;
     ring_drive_flit = '0;
     ring_drive_id = -1;
+    ring_drive_poll = 1'b0;
     ring_pending = 1'b0;
     ring_pending_reset = 1'b0;
     ring_pending_valid = 1'b0;
@@ -253,6 +276,16 @@ module tideway_hog_tb;
     ring_pending_mask = '0;
     ring_pending_flit = '0;
     ring_pending_id = -1;
+    ring_pending_poll = 1'b0;
+    ring_pending_time = 0.0;
+    busy_poll = 1'b0;
+    busy_expected = 1'b0;
+    busy_first_beat = -1;
+    busy_last_beat = -1;
+    busy_from_ns = NEVER_NS;
+    busy_until_ns = NEVER_NS;
+    busy_reads = 0;
+    busy_where = "";
     foreach (ring_done[i]) begin
       ring_done[i] = 1'b0;
       ring_sampled[i] = 1'b0;
@@ -326,6 +359,10 @@ module tideway_hog_tb;
       frame_beats_taken = 0;
     end
     frame_beats_taken++;
+    if (busy_poll && beats_accepted == busy_first_beat)
+      busy_from_ns = $realtime + STATUS_AGE_NS;
+    if (busy_poll && beats_accepted == busy_last_beat)
+      busy_until_ns = $realtime;
     if (capture)
       captured_pixels.push_back(beat);
     else
@@ -403,7 +440,9 @@ module tideway_hog_tb;
       source_abort = 1'b0;
     end
     if (!presented) begin
-      if (source_queue.size() > 0 && !(source_hold && (core_rst_q || !rst_n))) begin
+      if (source_queue.size() > 0 && source_queue[0].pause && cycle % crossing_round != source_queue[0].phase) begin
+        pix_tvalid <= 1'b0;
+      end else if (source_queue.size() > 0 && !(source_hold && (core_rst_q || !rst_n))) begin
         entry = source_queue.pop_front();
         if (entry.idle) begin
           pix_tvalid <= 1'b0;
@@ -472,6 +511,14 @@ module tideway_hog_tb;
         ring_value[slot] = ring_out_data[15:0];
         ring_done[slot] = 1'b1;
       end
+      if (ring_pending_poll && !ring_pending_reset && ring_pending_valid
+          && ring_pending_time >= busy_from_ns && ring_pending_time <= busy_until_ns) begin
+        busy_reads++;
+        if (ring_out_data[0] !== busy_expected)
+          fail($sformatf("status read taken at %0.1f ns shows busy %b %s, expected %0d (status %h, %0d starts of frame taken)",
+                         ring_pending_time, ring_out_data[0], busy_where, busy_expected, ring_out_data[15:0],
+                         frames_started));
+      end
     end
 
     // flit taken at this edge, dropped from the edge at which the synchronized reset rises
@@ -481,6 +528,8 @@ module tideway_hog_tb;
     ring_pending_read = 1'b0;
     ring_pending_flit = ring_drive_flit;
     ring_pending_id = ring_drive_id;
+    ring_pending_poll = ring_drive_poll;
+    ring_pending_time = $realtime;
     ring_pending_mask = '1;
     ring_pending_expected = ring_drive_flit;
     if (ring_drive_id >= 0) begin
@@ -506,11 +555,17 @@ module tideway_hog_tb;
     end
 
     // next flit; requests wait until the node is out of reset
+    ring_drive_poll = 1'b0;
     if (ring_queue.size() > 0 && !ring_rst_q && ring_edges >= 3) begin
       request = ring_queue.pop_front();
       ring_drive_valid = 1'b1;
       ring_drive_flit = request.flit;
       ring_drive_id = request.id;
+    end else if (busy_poll && !ring_rst_q && ring_edges >= 3) begin
+      ring_drive_valid = 1'b1;
+      ring_drive_flit = {2'd2, NODE, 8'd3, 16'h0000};
+      ring_drive_id = -1;
+      ring_drive_poll = 1'b1;
     end else if ($urandom_range(99, 0) < ring_background) begin
       ring_drive_valid = 1'b1;
       ring_drive_flit = background_flit();
@@ -666,7 +721,7 @@ module tideway_hog_tb;
 
   // stimulus
   function automatic void push_frame(hog_frame frame, int gap = 0, int gap_random = 0, int truncate = -1,
-                                     int early_line = -1, int late_line = -1);
+                                     int early_line = -1, int late_line = -1, int pause_beat = -1, int phase = 0);
     source_entry_t entry;
     int beats_per_line;
     int total;
@@ -678,6 +733,8 @@ module tideway_hog_tb;
     if (truncate >= 0)
       total = truncate;
     for (int i = 0; i < total; i++) begin
+      if (i == pause_beat)
+        push_pause(phase);
       gaps = (gap_random > 0) ? $urandom_range(gap_random, 0) : gap;
       entry = '0;
       entry.idle = 1'b1;
@@ -697,6 +754,8 @@ module tideway_hog_tb;
       entry.height = 8'(frame.height / 8);
       source_queue.push_back(entry);
     end
+    if (pause_beat == total)
+      push_pause(phase);
   endfunction
 
   function automatic void push_stray(int count);
@@ -708,6 +767,17 @@ module tideway_hog_tb;
       entry.last = $urandom_range(1, 0);
       source_queue.push_back(entry);
     end
+  endfunction
+
+  // the source idles until the cycle count reaches the given phase of a crossing round
+  function automatic void push_pause(int phase);
+    source_entry_t entry;
+
+    entry = '0;
+    entry.idle = 1'b1;
+    entry.pause = 1'b1;
+    entry.phase = 8'(phase % crossing_round);
+    source_queue.push_back(entry);
   endfunction
 
   function automatic hog_frame image_random(int width, int height);
@@ -927,6 +997,49 @@ module tideway_hog_tb;
       fail($sformatf("frame error %0d %s, expected %0d (status %h)", status[3], where, model.frame_error, status));
     if (idle && status[0])
       fail($sformatf("busy set %s with nothing in flight (status %h)", where, status));
+  endtask
+
+  // busy must read as expected in every status read from the first of the next beats taken, less the age
+  // of a read, to the last
+  task automatic watch_busy(bit expected, int beats, string where);
+    busy_expected = expected;
+    busy_first_beat = beats_accepted + 1;
+    busy_last_beat = beats_accepted + beats;
+    busy_from_ns = NEVER_NS;
+    busy_until_ns = NEVER_NS;
+    busy_reads = 0;
+    busy_where = where;
+    busy_poll = 1'b1;
+  endtask
+
+  task automatic watch_idle(int ring_cycles, string where);
+    busy_expected = 1'b0;
+    busy_first_beat = -1;
+    busy_last_beat = -1;
+    busy_from_ns = $realtime + STATUS_AGE_NS;
+    busy_until_ns = busy_from_ns + ring_cycles * RING_PERIOD;
+    busy_reads = 0;
+    busy_where = where;
+    busy_poll = 1'b1;
+    wait_watch();
+  endtask
+
+  task automatic wait_watch();
+    int span;
+
+    wait_source(20000);
+    if (busy_until_ns == NEVER_NS) begin
+      fail($sformatf("the status window %s never closed", busy_where));
+      busy_poll = 1'b0;
+      return;
+    end
+    while ($realtime < busy_until_ns + 2 * RING_PERIOD)
+      @(posedge ring_clk);
+    busy_poll = 1'b0;
+    span = int'($floor((busy_until_ns - busy_from_ns) / RING_PERIOD));
+    if (busy_reads < span)
+      fail($sformatf("%0d status reads %s, short of one in each of its %0d ring cycles", busy_reads, busy_where, span));
+    $display("%0d status reads %s", busy_reads, busy_where);
   endtask
 
   task automatic start_up(int width_cells, int height_cells);
@@ -1495,6 +1608,55 @@ module tideway_hog_tb;
     finish_run(frames);
   endtask
 
+  // frames back to back, each cut short by the next start of frame in turn: in line 0 while the whole
+  // frame before it runs its end-of-frame line, in line 0 or 1, before any emission, in a row whose
+  // emission has begun, and in the last three lines
+  task automatic busy_through_abandonments(int width, int height, int count);
+    int cuts [$];
+    int pauses [$];
+    int beats_per_line;
+    int total;
+    int beats;
+
+    // Each abandonment lies one clk cycle further into the crossing round than the one before. The source
+    // waits for that phase inside a frame and never between two frames. For a start of frame in line 0 it
+    // waits in the whole frame before, so that the end-of-frame line still runs when the start arrives.
+    beats_per_line = width / 4;
+    total = beats_per_line * height;
+    for (int k = 0; k < count; k++) begin
+      case (k % 5)
+        0: begin
+          cuts.push_back(total);
+          pauses.push_back(3 * beats_per_line + beats_per_line / 2);
+          cuts.push_back($urandom_range(beats_per_line - 2, 1));
+          pauses.push_back(-1);
+        end
+        1: cuts.push_back($urandom_range(2 * beats_per_line - 1, 2));
+        2: cuts.push_back($urandom_range(13 * beats_per_line - 1, 2 * beats_per_line));
+        3: cuts.push_back($urandom_range((height - 4) * beats_per_line - 1, 13 * beats_per_line + 3));
+        default: cuts.push_back($urandom_range(total - 1, (height - 3) * beats_per_line));
+      endcase
+      if (k % 5 != 0)
+        pauses.push_back(cuts[cuts.size() - 1]);
+    end
+    cuts.push_back(total);
+    pauses.push_back(-1);
+
+    beats = 0;
+    foreach (cuts[i])
+      beats += cuts[i];
+    watch_busy(1'b1, beats, $sformatf("through %0d abandonments at width %0d", count, width));
+    foreach (cuts[i]) begin
+      push_frame(image_random(width, height), 0, 0, cuts[i], -1, -1, pauses[i], abandonments_placed);
+      if (pauses[i] >= 0)
+        abandonments_placed++;
+    end
+    wait_watch();
+    wait_drain();
+    check_status(1'b1, $sformatf("after %0d abandonments at width %0d", count, width));
+    clear_status();
+  endtask
+
   task automatic run_malformed();
     int base;
     int start;
@@ -1601,6 +1763,28 @@ module tideway_hog_tb;
     push_frame(image_scene(64, 48, 6));
     wait_drain();
     check_status(1'b1, "after starts of frame in lines 29 and 37");
+    clear_status();
+
+    // busy through abandonments, status read in every ring cycle
+    set_config(1'b1, 8, 4);
+    busy_through_abandonments(64, 32, 25);
+    set_config(1'b1, 9, 3);
+    busy_through_abandonments(72, 24, 25);
+    set_config(1'b1, 16, 4);
+    ready_mode = READY_BURSTS;
+    burst_max = 40;
+    busy_through_abandonments(128, 32, 10);
+    ready_mode = READY_HIGH;
+
+    // busy clear when idle and in frames dropped with enable 0, the second cut short by a start of frame
+    watch_idle(50, "while idle");
+    set_config(1'b0, 8, 4);
+    watch_busy(1'b0, 512 + 100 + 512, "in frames dropped with enable 0");
+    push_frame(image_random(64, 32));
+    push_frame(image_random(64, 32), 0, 0, 100);
+    push_frame(image_random(64, 32));
+    wait_watch();
+    wait_drain();
     finish_run(FRAMES_FROM_MODEL);
   endtask
 
@@ -2011,6 +2195,7 @@ module tideway_hog_tb;
       period_ns = 10.0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    crossing_round = (period_ns < 6.0 * RING_PERIOD) ? int'(6.0 * RING_PERIOD / period_ns) : 1;
     $display("test %s, clk period %0.2f ns", test, period_ns);
     case (test)
       "workload": run_workload();
