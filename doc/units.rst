@@ -147,7 +147,9 @@ Signal              Meaning
 ``abandon_width``   no beat until ``abandon_done``
 ``abandon_done``    pulse: the abandonment has finished
 ``frame_error``     pulse: a malformed frame was seen
-``input_busy``      a frame is active at the input or an end-of-frame line runs
+``input_busy``      a frame is active at the input, an end-of-frame line runs,
+                    an abandonment waits, or an enabled frame's first beat
+                    is taken
 =================== ==========================================================
 
 ``hog_ctrl`` waits ``DRAIN_CYCLES`` (64) after ``abandon`` so that every beat

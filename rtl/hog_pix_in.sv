@@ -281,7 +281,9 @@ module hog_pix_in (
   assign claim = take && frame_active && (line_one_start || line_five_start);
   assign claim_slot = row0_slot ^ line_five;
   assign abandon_width = frame_width;
-  assign input_busy = frame_active || eof_active;
+  // The control's mode leaves run a cycle after an abandonment starts and returns two cycles before
+  // the waiting beat's frame is active, so the wait and that beat's take are busy here.
+  assign input_busy = frame_active || eof_active || abandon_wait || (start_take && cfg_enable);
 
   always_ff @(posedge clk) begin
     if (rst) begin
