@@ -63,6 +63,7 @@ function_checks() {
   step function "" signoff_step build/signoff/ci_function --only lock,design,bench -j 3
   step lane_bench "" make lane-bench
   step held_row_fault "" make bench-held-row-fault
+  step busy_fault "" make bench-busy-fault
   step coverage "" signoff_step build/signoff/ci_coverage --only coverage -j 3
 }
 lane mutants mutants

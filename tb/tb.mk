@@ -75,3 +75,19 @@ bench-held-row-fault: $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES))
 	  $(TB_HELD_ROW)/obj/Vtideway_hog_tb +test=$$test +period_ns=$(TB_PERIOD_NS) > $(TB_HELD_ROW)/run.$$test.log 2>&1; \
 	  grep -m 1 'no_write_into_held_row' $(TB_HELD_ROW)/run.$$test.log || { echo "the held row was not caught in run $$test"; exit 1; }; \
 	done
+
+# release 1.6's busy term, which reads 0 for a cycle after an abandonment starts and for two before the new
+# frame is active, must fail the busy reads of run malformed
+TB_BUSY := $(TB_BUILD)/busy_fault
+
+.PHONY: bench-busy-fault
+bench-busy-fault: $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES))
+	rm -rf $(TB_BUSY) && mkdir -p $(TB_BUSY)/rtl
+	cp $(TB_RTL) $(TB_BUSY)/rtl/
+	sed -i 's/^\(  assign input_busy = frame_active || eof_active\) || .*;$$/\1;/' $(TB_BUSY)/rtl/hog_pix_in.sv
+	! cmp -s rtl/hog_pix_in.sv $(TB_BUSY)/rtl/hog_pix_in.sv
+	$(TB_VERILATOR) --top-module tideway_hog_tb -Mdir $(TB_BUSY)/obj $(TB_RTL:rtl/%=$(TB_BUSY)/rtl/%) \
+	  $(filter-out $(TB_RTL),$(TB_TOP_SOURCES)) > $(TB_BUSY)/build.log 2>&1 || { tail -n 40 $(TB_BUSY)/build.log; exit 1; }
+	$(TB_BUSY)/obj/Vtideway_hog_tb +test=malformed +period_ns=$(TB_PERIOD_NS) > $(TB_BUSY)/run.malformed.log 2>&1; \
+	  grep -m 1 'BENCH FAIL: status read taken at .* shows busy 0 .*expected 1' $(TB_BUSY)/run.malformed.log \
+	  || { echo "release 1.6's busy term was not caught in run malformed"; tail -n 5 $(TB_BUSY)/run.malformed.log; exit 1; }
