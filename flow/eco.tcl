@@ -380,44 +380,101 @@ while {[llength $failing] && $round < $::env(ANTENNA_ECO_ROUNDS)} {
 # clock slew from 0.18 to 0.35 ns at ss (trials 4 to 7 of the power
 # recovery). The driver of each clock net whose register or macro clock
 # pins see more than ECO_CLOCK_SLEW at the slow scene grows within its
-# family, and its nets are routed again.
-extract_scenes $dir
-set_scene [lindex $slow_scenes 0]
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isOutputSignal] && ([$master findMTerm SCD] ne "NULL" || [$master isBlock])} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+# family, and its nets are routed again. A driver that is already the
+# largest clock buffer gets a copy on its input net, which takes the half of
+# the sinks farthest from it, as in the clock tree stage. The pass runs
+# again after the macro and port register passes, whose reroutes took a
+# crossbar leaf of five sinks, driven by a clkbuf_8, to 0.216 ns at ss
+# (run r34).
+proc grow_clock_leaves {dir pass} {
+  extract_scenes $dir
+  set_scene [lindex $::slow_scenes 0]
+  set block [ord::get_db_block]
+  set leaves {}
+  set split_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
     }
+    set worst 0.0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && ([$master findMTerm SCD] ne "NULL" || [$master isBlock])} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend sinks $iterm
+      }
+    }
+    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set larger [larger_master [$leaf getMaster]]
+    if {$larger ne "NULL"} {
+      puts "eco: [$leaf getName] [[$leaf getMaster] getName] -> [$larger getName] for [format %.3f $worst] ns of clock slew"
+      replace_cell [$leaf getName] [$larger getName]
+      lappend leaves $leaf
+      continue
+    }
+    if {![regexp {__clkbuf_\d+$} [[$leaf getMaster] getName]] || [llength $sinks] < 2} {
+      puts "eco: [$leaf getName] [[$leaf getMaster] getName] keeps [format %.3f $worst] ns of clock slew"
+      continue
+    }
+
+    # copy of the leaf for its farther half
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set ranked {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm]
+    }
+    set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_eco_copy"]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_eco_copy"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend leaves $copy
+    lappend split_nets $net
+    puts "eco: [$leaf getName] copied for [format %.3f $worst] ns of clock slew, [llength $far] of [llength $sinks] sinks moved to [$copy getName]"
   }
-  set larger [larger_master [[$driver getInst] getMaster]]
-  if {$worst > $::env(ECO_CLOCK_SLEW) && $larger ne "NULL"} {
-    puts "eco: [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] -> [$larger getName] for [format %.3f $worst] ns of clock slew"
-    replace_cell [[$driver getInst] getName] [$larger getName]
-    lappend leaves [$driver getInst]
-  }
-}
-if {[llength $leaves]} {
-  global_route -start_incremental
-  foreach inst [legalize $leaves] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  if {[llength $leaves]} {
+    global_connect
+    global_route -start_incremental
+    foreach net $split_nets {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    foreach inst [legalize $leaves] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $dir/eco_drc_clock_$pass.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
   }
-  global_route -end_incremental
-  detailed_route -output_drc $dir/eco_drc_clock.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  puts "eco: [llength $leaves] clock leaves grown or copied"
+  return [llength $leaves]
 }
-puts "eco: [llength $leaves] clock leaves grown"
+set grown_leaves [grow_clock_leaves $dir first]
 
 # macro branches on the routed design
 # Routing moved single SRAM clock pins by up to 0.49 ns against the
@@ -427,7 +484,7 @@ puts "eco: [llength $leaves] clock leaves grown"
 # gets a clock buffer in front of it, and a late gate takes its clock from
 # the net above its driver where that is a clock buffer. The old and new
 # clock nets are routed again.
-if {[llength $leaves]} {
+if {$grown_leaves} {
   extract_scenes $dir
 }
 set_scene [lindex $slow_scenes 0]
@@ -613,6 +670,8 @@ if {[llength $rerouted_nets]} {
   global_route -end_incremental
   detailed_route -output_drc $dir/eco_drc_port.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
+
+grow_clock_leaves $dir last
 
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
