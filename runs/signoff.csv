@@ -14,18 +14,3 @@ tideway_hog,setup_slack_ns,0.218856
 tideway_hog,synth_cells,52480
 tideway_hog,timed_endpoints,75172
 tideway_hog,wire_length_um,4.33948e+06
-tideway_hog_eco2,bench_beats_per_kcycle,1000
-tideway_hog_eco2,cell_area_um2,899486
-tideway_hog_eco2,core_area_um2,5.61805e+06
-tideway_hog_eco2,die_area_um2,5.68254e+06
-tideway_hog_eco2,die_aspect,3.49999
-tideway_hog_eco2,excepted_endpoints,88
-tideway_hog_eco2,exceptions,10
-tideway_hog_eco2,hold_slack_ns,0.030411
-tideway_hog_eco2,max_delays_ns,10
-tideway_hog_eco2,period_ns,10
-tideway_hog_eco2,power_mw,220.311
-tideway_hog_eco2,setup_slack_ns,0.218856
-tideway_hog_eco2,synth_cells,52363
-tideway_hog_eco2,timed_endpoints,75176
-tideway_hog_eco2,wire_length_um,4.34109e+06
