@@ -402,7 +402,8 @@ Address  Register                                     Access
 ======== ============================================ =========================
 0x00     identity: 0x48 in bits 15:8, the ring node's    read
          revision in 7:4, LANES in 3:0
-0x01     control, bit 0 enable                        read, write
+0x01     control, bit 0 enable, bit 1 lock (from      read, write; lock: write
+         revision 2)                                  1 to set
 0x02     geometry: width/8 in bits 7:0 (8 to 240),     read, write
          height/8 in bits 15:8 (2 to 255)
 0x03     status: bit 0 busy, bit 1 geometry error,     read, write 1 to clear
@@ -416,7 +417,8 @@ The reset values are 0 for control and scratch and 135/240 for geometry
 unchanged and sets the geometry error. Other addresses read as 0 and ignore
 writes. Release 1.3 is revision 0, which reads 0 in identity bits 7:4 and at
 0x05. Revision 1 (section Ring node revision 1) reads 1 there and adds the
-scratch register, which only the ring reset clears.
+scratch register, which only the ring reset clears. Revision 2 (section Ring
+node revision 2) reads 2 there and adds the geometry lock.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1342,7 +1344,10 @@ data bit 1 is 1, writing 0 leaves it, and only the ring reset clears it.
 While Lock is 1 a geometry write is ignored and sets the geometry error, as
 a value out of range does. The identity's revision field reads 2.
 
-Release 1.6 makes the change in metal alone, on release 1.5's final
+From release 1.7 the RTL and the testbench carry the change, exactly as the
+ECO's patches made it, and the layout is built from them. This section keeps
+the record of release 1.6, which is built from its own commit. Release 1.6
+makes the change in metal alone, on release 1.5's final
 database. rtl/ and tb/ stay as release 1.5 has them. The RTL change is a
 patch to the ring node and the test change a patch to the testbench, both in
 eco/, which make applies to copies under the build folder. make first
