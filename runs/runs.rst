@@ -316,3 +316,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - both final DEFs identical to r32's; record 17 of 17 on each
+   * - r34 first layout of release 1.7: clock check fails on sink slew; the ECO stage's leaf copy mends it
+     - 2900e9c, then d35b379
+     - GDS; sign-off run left on DRC
+     - +0.207, then +0.101 (flow)
+     - 0
+     - +0.064 (flow, ff)
+     - none
+     - 0 (router)
+     - 52,459 cells synthesized; sink slew 0.216 ns at ss, then 0.198; 1,837 clk buffers
