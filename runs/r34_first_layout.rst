@@ -16,11 +16,13 @@ d35b379 in a copy of that build. The synthesis gave
    eco            func_ss   setup   0.207 ns  tns    0.000 ns  hold   0.291 ns
 
 ``signoff run signoff/tideway_hog.toml`` on that layout passed every check
-that it reached (lock, design, size, structure, bench, coverage, grid,
+(lock, design, size, structure, bench, coverage, grid,
 antenna, crossings, equiv, placement, macros, parasitics, electrical,
 slack, corners, exceptions, constrained, clocks, sdc, routing, gatesim,
-power, mutants, ir, rtl and lvs). It was left running on DRC after the ECO
-stage below had changed the layout, so that run has no verdict. The cell
+power, mutants, ir, rtl, lvs and drc) and ended in **SIGNOFF PASS** (30
+checks passed; frozen, rebuilt, levels and faults not applicable). It ran
+on the build folder of this first layout, whose copy took the ECO fix
+below. The cell
 list, floorplan, spare report and pin contract checks passed. The project's
 clock check failed at two corners::
 

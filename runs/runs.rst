@@ -318,7 +318,7 @@ that were not reached are marked with a dash.
      - both final DEFs identical to r32's; record 17 of 17 on each
    * - r34 first layout of release 1.7: clock check fails on sink slew; the ECO stage's leaf copy mends it
      - 2900e9c, then d35b379
-     - GDS; sign-off run left on DRC
+     - GDS; sign-off PASS on the first ECO stage
      - +0.207, then +0.101 (flow)
      - 0
      - +0.064 (flow, ff)
