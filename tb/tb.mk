@@ -77,8 +77,10 @@ bench-held-row-fault: $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES))
 	done
 
 # release 1.6's busy term, which reads 0 for a cycle after an abandonment starts and for two before the new
-# frame is active, must fail the busy reads of run malformed
+# frame is active, must fail the busy reads of run malformed. So must a take term without the enable, which
+# reads 1 for the cycle in which a frame dropped with enable 0 starts.
 TB_BUSY := $(TB_BUILD)/busy_fault
+TB_BUSY_DROPPED := $(TB_BUILD)/busy_dropped_fault
 
 .PHONY: bench-busy-fault
 bench-busy-fault: $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES))
@@ -91,3 +93,13 @@ bench-busy-fault: $(filter $(TB_BUILD)/%,$(TB_TOP_SOURCES))
 	$(TB_BUSY)/obj/Vtideway_hog_tb +test=malformed +period_ns=$(TB_PERIOD_NS) > $(TB_BUSY)/run.malformed.log 2>&1; \
 	  grep -m 1 'BENCH FAIL: status read taken at .* shows busy 0 .*expected 1' $(TB_BUSY)/run.malformed.log \
 	  || { echo "release 1.6's busy term was not caught in run malformed"; tail -n 5 $(TB_BUSY)/run.malformed.log; exit 1; }
+	rm -rf $(TB_BUSY_DROPPED) && mkdir -p $(TB_BUSY_DROPPED)/rtl
+	cp $(TB_RTL) $(TB_BUSY_DROPPED)/rtl/
+	sed -i 's/^\(  assign input_busy = .* || (start_take\) && cfg_enable);$$/\1);/' $(TB_BUSY_DROPPED)/rtl/hog_pix_in.sv
+	! cmp -s rtl/hog_pix_in.sv $(TB_BUSY_DROPPED)/rtl/hog_pix_in.sv
+	$(TB_VERILATOR) --top-module tideway_hog_tb -Mdir $(TB_BUSY_DROPPED)/obj $(TB_RTL:rtl/%=$(TB_BUSY_DROPPED)/rtl/%) \
+	  $(filter-out $(TB_RTL),$(TB_TOP_SOURCES)) > $(TB_BUSY_DROPPED)/build.log 2>&1 || { tail -n 40 $(TB_BUSY_DROPPED)/build.log; exit 1; }
+	$(TB_BUSY_DROPPED)/obj/Vtideway_hog_tb +test=malformed +period_ns=$(TB_PERIOD_NS) > $(TB_BUSY_DROPPED)/run.malformed.log 2>&1; \
+	  grep -m 1 'BENCH FAIL: status read taken at .* shows busy 1 through .* single-beat frames dropped with enable 0, expected 0' \
+	  $(TB_BUSY_DROPPED)/run.malformed.log \
+	  || { echo "a take term without the enable was not caught in run malformed"; tail -n 5 $(TB_BUSY_DROPPED)/run.malformed.log; exit 1; }

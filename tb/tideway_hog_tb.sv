@@ -1657,6 +1657,31 @@ module tideway_hog_tb;
     clear_status();
   endtask
 
+  // One single-beat frame after another, each start one clk cycle further into the crossing round than the
+  // one before, so that a status load meets the take of a start in every cycle of the round. The window
+  // opens as soon as the polling flits are taken, because the engine has been idle for longer than the age
+  // of a read.
+  task automatic busy_through_dropped_starts(int count);
+    busy_expected = 1'b0;
+    busy_first_beat = -1;
+    busy_last_beat = -1;
+    busy_from_ns = $realtime + 2 * RING_PERIOD;
+    busy_until_ns = NEVER_NS;
+    busy_reads = 0;
+    busy_where = $sformatf("through %0d single-beat frames dropped with enable 0", count);
+    busy_poll = 1'b1;
+    while ($realtime < busy_from_ns)
+      @(posedge ring_clk);
+
+    for (int k = 0; k < count; k++) begin
+      push_pause(k);
+      push_frame(image_random(64, 32), 0, 0, 1);
+    end
+    wait_source(20000);
+    busy_until_ns = $realtime + STATUS_AGE_NS;
+    wait_watch();
+  endtask
+
   task automatic run_malformed();
     int base;
     int start;
@@ -1784,6 +1809,10 @@ module tideway_hog_tb;
     push_frame(image_random(64, 32), 0, 0, 100);
     push_frame(image_random(64, 32));
     wait_watch();
+    wait_drain();
+
+    // busy clear through dropped starts in every cycle of the crossing round, twice over
+    busy_through_dropped_starts(2 * crossing_round);
     wait_drain();
     finish_run(FRAMES_FROM_MODEL);
   endtask
