@@ -673,6 +673,74 @@ if {[llength $rerouted_nets]} {
 
 grow_clock_leaves $dir last
 
+# slew after the clock passes
+# The reroutes round the clock passes can lead a data net the long way: the
+# leaf copies of run r35 took two crossbar nets to 0.77 and 0.92 ns of slew
+# at ss, over the constraints' 0.75 ns. Each net over ECO_SLEW_TARGET then
+# has its driver grown within its family, or else is routed again within a
+# length near its bounding box, as in the first pass.
+extract_scenes $dir
+foreach scene $scenes {
+  set_mode $scene
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+}
+set_scene [lindex $slow_scenes 0]
+report_check_types -max_slew -violators > $dir/slew_after.rpt
+set late_grown {}
+set late_nets {}
+foreach pin_name [slew_pins $dir/slew_after.rpt] {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set db_net [$block findNet [get_full_name $net]]
+  if {$inst in $late_grown || $db_net in $late_nets} {
+    continue
+  }
+  set larger [larger_master [$inst getMaster]]
+  if {$larger ne "NULL"} {
+    puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$larger getName] for the slew at $pin_name"
+    replace_cell [$inst getName] [$larger getName]
+    lappend late_grown $inst
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set box_length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
+  set limit [expr {$::env(CLOCK_LENGTH_FACTOR) * $box_length + $::env(CLOCK_LENGTH_SLACK)}]
+  set_net_routing -max_length $limit $net
+  lappend late_nets $db_net
+  puts "eco: [$inst getName] ([[$inst getMaster] getName]) can't grow; its net [$db_net getName] is routed again within [format %.0f $limit] um"
+}
+if {[llength $late_grown] || [llength $late_nets]} {
+  global_route -start_incremental
+  if {[llength $late_grown]} {
+    foreach inst [legalize $late_grown] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend late_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [lsort -unique $late_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $dir/eco_drc_slew.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+puts "eco: [llength $late_grown] cells grown and [llength $late_nets] nets routed again for slew after the clock passes"
+
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
 write_stage eco
