@@ -325,3 +325,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - 52,459 cells synthesized; sink slew 0.216 ns at ss, then 0.198; 1,837 clk buffers
+   * - r35 first candidate of release 1.7: sign-off's electrical check fails on two reroutes of the leaf copies
+     - 1cc4685
+     - sign-off, stopped in DRC with electrical failed
+     - +0.101 (flow)
+     - 0
+     - +0.064 (flow, ff)
+     - none
+     - 0 (router)
+     - 0.911 ns of slew at load_slew20853/A against 0.75; every other check that reported passed
