@@ -334,3 +334,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - 0.911 ns of slew at load_slew20853/A against 0.75; every other check that reported passed
+   * - r36 release 1.7's layout (33122bc) in a copy of r34's build: SIGNOFF PASS, figures recorded
+     - 33122bc
+     - sign-off, PASS, 28 checks (lock not applicable there)
+     - +0.216
+     - 0
+     - +0.071
+     - none
+     - 0 (router, KLayout deck)
+     - 52,447 cells; 60.81% utilization; power 218.31 mW; 1,837 clk buffers; skew 0.972 ns (open)
