@@ -9,118 +9,49 @@ and brings its supplies out as horizontal straps on met5. It has two clocks
 (``func``) and scan shift (``shift``). Its ports and registers are specified
 in the interface manual (Tideway-HOG interface, section Ports).
 
-The block handed over is release 1.6, ring node revision 2 made in metal
-alone on release 1.5's layout. The figures below that depend on the layout
-are release 1.6's and come from run r32 (commit CAND), the candidate of
-release 1.6, on the ECO's layout, where a table or paragraph names that
-run. The release run r33 rebuilt both layouts from a clean checkout of the
-release commit and compared its sign-off figures with those that run r32
-recorded. The views in the hand-off folder of release 1.6
-(build/eco2/handoff/) are written from the ECO's layout with the
-constraints of release 1.5, which are those of release 1.2.
+The block handed over is release 1.7, a new implementation from synthesis
+to GDS. The figures below that depend on the layout are release 1.7's and
+come from run r36 (commit 33122bc), where a table or paragraph names that
+run. The candidate run r37 rebuilt the same final DEF from a clean checkout
+of that commit. The views are written into build/handoff/ with the
+constraints of release 1.2, which are unchanged.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 is release 1.5's layout with one functional change made in
-metal alone, ring node revision 2. Control bit 1 is a geometry lock: a write
-to control sets it when data bit 1 is 1, and only the ring reset clears it.
-While it is 1 a geometry write is ignored and sets the geometry error, and
-the identity reads 0x4824 (Tideway-HOG interface, section Registers).
-Software that does not set Lock sees release 1.5's block but for the
-identity's revision field. Every cell of the change is a spare that release
-1.5 places, so no cell is added, removed, resized or moved, and the fill,
-taps and decaps stay (Tideway-HOG specification, section Ring node
-revision 2).
+Release 1.7 has release 1.6's function with one change: busy (status bit 0)
+reads 1 throughout an abandoned frame, from the handshake of the mid-frame
+``pix_tuser`` beat until that beat's frame is active (Tideway-HOG
+specification, section Status crossing). Release 1.6 read 0 there for one
+``clk`` cycle after the abandonment started and for two before the new
+frame was active, so a status read could show busy 0 in the middle of an
+abandonment. The RTL carries ring node revision 2, the geometry lock, which
+release 1.6 made in metal alone, and the layout is built from it.
 
 ==================== ========================================================
-View                 Change in release 1.6
+View                 Change in release 1.7
 ==================== ========================================================
-GDS                  met1 to met4 and their vias (mcon, via, via2, via3)
-                     only; every other layer and every placement is release
-                     1.5's (``make gds-layers``, table below)
-netlists             the same cells and names; eleven spares join the ring
-                     node's logic, one ``a21oi`` input moves to a tie net,
-                     and chain 7 gains the lock register
-abstract (LEF)       unchanged: the same outline, 288 pins and 378 pin
-                     shapes as the pin contract (``make eco2-check-pins``)
-timing models        new, from the ECO's layout, with the same pins and arcs
-SPEF                 new, with the 27 changed nets
-SDC                  the same constraints; the ``ring_clk`` arrival written
-                     in grows by 5 ps at ss
-==================== ========================================================
-
-The views of release 1.6 are written into build/eco2/handoff/ by ``make
-eco2-handoff``, by the same rules as release 1.5's.
-
-The XOR of release 1.5's GDS and release 1.6's by layer (``make
-gds-layers``, run r32) finds the 442,189 placements and the 197 cell
-layouts the same, and these layers different. Every other layer of the 51,
-met5, via4, li1, poly and the diffusion and implant layers among them, is
-the same, and so are the pin and label purposes of every metal.
-
-========= ========= ================ ==============
-Layer     GDS       XOR area (um2)   XOR polygons
-========= ========= ================ ==============
-mcon      67/44     2.05             71
-met1      68/20     191.14           157
-via       68/44     5.11             227
-met2      69/20     89.15            159
-via2      69/44     3.68             92
-met3      70/20     432.24           74
-via3      70/44     1.76             44
-met4      71/20     35.03            22
-========= ========= ================ ==============
-
-A mask shop that takes release 1.5's base layers therefore needs new masks
-for these eight layers alone.
-
-The spares that the change used are listed in the specification, section
-Ring node revision 2. They leave the islands ``ring_02`` (nine cells) and
-``slot_a_06`` (two cells) with fewer cells for a later fix near the ring
-node, and five types now lie more than 200 um from the ring node's farthest
-logic cells, which the open list holds.
-
-The lock register is the spare flop of island ``ring_02``. It takes its
-clock from a ``ring_clk`` leaf and sits in chain 7 as its third flop,
-between ``u_ring.u_config_sender.held[16]`` and ``held[12]``, so chain 7
-shifts 123 bits (section Scan).
-
-Release 1.5
------------
-
-Release 1.5 is a new implementation of the block, from synthesis to GDS.
-Its function is release 1.4's, cycle for cycle at the ports and registers:
-the RTL is release 1.3's with ring node revision 1 applied exactly as
-release 1.4's ECO patch made it (Tideway-HOG interface, section Registers).
-It adds islands of spare cells for later metal-only fixes, and it takes its
-pins from the pin contract (Tideway-HOG specification, sections Spare cells
-and Floorplan, Pins).
-
-==================== ========================================================
-View                 Change in release 1.5
-==================== ========================================================
-GDS                  new: every cell is placed and routed again, and 138
-                     spare islands are added
-netlists             new: the same ports, new cell and net names, the spare
-                     cells with their tie nets, and new chain orders
+GDS                  new: every cell is placed and routed again, with the
+                     138 spare islands placed anew
+netlists             new: the same ports, new cell and net names, and new
+                     chain orders
 abstract (LEF)       the same outline, the same 288 pins and the same 378
-                     pin shapes as release 1.4, by ``make check-pins``
-                     (run r30)
+                     pin shapes as the pin contract, by ``make check-pins``
+                     (run r37)
 timing models        new, from the new layout, with the same pins
 SPEF                 new
 SDC                  the same constraints, with the new mean clock arrivals
                      written in
 ==================== ========================================================
 
-The pins are the agreement with chip integration. From release 1.5 they are
-held in the pin contract, generated from release 1.4's final layout, and the
-floorplan fixes them before placement, so a new implementation keeps them.
-They change only in a new revision of that agreement. The pin table at the
-end of this manual gives them.
+The pins are the agreement with chip integration. They are held in the pin
+contract, generated from release 1.4's final layout, and the floorplan fixes
+them before placement, so a new implementation keeps them. They change only
+in a new revision of that agreement. The pin table at the end of this
+manual gives them.
 
 Spare islands
-~~~~~~~~~~~~~
+-------------
 
 Each island holds two ``inv_2``, a ``buf_2``, two ``nand2_2``, an
 ``and2_2``, an ``or2_2``, an ``and3_2``, an ``a21o_2``, an ``o21a_2``, a
@@ -234,37 +165,36 @@ block's ports at the port clock's arrival at the block's pin plus these
 figures.
 
 ========================================================== ========== ========== ==========
-Figure (run r32, commit 5b41809)                           ss 100 C   tt 25 C    ff -40 C
+Figure (run r36, commit 33122bc)                           ss 100 C   tt 25 C    ff -40 C
 ========================================================== ========== ========== ==========
-``clk`` mean arrival at the registers (ns)                 6.265      3.446      2.213
-``ring_clk`` mean arrival at the registers (ns)            5.807      3.207      2.083
-``clk`` port register farthest from the mean (ns)          0.333      0.182      0.106
-``ring_clk`` port register farthest from the mean (ns)     0.005      0.003      0.002
-``clk`` pin capacitance (pF)                               0.0721     0.0677     0.0634
-``ring_clk`` pin capacitance (pF)                          0.1201     0.1193     0.1089
+``clk`` mean arrival at the registers (ns)                 5.689      3.139      2.037
+``ring_clk`` mean arrival at the registers (ns)            5.622      3.098      2.001
+``clk`` port register farthest from the mean (ns)          0.337      0.196      0.122
+``ring_clk`` port register farthest from the mean (ns)     0.011      0.006      0.004
+``clk`` pin capacitance (pF)                               0.0724     0.0678     0.0635
+``ring_clk`` pin capacitance (pF)                          0.1351     0.1314     0.1196
 ========================================================== ========== ========== ==========
 
-Release 1.5 (run r30) had the same ``clk`` figures and ``ring_clk`` at
-5.802, 3.205 and 2.082 ns. The lock register of release 1.6 adds one sink
-and 13 um of wire to a ``ring_clk`` leaf, so the ring clock arrives up to
-5 ps later. Release 1.4 (run r26) had ``clk`` at 6.054, 3.315 and 2.141 ns
-and ``ring_clk`` at 5.768, 3.171 and 2.051 ns.
+Release 1.6 (run r32) had ``clk`` at 6.265, 3.446 and 2.213 ns and
+``ring_clk`` at 5.807, 3.207 and 2.083 ns. The tree of release 1.7 has
+1,837 buffers on ``clk`` where release 1.6 had 2,331, and arrives 0.58 ns
+earlier at ss.
 
 The arrivals and the port register figures come from the sign-off command's
 clock check, the pin capacitances from the hand-off timing models. The
 spread of the port registers and the 5% derate on the tree are charged to
 the block's share of each port path, so the chip does not count them.
 
-Inside the block the ``clk`` registers arrive 1.122 ns apart at ss (0.582 ns
-at tt, 0.348 ns at ff), which the block's own timing covers. That spread is
+Inside the block the ``clk`` registers arrive 0.972 ns apart at ss (0.553 ns
+at tt, 0.344 ns at ff), which the block's own timing covers. That spread is
 over the specification's target of 0.6 ns at ss and is open (Tideway-HOG
 specification, section Clock distribution); it does not reach the ports,
 whose registers lie within 0.34 ns of the mean.
 
-The 24 SRAM clock pins arrive within -0.299 to +0.265 ns of the registers'
-mean at ss (-0.169 to +0.117 ns at tt, -0.107 to +0.058 ns at ff), each
-driven by its own clock gate (the project's clock check on run r32's
-layout). No port path passes through a
+The 24 SRAM clock pins arrive within -0.299 to +0.272 ns of the registers'
+mean at ss (-0.182 to +0.128 ns at tt, -0.118 to +0.070 ns at ff), each
+driven by its own clock gate (the project's clock check on run
+r36's layout). No port path passes through a
 macro, so these figures concern only the block's own timing.
 
 Port budgets
@@ -306,9 +236,9 @@ The far side is thus taken to be a register clocked at the block's mean
 arrival. A chip register placed there has T - B for its clock-to-output and
 wire up to an input pin, or for its wire and setup from an output pin. For
 example the pixel inputs at ss take a maximum input delay of
-6.265 + 10.0 - 4.0 = 12.265 ns. The minimum delays leave no margin beyond the
+5.689 + 10.0 - 4.0 = 11.689 ns. The minimum delays leave no margin beyond the
 mean, so hold at the ports rests on the chip's clock-to-output and wire
-delays. Run r32 met hold at ff by 0.030 ns on its worst path, so a
+delays. Run r36 met hold at ff by 0.071 ns on its worst path, so a
 chip register that launches these inputs must not see its edge earlier than
 the mean arrival by more than its shortest clock-to-output and wire delay.
 
@@ -394,17 +324,17 @@ the pin and the block's own path to the first stage must thus fit in one
 core cycle together.
 
 ============================================= ============ ============ ============
-Figure (run r32, commit 5b41809)              ss 100 C     tt 25 C      ff -40 C
+Figure (run r36, commit 33122bc)              ss 100 C     tt 25 C      ff -40 C
 ============================================= ============ ============ ============
 derate of the delay arcs, early and late      0.95, 1.05   0.95, 1.05   0.95, 1.05
-``clk`` arrival at the ``rst_n`` first stage  5.861        3.227        2.080
+``clk`` arrival at the ``rst_n`` first stage  5.424        2.994        1.937
 (ns)
-``rst_n`` bound at the pin (ns)               4.139        6.773        7.921
-``ring_clk`` arrival at the ``ring_rst_n``    5.278        2.897        1.876
+``rst_n`` bound at the pin (ns)               4.576        7.006        8.063
+``ring_clk`` arrival at the ``ring_rst_n``    5.081        2.783        1.791
 first stage (ns)
-``ring_rst_n`` bound at the pin (ns)          4.722        7.103        8.124
-``rst_n`` slack, block's own timing (ns)      7.369        8.554        9.081
-``ring_rst_n`` slack, block's own timing (ns) 7.286        8.520        9.089
+``ring_rst_n`` bound at the pin (ns)          4.919        7.217        8.209
+``rst_n`` slack, block's own timing (ns)      7.682        8.742        9.203
+``ring_rst_n`` slack, block's own timing (ns) 7.417        8.526        9.043
 ============================================= ============ ============ ============
 
 The arrivals are counted from the first cell on the clock port's net. The
@@ -430,33 +360,33 @@ the hold of the resets.
 The tolerance covers what a Liberty model approximates: each arc is given
 at seven slews and read between them, and each port's net is lumped into a
 pin capacitance. The largest setup differences are on the ring inputs, and
-the largest hold difference is on ``hist_tready``, where the model gives
-28.8 ps less slack than the block at ss and is thus pessimistic. The faults
+the largest hold difference is on the pixel inputs, where the model gives
+29.2 ps less slack than the block at ss and is thus pessimistic. The faults
 that the check is for are an order of magnitude larger, as above.
 
-On release 1.6's layout (run r32) the check passed at every corner, with
+On release 1.7's layout (run r36) the check passed at every corner, with
 every one of the 284 ports timed on both sides. The worst difference was
-+25.6 ps (setup, ring inputs) and -28.8 ps (hold, ``hist_tready``) at ss,
-+15.8 ps at tt and +8.8 ps at ff. The table gives the worst difference by
++29.3 ps (setup, ring inputs) and -29.2 ps (hold, ``pix_tvalid``) at ss,
++17.4 ps at tt and +10.4 ps at ff. The table gives the worst difference by
 group and corner, model less block, in ps; a positive figure means that the
 model gives more slack. It is written by ``make handoff-groups``
-(scripts/handoff_groups.py) from the check's port tables of run r32.
+(scripts/handoff_groups.py) from the check's port tables of run r36.
 
 ==================== ======== ======= ======== ======= ======== =======
 Ports                ss setup ss hold tt setup tt hold ff setup ff hold
 ==================== ======== ======= ======== ======= ======== =======
-pixel inputs         +17.5    +2.3    +8.4     +3.1    +5.4     +2.4
-``pix_tready``       -4.3     +4.9    -0.9     +1.0    -0.4     +2.5
-histogram outputs    -8.3     +12.8   -1.9     +4.5    +1.0     +5.0
-``hist_tready``      +13.6    -28.8   +6.3     -13.9   +4.3     -7.0
-ring inputs          +25.6    +5.8    +15.8    +3.4    +8.8     +3.9
-ring outputs         -6.8     +22.6   -3.2     +14.1   -2.8     +8.1
-scan 0 to 6, inputs  +16.2    +3.2    +8.4     +2.9    +5.4     +2.4
-scan 0 to 6, outputs -4.7     +12.0   -1.3     +4.2    -0.7     +5.0
-``scan_in[7]``       +25.0    +0.2    +14.6    +1.0    +8.4     +2.4
-``scan_out[7]``      -3.7     +18.9   -3.8     +9.9    -2.3     +5.4
-``rst_n``            +12.1    untimed +6.5     untimed +4.2     untimed
-``ring_rst_n``       +17.7    untimed +11.6    untimed +6.7     untimed
+pixel inputs         +15.7    -29.2   +8.0     -12.8   +5.0     -6.8
+``pix_tready``       -1.7     +7.2    -0.1     +4.2    -0.2     +4.1
+histogram outputs    -8.7     +12.4   -2.0     +5.1    +1.0     +4.9
+``hist_tready``      +13.4    +2.0    +7.0     +2.2    +4.4     +2.1
+ring inputs          +29.3    +3.7    +17.4    +3.4    +10.4    +3.5
+ring outputs         -8.4     +27.3   -3.4     +16.0   -3.0     +9.4
+scan 0 to 6, inputs  +16.0    +2.5    +8.4     +2.9    +5.2     +2.5
+scan 0 to 6, outputs -4.5     +11.8   +2.1     +4.1    +1.6     +4.6
+``scan_in[7]``       +27.7    -0.4    +16.0    +0.9    +9.7     +2.2
+``scan_out[7]``      -6.1     +24.8   -5.0     +12.0   -3.2     +6.7
+``rst_n``            +12.2    untimed +5.8     untimed +3.8     untimed
+``ring_rst_n``       +23.3    untimed +14.1    untimed +7.9     untimed
 ==================== ======== ======= ======== ======= ======== =======
 
 Only ``func`` was compared, at the drivers and loads that the constraints
@@ -529,7 +459,7 @@ the clocks. The ``ring_clk`` flops form chain 7 alone, and ``ring_clk`` must
 carry the tester clock in shift for that chain to move.
 
 ================ ============== =============== ================ ==========================
-Chain            Clock          Input           Output           Flops (run r32, CAND)
+Chain            Clock          Input           Output           Flops (run r36)
 ================ ============== =============== ================ ==========================
 0                ``clk``        ``scan_in[0]``  ``scan_out[0]``  2,605
 1                ``clk``        ``scan_in[1]``  ``scan_out[1]``  2,606
@@ -541,11 +471,9 @@ Chain            Clock          Input           Output           Flops (run r32,
 7                ``ring_clk``   ``scan_in[7]``  ``scan_out[7]``  123
 ================ ============== =============== ================ ==========================
 
-The lengths are the ECO stage's chain report of run r32, which is release
-1.5's stitching with the lock register added to chain 7 as its third flop,
-and the project's scan shift simulation of that run shifts a pattern
-through every chain of the ECO's netlist. The unused spare flops are on no
-chain. Every chain ends on a flop that the reset sets, so no scan
+The lengths are the placement's chain report of run r36, and the
+project's scan shift simulation of that run shifts a pattern through every
+chain of the final netlist. The spare flops are on no chain. Every chain ends on a flop that the reset sets, so no scan
 output is unknown after a reset.
 
 In shift the data ports have half the tester cycle on each side, and the
@@ -577,15 +505,15 @@ edge, so a chip strap that feeds one from its end must reach into the
 outline to meet it.
 
 =========================================== ============ ============ ============
-Figure (run r32, commit 5b41809)            ss 100 C     tt 25 C      ff -40 C
+Figure (run r36, commit 33122bc)            ss 100 C     tt 25 C      ff -40 C
 =========================================== ============ ============ ============
 supply (V)                                  1.60         1.80         1.95
-power over the workload (mW)                not measured 220.3        not measured
+power over the workload (mW)                not measured 218.3        not measured
 of which SRAM macros (mW)                   not measured 100.9        not measured
-of which clock network (mW)                 not measured 32.0         not measured
+of which clock network (mW)                 not measured 30.5         not measured
 of which leakage (mW)                       not measured 0.13         not measured
-of which the unused spares' leakage (nW)    not measured 7.2          not measured
-supply current (mA)                         not measured 122.4        not measured
+of which the spares' leakage (nW)           not measured 7.3          not measured
+supply current (mA)                         not measured 121.3        not measured
 =========================================== ============ ============ ============
 
 The power was measured by the sign-off command at tt only, on the testbench's
@@ -609,14 +537,14 @@ Rail       Block drop (mV)  Block drop (%)   Worst place (um)                   
                                              (2331.6, 1014.2)
 ========== ================ ================ ==================================== ================
 
-These are run r32's figures, static, at tt and the workload's power. The
+These are run r36's figures, static, at tt and the workload's power. The
 analysis held the met5 straps ideal over their whole length, so the block's
 drop runs from the met5 straps down to the cells and macros, and the drop
 along the straps belongs to the chip's share. That drop has not been
 analysed. As an estimate, a strap is 4,452 um long, or 2,783 squares of the
-kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 122.4 mA spread
-evenly over the 46 ``VDD`` straps (2.7 mA each), a strap fed at both ends
-drops about 26 mV at its middle, and one fed at a single end about 105 mV.
+kit's nominal 0.0285 ohm per square, which gives 79 ohm. At 121.3 mA spread
+evenly over the 46 ``VDD`` straps (2.6 mA each), a strap fed at both ends
+drops about 26 mV at its middle, and one fed at a single end about 104 mV.
 Straps fed only at their ends would therefore take more than half of the
 chip's share.
 
@@ -674,8 +602,8 @@ rest on them and are estimates:
 
 * the timing of the paths into and out of the macros at ss and ff, where the
   constraints derate the typical delays by 10% each way
-* the macro delays at the clock pins, whose slew (0.111 to 0.127 ns at ss
-  on run r32's layout) lies far above the 0.04 ns to which the views are
+* the macro delays at the clock pins, whose slew (0.110 to 0.120 ns at ss
+  on run r36's layout) lies far above the 0.04 ns to which the views are
   characterized
 * the setup and hold of the address and mask pins, whose slew is held to
   the design's limit of 0.75 ns instead of the macro's 0.04 ns, because their

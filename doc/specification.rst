@@ -485,10 +485,9 @@ chains from ``scan_in[i]`` to ``scan_out[i]``. No lockup latch is approved,
 and on the chip ``clk`` and ``ring_clk`` have trees of their own, so a chain
 that passed from one clock's flops to the other's would see the skew between
 the two trees as a hold margin on every shift. No chain therefore crosses
-between the clocks: chain 7 holds the 122 ``ring_clk`` flops and chains 0 to
-6 share the 18,240 ``clk`` flops, 2,605 or 2,606 each (release 1.5's
-stitching). Release 1.6 adds the lock register to chain 7, which then holds
-123 (section Ring node revision 2). Each clock's flops are
+between the clocks: chain 7 holds the 123 ``ring_clk`` flops and chains 0 to
+6 share the 18,240 ``clk`` flops, 2,605 or 2,606 each (release 1.7's
+stitching). Each clock's flops are
 cut by height into one strip per chain, and a chain runs east along the
 north half of its strip and back west along the south half, so that both
 ends lie at the west edge beside the scan ports. No chain ends on a
@@ -1122,7 +1121,11 @@ no register gets a new wire), and puts a clock buffer in front of one
 earlier than -0.35 ns. After its reroutes the ECO stage
 also grows the driver of any clock net whose register or macro clock pins
 see more than 0.20 ns at ss, because a reroute round a changed cell once
-led a leaf net the long way (run r18). The SRAM clock pins' slew lies far
+led a leaf net the long way (run r18). A driver that is already the
+largest clock buffer gets a copy on its input net for the half of the
+sinks farthest from it (run r34). The pass runs again after the port
+register pass, and the data nets' slew is read once more after it, because
+the copies' reroutes took two data nets over the limit (run r35). The SRAM clock pins' slew lies far
 above the 0.04 ns to which the macro views are characterized, so the macro
 delays at these pins are extrapolated from flat tables, on top of being
 typical only.
@@ -1794,14 +1797,13 @@ usable setup time at ss, 1.60 V,    10.0 ns less 0.3 ns uncertainty and 5% derat
 bank loop                           about 5 ns, local to one bank
 SRAM read to register               half a cycle less 0.5 ns of macro delay with its
                                     10% derate, so about 4 ns of wire and no logic
-cells                               52,427 synthesized at four lanes (run r19)
-flops                               18,362 in release 1.5: 18,240 on ``clk`` in
-                                    seven chains of 2,605 or 2,606, and 122 on
-                                    ``ring_clk`` in chain 7; 18,363 in release
-                                    1.6 with the lock register in chain 7
-power at the typical corner         220.6 mW (122.5 mA at 1.8 V) over the workload,
-                                    of which macros 101.0 mW with the allowance and
-                                    the clock network 32.6 mW (run r23). Release 1.1
+cells                               52,447 synthesized at four lanes (run r36)
+flops                               18,363: 18,240 on ``clk`` in seven chains of
+                                    2,605 or 2,606, and 123 on ``ring_clk`` in
+                                    chain 7
+power at the typical corner         218.3 mW (121.3 mA at 1.8 V) over the workload,
+                                    of which macros 100.9 mW with the allowance and
+                                    the clock network 30.5 mW (run r36). Release 1.1
                                     drew 241.1 mW, and the first estimate was 150 mW
 static IR drop                      3% per rail (54 mV)
 throughput                          one beat per cycle with frames of one size back
@@ -1823,23 +1825,23 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival at the registers, from each clock port, as the
-sign-off command measured it on the routed design of run r23 (commit
-36075fa), the layout of release 1.3. Chip integration places the chip's
+project's clock check measured it on the routed design of run r36 (commit
+33122bc), the layout of release 1.7. Chip integration places the chip's
 clock edges against these figures, and the port budgets count from them.
 
 ============ ========== ========== ==========
 Clock        ss 100 C   tt 25 C    ff -40 C
 ============ ========== ========== ==========
-``clk``      6.05 ns    3.32 ns    2.14 ns
-``ring_clk`` 5.75 ns    3.16 ns    2.04 ns
+``clk``      5.69 ns    3.14 ns    2.04 ns
+``ring_clk`` 5.62 ns    3.10 ns    2.00 ns
 ============ ========== ========== ==========
 
-The ``clk`` registers arrive between 5.54 and 6.60 ns at ss, and the 24 SRAM
-clock pins from 0.27 ns before the registers' mean to 0.24 ns after it (the
-clock check on run r23's layout). The mean fell by 0.50 ns at ss from
+The ``clk`` registers arrive between 5.19 and 6.16 ns at ss, and the 24 SRAM
+clock pins from 0.30 ns before the registers' mean to 0.27 ns after it (the
+clock check on run r36's layout). The mean fell by 0.50 ns at ss from
 release 1.2 with the readout's entry rows, which took the slow gated leaves
 out of the tree. The ring tree is delayed by its string of clock buffers to
-about the core tree's mean arrival, and arrives 0.31 ns before it at ss
+about the core tree's mean arrival, and arrives 0.07 ns before it at ss
 (section Clock distribution).
 
 The figures for the SRAM paths rest on the macros' typical-only Liberty views
