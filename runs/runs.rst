@@ -343,3 +343,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 52,447 cells; 60.81% utilization; power 218.31 mW; 1,837 clk buffers; skew 0.972 ns (open)
+   * - r37 release 1.7 candidate on a clean checkout: SIGNOFF PASS, every project check and the hand-off checks passing
+     - 33122bc
+     - sign-off, PASS, figures equal to r36's; CI dry run on f0f629d 41 of 41 in 41 min 35 s
+     - +0.216
+     - 0
+     - +0.071
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r36's
