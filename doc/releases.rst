@@ -4,7 +4,7 @@ Tideway-HOG release notes
 Every release of Tideway-HOG is one commit on main, signed off by two runs
 of ``make signoff`` on clean checkouts. The candidate run writes its figures
 into runs/signoff.csv (``SIGNOFF_ARGS=--record``), and the release run, on
-the release commit, rebuilds the layout and compares them. Release 1.6 is
+the release commit, rebuilds the layout and compares them. Release 1.7 is
 the current release.
 
 The figures below are the sign-off command's, as each release's
@@ -14,6 +14,7 @@ worst slack at any corner and power the figure at tt over the workload.
 ======= ======== ============== =========== ========== ========= ==========
 Release Commit   Candidate run  Release run Setup (ns) Hold (ns) Power (mW)
 ======= ======== ============== =========== ========== ========= ==========
+1.7     f0f629d  r36, 33122bc   r38         +0.216     +0.071    218.31
 1.6     6c131e7  r32, 5b41809   r33         +0.219     +0.030    220.31
 1.5     1c9cbc7  r30, a005d89   r31         +0.219     +0.030    220.31
 1.4     b2d4d26  r26, 243dea0   r27         +0.292     +0.065    220.49
@@ -27,6 +28,108 @@ Release 1.4's and release 1.6's figures are those of their ECO
 configurations (release 1.6: 220.311 mW against 220.306 for release 1.5's
 layout in the same run). Release 1.1's
 layout is release 1.0's byte for byte (run r16).
+
+Release 1.7
+-----------
+
+Release 1.7 is commit f0f629d, which records run r36's figures in
+runs/signoff.csv on top of commit 33122bc. It is a new layout, from
+synthesis to GDS, of release 1.6's function with one mend: busy reads 1
+throughout an abandoned frame (Tideway-HOG specification, section Status
+crossing). In release 1.6 the core's busy term read 0 for one ``clk`` cycle
+after an abandonment started and for two before the new frame was active,
+whenever the FIFO was empty and no sweep ran, so a status word loaded in one
+of those cycles showed busy 0. rtl/ and tb/ carry ring node revision 2 as
+release 1.6's patches made it (commit 9697082), and the pixel input's busy
+term also covers the abandonment's wait and the take of the waiting beat
+(commit dcaad74). The testbench's run ``malformed`` reads status in every
+``ring_clk`` cycle through 60 abandonments at five positions, with and
+without a running end-of-frame line, and requires busy 1 throughout, and 0
+while idle and through 48 one-beat dropped frames that meet every cycle of
+the crossing round. ``make bench-busy-fault`` sees it fail with release
+1.6's term and with a take term that ignores Enable. The first layout (run r34) failed the clock
+check on sink slew at two leaves already driven by the largest clock
+buffer, and the ECO stage's leaf pass now copies such a leaf (commit
+d35b379). ECO 2's stage, patches, configuration and checks stay in the tree
+outside the build and CI, and run from release 1.6's commit 6c131e7. The
+records are runs r34 and r35 (the first layout and the first candidate,
+which failed), run r36 (the figures), run r37 (the candidate) and run r38
+(the release).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tideway_hog.toml --record`` on the layout of commit
+33122bc (run r36, in a copy of run r34's build folder with the ECO and
+final stages redone) ended in **SIGNOFF PASS** with 28 checks passed; the
+lock check was not applicable outside the project's folder. ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of 33122bc (run r37, 125 minutes) rebuilt the same final DEF byte
+for byte and ended in **SIGNOFF PASS** with the same figures to the last
+digit; every project check passed, and so did the hand-off views, their
+checks and the pin contract's check.
+``make signoff`` on a clean checkout of the release commit f0f629d (run r38, 116 minutes) rebuilt the final DEF byte for byte and ended in **SIGNOFF PASS** with the records compared and the lock checked; every project check, the hand-off views and their checks passed again. Dry runs of CI (``bash .ci/run`` with an empty HOME) passed 41 of 41 steps in 41 min 35 s on a clean checkout of f0f629d, beside runs r37 and r38, and 41 of 41 in 50 min 36 s on cbaca50, beside run r38's sign-off.
+
+Release targets
+~~~~~~~~~~~~~~~
+
+The targets of the release itself, measured in run r36 (commit 33122bc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (run r36)
+     - State
+   * - SIGNOFF PASS, every project check passing
+     - SIGNOFF PASS, 28 checks passed; every project check passed in run r37
+       (clock check 51 passed, 0 failed, 3 open)
+     - met
+   * - busy 1 from an abandonment's ``pix_tuser`` handshake until the new
+       frame is active, with and without a running end-of-frame line; 0
+       for an idle engine and a dropped frame
+     - run ``malformed`` passes on the RTL (bench) and on both netlists
+       (gatesim); ``make bench-busy-fault`` sees it fail on release 1.6's
+       term and on the take term without Enable
+     - met
+   * - release 1.6's function otherwise: the testbench of release 1.6 with
+       ring node revision 2, and its runs
+     - bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7
+     - met
+   * - timing: no negative slack in either mode at any corner
+     - setup +0.216 ns at ss, hold +0.071 ns at ff
+     - met
+   * - the clock check with no new open item
+     - 51 passed, 0 failed, 3 open (skew at the three corners, as in
+       release 1.6)
+     - met
+   * - pins: ``make check-pins`` on the new abstract
+     - the same outline, 288 pins and 378 shapes as the pin contract
+     - met
+   * - layout: no antenna violation, DRC and LVS clean
+     - none, clean, clean
+     - met
+   * - CI at most 30 minutes in a dry run on a clean checkout of the
+       release commit
+     - 41 of 41 steps in 50 min 36 s (on cbaca50) and 41 of 41 in 41 min 35 s (on f0f629d), each beside sign-off runs; no dry run on an idle machine
+     - open
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These are listed and left alone.
+
+* The busy reads of run ``malformed`` rest on the testbench's clocks,
+  locked at 4:1 with a fixed offset, to meet every cycle of the crossing
+  round. At another period or ratio the phases still vary, but coverage of
+  every cycle is not shown.
+* The busy-1 window leaves out the first 12 ring cycles after the first
+  beat and the last frame's end-of-frame line and row R-1 sweep. A dropped
+  start right behind a running end-of-frame line or sweep is not tested.
+* Sign-off's default mutant draw put no mutant on the new busy line. Three
+  changes made by hand to it are caught (run r36).
+* The ECO stage's leaf copies are legalized among logic cells that may give
+  way, and their reroutes lengthened two data nets, which the stage's slew
+  pass after the clock passes then routed again (runs r35 and r36).
 
 Release 1.6
 -----------

@@ -352,3 +352,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - final DEF identical to r36's
+   * - r38 release 1.7: SIGNOFF PASS, lock checked, records compared
+     - f0f629d
+     - sign-off, PASS, figures compared; CI dry run on cbaca50 41 of 41 in 50 min 36 s
+     - +0.216
+     - 0
+     - +0.071
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r36's and r37's; record 17 of 17
