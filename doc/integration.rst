@@ -565,6 +565,7 @@ ff_n40C_1v95 and its cell LEF, and writes into the output folder:
 
 * the three Liberty files under the kit's names, less the excluded cells
 * ``sky130_fd_sc_hd_restricted.lef``, the kit's LEF less the excluded macros
+  and less the gate area that the diode's pin states
 * ``approved_cells.txt``, one cell a line
 * ``excluded_cells.txt``, each excluded cell with the reasons for it
 
@@ -584,6 +585,14 @@ Cells removed  Rule
 3              clock gates without a test enable (``dlclkp``)
 12             delay cells other than ``dlygate4sd1_1`` and ``dlygate4sd2_1``
 ============== =============================================================
+
+The kit's LEF gives the pin of ``diode_2`` an ``ANTENNAGATEAREA`` equal to
+its diffusion area (0.4347 um2), though the cell draws no gate. An antenna
+check that reads it counts the diode as gate area as well, so a net that a
+diode protects passes with a ratio about a third of the one in the GDS
+for a small gate. The script removes that line, so every antenna check
+(the router's, OpenROAD's and the sign-off command's) counts the diode as
+diffusion alone.
 
 The only latch kept is the clock gate with a test enable (``sdlclkp``).
 ``dlclkp`` is removed as well, because the registers behind it would stop

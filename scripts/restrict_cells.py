@@ -115,6 +115,16 @@ def lef_reasons(name, body):
     return reasons
 
 
+def antenna_cell_gates(text):
+    """Spans of the gate areas that the antenna cells' pins state, though those cells hold diffusion alone."""
+    spans = []
+    for match in lef_macros(text).values():
+        if re.search(r"^\s*CLASS CORE ANTENNACELL\s*;", match.group(), re.M):
+            for line in re.finditer(r"^[ \t]*ANTENNAGATEAREA [0-9.]+ ;[ \t]*$", match.group(), re.M):
+                spans.append((match.start() + line.start(), match.start() + line.end()))
+    return spans
+
+
 def without(text, spans):
     """The text with whole lines of the given spans taken out, and nothing else changed."""
     kept, at = [], 0
@@ -174,15 +184,25 @@ def main():
             sys.exit(f"error: the restricted Liberty of {corner} is not the kit's less the excluded cells")
         (args.out / f"{LIBRARY}__{corner}.lib").write_text(restricted)
 
-    restricted = without(lef_text, [match.span() for name, match in macros.items() if name in excluded])
+    # The diode's pin states a gate area equal to its diffusion. Every antenna check would then count the
+    # diode as a gate too, so that a net which it protects passes with 0.43 um2 of gate that is not
+    # there. That line goes as well.
+    diode_gates = antenna_cell_gates(lef_text)
+    if not diode_gates:
+        sys.exit("error: no antenna cell with a gate area found in the LEF")
+    excluded_spans = [match.span() for name, match in macros.items() if name in excluded]
+    restricted = without(lef_text, excluded_spans + diode_gates)
     if set(lef_macros(restricted)) != macros.keys() - excluded or not removed_only(lef_text, restricted):
         sys.exit("error: the restricted LEF is not the kit's less the excluded cells")
+    if antenna_cell_gates(restricted):
+        sys.exit("error: an antenna cell in the restricted LEF still states a gate area")
     (args.out / f"{LIBRARY}_restricted.lef").write_text(restricted)
 
     approved = sorted(set(reasons) - excluded)
     (args.out / "approved_cells.txt").write_text("".join(f"{name}\n" for name in approved))
     (args.out / "excluded_cells.txt").write_text("".join(f"{name}\t{'; '.join(reasons[name])}\n" for name in sorted(excluded)))
-    print(f"{len(approved)} cells approved, {len(excluded)} excluded, written to {args.out}")
+    print(f"{len(approved)} cells approved, {len(excluded)} excluded, {len(diode_gates)} antenna cell gate areas "
+          f"dropped, written to {args.out}")
 
 
 if __name__ == "__main__":
