@@ -334,11 +334,13 @@ puts "eco: [expr {$grown - [llength $rerouted] - $delay_cells - 2 * $buffers}] c
 # uses, judges a met4 wire into an SRAM input against the pin's own gate area
 # alone, so nets that the router took as protected can fail there. Such nets
 # are checked in OpenROAD from the routed DEF.
-proc antenna_nets {dir name} {
+proc antenna_nets {dir name {tech_lef ""}} {
   write_def $dir/$name.def
+  set ::env(ANTENNA_TECH_LEF) [expr {$tech_lef eq "" ? $::env(FLOW_TECH_LEF) : $tech_lef}]
   set ::env(ANTENNA_DEF) $dir/$name.def
   set ::env(ANTENNA_REPORT) $dir/$name.rpt
   set ::env(ANTENNA_NETS) $dir/$name.nets
+  set ::env(ANTENNA_PINS) $dir/$name.pins
   exec openroad -exit -no_init flow/antenna_check.tcl >& $dir/$name.log
   file delete $dir/$name.def
   set file [open $dir/$name.nets]
@@ -350,29 +352,36 @@ proc antenna_nets {dir name} {
 # rerouting
 # Each failing net keeps to the layers below the SRAMs' pin layer but for the
 # way into the pin, so that no long met4 wire hangs on the pin, and its wires
-# are routed again.
-set failing [antenna_nets $dir antenna_before]
-puts "antenna nets before the ECO: [llength $failing]"
-set round 0
-while {[llength $failing] && $round < $::env(ANTENNA_ECO_ROUNDS)} {
-  incr round
-  set_net_routing -layers $::env(ANTENNA_ECO_LAYERS) [get_nets $failing]
-  global_route -start_incremental
-  foreach name $failing {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "no net $name"
+# are routed again. A long vertical run then goes on met2, whose side area
+# is less than half of met4's for the same length. Returns the nets that
+# still fail and the rounds taken.
+proc reroute_antenna_nets {dir pass} {
+  set block [ord::get_db_block]
+  set failing [antenna_nets $dir antenna_${pass}]
+  puts "antenna nets at the $pass check: [llength $failing]"
+  set round 0
+  while {[llength $failing] && $round < $::env(ANTENNA_ECO_ROUNDS)} {
+    incr round
+    set_net_routing -layers $::env(ANTENNA_ECO_LAYERS) [get_nets $failing]
+    global_route -start_incremental
+    foreach name $failing {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    global_route -end_incremental
+    detailed_route -output_drc $dir/eco_drc_antenna_${pass}_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set failing [antenna_nets $dir antenna_${pass}_round$round]
+    puts "antenna nets after round $round of the $pass check: [llength $failing]"
   }
-  global_route -end_incremental
-  detailed_route -output_drc $dir/eco_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-  set failing [antenna_nets $dir antenna_round$round]
-  puts "antenna nets after round $round: [llength $failing]"
+  return [list $failing $round]
 }
+lassign [reroute_antenna_nets $dir first] failing first_rounds
 
 # clock leaves after the reroutes
 # The reroutes round the changed cells can lead a clock leaf net the long
@@ -741,6 +750,108 @@ if {[llength $late_grown] || [llength $late_nets]} {
 }
 puts "eco: [llength $late_grown] cells grown and [llength $late_nets] nets routed again for slew after the clock passes"
 
+# antennas on the final wires
+# The clock and slew passes route nets again after the first antenna check,
+# so every net is judged once more on the wires that the stage writes.
+lassign [reroute_antenna_nets $dir last] failing last_rounds
+
+# antenna margin
+# Measured on the GDS, with the gates that the cells draw, a clock net into a
+# clkbuf_4 read 1% above OpenROAD's ratio, so a pin that passes narrowly by
+# the LEF can still fail there. OpenROAD's check runs again against the
+# technology LEF's ratios less ANTENNA_ECO_MARGIN percent, each pin that it
+# names gets a diode beside it, placed as the other new cells, and the nets
+# of the diodes and of the cells that gave way are routed again.
+proc margin_tech_lef {path} {
+  set scale [expr {1.0 - $::env(ANTENNA_ECO_MARGIN) / 100.0}]
+  set file [open $::env(FLOW_TECH_LEF)]
+  set lines {}
+  set scaled 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*ANTENNA\w*RATIO\s} $line]} {
+      # a PWL table scales its ratios and keeps its diffusion areas
+      set table [string match *PWL* $line]
+      set count 0
+      set words {}
+      foreach word [regexp -all -inline {\S+} $line] {
+        if {[string is double -strict $word]} {
+          incr count
+          if {!$table || $count % 2 == 0} {
+            set word [format %.6g [expr {$word * $scale}]]
+          }
+        }
+        lappend words $word
+      }
+      set line "  [join $words { }]"
+      incr scaled
+    }
+    lappend lines $line
+  }
+  close $file
+  if {$scaled == 0} {
+    error "no antenna ratio in $::env(FLOW_TECH_LEF)"
+  }
+  set out [open $path w]
+  puts $out [join $lines \n]
+  close $out
+}
+
+proc margin_diodes {dir round} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set file [open $dir/antenna_margin_$round.pins]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set diodes {}
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    # split, not list parsing, keeps the backslashes of escaped names
+    lassign [split $line " "] net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "eco: no pin $inst_name/$pin_name on net $net_name"
+    }
+    set box [[$inst findITerm $pin_name] getBBox]
+    set name "antenna_margin_${round}_[llength $diodes]"
+    set diode [odb::dbInst_create $block $master $name]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation [$box xCenter] [$box yCenter]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+  return $diodes
+}
+
+margin_tech_lef $dir/antenna_margin.tlef
+set margin_diodes 0
+set round 0
+set margin_nets [antenna_nets $dir antenna_margin_$round $dir/antenna_margin.tlef]
+puts "antenna nets within $::env(ANTENNA_ECO_MARGIN)% of a limit: [llength $margin_nets]"
+while {[llength $margin_nets] && $round < $::env(ANTENNA_ECO_ROUNDS)} {
+  set diodes [margin_diodes $dir $round]
+  incr margin_diodes [llength $diodes]
+  global_connect
+  global_route -start_incremental
+  foreach inst [legalize $diodes] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  incr round
+  detailed_route -output_drc $dir/eco_drc_antenna_margin_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set margin_nets [antenna_nets $dir antenna_margin_$round $dir/antenna_margin.tlef]
+  puts "antenna nets within $::env(ANTENNA_ECO_MARGIN)% of a limit after round $round: [llength $margin_nets]"
+}
+set failing [antenna_nets $dir antenna_final]
+puts "eco: $margin_diodes diodes for the antenna margin in $round rounds, [llength $margin_nets] nets still within it, [llength $failing] over a limit"
+
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
 write_stage eco
@@ -756,8 +867,9 @@ foreach scene $scenes {
 }
 puts $summary "router violations: $violations"
 puts $summary "antenna violations, router's check: $antennas"
-puts $summary "antenna nets, OpenROAD's check: [llength $failing]"
-puts $summary "ECO rounds: $round"
+puts $summary "antenna nets, OpenROAD's check on the final wires: [llength $failing]"
+puts $summary "antenna rerouting rounds: $first_rounds first, $last_rounds last"
+puts $summary "antenna nets within the margin of $::env(ANTENNA_ECO_MARGIN)%: [llength $margin_nets], after $margin_diodes diodes in $round rounds"
 close $summary
 puts [exec cat $dir/eco.txt]
 report_checks -path_delay max -scenes $slow_scenes -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
