@@ -687,68 +687,74 @@ grow_clock_leaves $dir last
 # leaf copies of run r35 took two crossbar nets to 0.77 and 0.92 ns of slew
 # at ss, over the constraints' 0.75 ns. Each net over ECO_SLEW_TARGET then
 # has its driver grown within its family, or else is routed again within a
-# length near its bounding box, as in the first pass.
-extract_scenes $dir
-foreach scene $scenes {
-  set_mode $scene
-  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
-}
-set_scene [lindex $slow_scenes 0]
-report_check_types -max_slew -violators > $dir/slew_after.rpt
-set late_grown {}
-set late_nets {}
-foreach pin_name [slew_pins $dir/slew_after.rpt] {
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    continue
+# length near its bounding box, as in the first pass. The pass runs again
+# after the antenna margin's diodes, whose legalization and reroutes took a
+# net to 0.81 ns (run r40).
+proc repair_late_slew {dir pass} {
+  set block [ord::get_db_block]
+  extract_scenes $dir
+  foreach scene $::scenes {
+    set_mode $scene
+    set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
   }
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  set db_net [$block findNet [get_full_name $net]]
-  if {$inst in $late_grown || $db_net in $late_nets} {
-    continue
+  set_scene [lindex $::slow_scenes 0]
+  report_check_types -max_slew -violators > $dir/slew_$pass.rpt
+  set late_grown {}
+  set late_nets {}
+  foreach pin_name [slew_pins $dir/slew_$pass.rpt] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$inst in $late_grown || $db_net in $late_nets} {
+      continue
+    }
+    set larger [larger_master [$inst getMaster]]
+    if {$larger ne "NULL"} {
+      puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$larger getName] for the slew at $pin_name"
+      replace_cell [$inst getName] [$larger getName]
+      lappend late_grown $inst
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    set box_length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
+    set limit [expr {$::env(CLOCK_LENGTH_FACTOR) * $box_length + $::env(CLOCK_LENGTH_SLACK)}]
+    set_net_routing -max_length $limit $net
+    lappend late_nets $db_net
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) can't grow; its net [$db_net getName] is routed again within [format %.0f $limit] um"
   }
-  set larger [larger_master [$inst getMaster]]
-  if {$larger ne "NULL"} {
-    puts "eco: [$inst getName] [[$inst getMaster] getName] -> [$larger getName] for the slew at $pin_name"
-    replace_cell [$inst getName] [$larger getName]
-    lappend late_grown $inst
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$db_net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
-  }
-  set box_length [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
-    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
-  set limit [expr {$::env(CLOCK_LENGTH_FACTOR) * $box_length + $::env(CLOCK_LENGTH_SLACK)}]
-  set_net_routing -max_length $limit $net
-  lappend late_nets $db_net
-  puts "eco: [$inst getName] ([[$inst getMaster] getName]) can't grow; its net [$db_net getName] is routed again within [format %.0f $limit] um"
-}
-if {[llength $late_grown] || [llength $late_nets]} {
-  global_route -start_incremental
-  if {[llength $late_grown]} {
-    foreach inst [legalize $late_grown] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend late_nets [$iterm getNet]
+  if {[llength $late_grown] || [llength $late_nets]} {
+    global_route -start_incremental
+    if {[llength $late_grown]} {
+      foreach inst [legalize $late_grown] {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend late_nets [$iterm getNet]
+          }
         }
       }
     }
-  }
-  foreach net [lsort -unique $late_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach net [lsort -unique $late_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $dir/eco_drc_slew_$pass.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
   }
-  global_route -end_incremental
-  detailed_route -output_drc $dir/eco_drc_slew.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  puts "eco: [llength $late_grown] cells grown and [llength $late_nets] nets routed again for slew, $pass pass"
 }
-puts "eco: [llength $late_grown] cells grown and [llength $late_nets] nets routed again for slew after the clock passes"
+repair_late_slew $dir after
 
 # antennas on the final wires
 # The clock and slew passes route nets again after the first antenna check,
@@ -849,8 +855,11 @@ while {[llength $margin_nets] && $round < $::env(ANTENNA_ECO_ROUNDS)} {
   set margin_nets [antenna_nets $dir antenna_margin_$round $dir/antenna_margin.tlef]
   puts "antenna nets within $::env(ANTENNA_ECO_MARGIN)% of a limit after round $round: [llength $margin_nets]"
 }
-set failing [antenna_nets $dir antenna_final]
-puts "eco: $margin_diodes diodes for the antenna margin in $round rounds, [llength $margin_nets] nets still within it, [llength $failing] over a limit"
+puts "eco: $margin_diodes diodes for the antenna margin in $round rounds, [llength $margin_nets] nets still within it"
+
+# slew and antennas after the margin
+repair_late_slew $dir antenna
+lassign [reroute_antenna_nets $dir final] failing final_rounds
 
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas]
@@ -868,7 +877,7 @@ foreach scene $scenes {
 puts $summary "router violations: $violations"
 puts $summary "antenna violations, router's check: $antennas"
 puts $summary "antenna nets, OpenROAD's check on the final wires: [llength $failing]"
-puts $summary "antenna rerouting rounds: $first_rounds first, $last_rounds last"
+puts $summary "antenna rerouting rounds: $first_rounds first, $last_rounds last, $final_rounds final"
 puts $summary "antenna nets within the margin of $::env(ANTENNA_ECO_MARGIN)%: [llength $margin_nets], after $margin_diodes diodes in $round rounds"
 close $summary
 puts [exec cat $dir/eco.txt]
