@@ -361,3 +361,21 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - final DEF identical to r36's and r37's; record 17 of 17
+   * - r39 antennas: the diode's LEF gate area, the first layout with the diode as diffusion (SIGNOFF PASS) and two trials of a 5% margin
+     - 0aa01d6, 4170182, 6e019fa
+     - sign-off, PASS, 29 checks, on the first layout (lock not applicable there); trials at the ECO stage
+     - +0.189
+     - 0
+     - +0.037
+     - none
+     - 0 (router, KLayout deck)
+     - release 1.7's DEF: 9 nets over by OpenROAD with the diode as diffusion, 0 with the kit's view; first layout 91 diodes, worst pin 1.000 of its limit; trial B 277 diodes, worst 0.977
+   * - r40 release 1.8 first candidate on a clean checkout: FAIL, slew after the antenna margin
+     - 6e019fa
+     - sign-off, FAIL (electrical), 28 checks passed, every project check passing; CI dry run on the same commit 40 of 41 in 36 min 36 s
+     - +0.175
+     - 0
+     - +0.030
+     - none
+     - 0 (router)
+     - 0.8074 ns of slew at rebuffer16195/A against 0.75; 277 diodes, antenna, DRC and LVS passing
