@@ -1786,6 +1786,50 @@ register, and its checks of the tie-off. ``make spare-report-fault`` removes
 one region's islands from a copy of the layout and must see the report
 fail.
 
+Antennas
+--------
+
+The routed design meets the technology LEF's antenna rules as OpenROAD's
+checker reads them, which the sign-off command uses. Two views set what
+that checker sees. The cell list's LEF gives ``diode_2`` no gate area,
+because the kit's LEF states one equal to the diode's diffusion, and a
+checker that reads it takes each diode for 0.4347 um2 of gate as well. The
+SRAM views give each input pin 0.06 um2 of gate, because the macros' LEFs
+state none, and a net into a macro would otherwise not be judged at all.
+
+The flow repairs in three places.
+
+================= ============================================================
+Stage             Repair
+================= ============================================================
+global route      the router's repair (diodes, repeaters and load gates) with
+                  30% to spare below each ratio (``ANTENNA_MARGIN``), because
+                  detailed routing lengthens some nets
+ECO, first check  each net over a limit is routed again on met1 to met3, but
+                  for the way into the pin, after the timing passes
+ECO, last check   the same on the final wires, after the clock and slew
+                  passes, and then the margin below
+================= ============================================================
+
+The margin covers the difference between the LEF's view and the GDS. On
+release 1.7's GDS, with the gates that the cells draw, a clock net of
+500 um on met4 into one ``clkbuf_4`` read 3,813 against its limit of 3,410,
+1% above the 3,776 that OpenROAD reads on the same layout with these views.
+After the last check, OpenROAD's check therefore runs against the ratios
+less 5% (``ANTENNA_ECO_MARGIN``), and each pin that it names gets a diode
+beside it, for up to two rounds. The cells that give way to the diodes have
+their nets routed again, which can lengthen a net, so the slew pass of the
+ECO stage and OpenROAD's check at the true limits follow once more.
+
+On release 1.8's layout (run r41) the global route's repair added 136
+diodes, 58 repeaters and 28 load gates, and the ECO stage's checks found no
+net over a limit. The margin's check named 139 nets, and two rounds added
+174 diodes, after which 15 nets were still within 5%. The final DEF holds
+277 diodes. Measured by OpenROAD on the final wires, the worst pin is at
+0.987 of its limit, on a net that the slew pass routed again after the
+margin, and 18 pins lie within 5% of theirs. The clock net above carries
+five diodes and reads 3,827 against 4,106.
+
 Budgets
 -------
 
