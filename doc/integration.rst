@@ -9,12 +9,43 @@ and brings its supplies out as horizontal straps on met5. It has two clocks
 (``func``) and scan shift (``shift``). Its ports and registers are specified
 in the interface manual (Tideway-HOG interface, section Ports).
 
-The block handed over is release 1.7, a new implementation from synthesis
-to GDS. The figures below that depend on the layout are release 1.7's and
-come from run r36 (commit 33122bc), where a table or paragraph names that
-run. The candidate run r37 rebuilt the same final DEF from a clean checkout
-of that commit. The views are written into build/handoff/ with the
-constraints of release 1.2, which are unchanged.
+The block handed over is release 1.8, release 1.7's design with a new
+layout from global routing on. The figures below that depend on the
+layout come from run r41 (commit 8896aad) where a table or paragraph
+names that run. Those that name run r36 are release 1.7's and were not
+measured again on release 1.8's layout, which has release 1.7's placement
+and clock trees and new routes. The views are written into
+build/handoff/ with the constraints of release 1.2, which are unchanged.
+
+Release 1.8
+-----------
+
+Release 1.8 has release 1.7's function, pins and clock trees, and meets the
+antenna rules on the GDS with a margin. Release 1.7's GDS had a clock net
+over the met4 limit (3,813 against 3,410 at ``clkbuf_10_11_0_clk/A``,
+measured with the gates that the cells draw), because every antenna check
+read the kit's diode cell as gate area as well (section Cell list). The
+global route's repair and the ECO stage now read the diode as diffusion
+alone, and the ECO stage keeps every net 5% below its limits where two
+rounds of diodes reach that (Tideway-HOG specification, section Antennas).
+
+==================== ========================================================
+View                 Change in release 1.8
+==================== ========================================================
+GDS                  new from global routing on, with 277 antenna diodes
+                     (release 1.7: 79); placement, clock trees and spare
+                     islands as release 1.7's
+netlists             new: the diodes and the cells that the repairs and the
+                     ECO stage changed; the same ports and chain orders
+abstract (LEF)       the same outline, pins and pin shapes as the pin
+                     contract, by ``make check-pins`` (run r41); the ports'
+                     antenna areas measured anew, without the diodes' gate
+                     area
+timing models        new, from the new layout, with the same pins
+SPEF                 new
+SDC                  the same constraints, with the new mean clock arrivals
+                     written in
+==================== ========================================================
 
 Release 1.7
 -----------
@@ -165,36 +196,36 @@ block's ports at the port clock's arrival at the block's pin plus these
 figures.
 
 ========================================================== ========== ========== ==========
-Figure (run r36, commit 33122bc)                           ss 100 C   tt 25 C    ff -40 C
+Figure (run r41, commit 8896aad)                           ss 100 C   tt 25 C    ff -40 C
 ========================================================== ========== ========== ==========
-``clk`` mean arrival at the registers (ns)                 5.689      3.139      2.037
-``ring_clk`` mean arrival at the registers (ns)            5.622      3.098      2.001
-``clk`` port register farthest from the mean (ns)          0.337      0.196      0.122
+``clk`` mean arrival at the registers (ns)                 5.707      3.149      2.042
+``ring_clk`` mean arrival at the registers (ns)            5.655      3.114      2.012
+``clk`` port register farthest from the mean (ns)          0.325      0.170      0.102
 ``ring_clk`` port register farthest from the mean (ns)     0.011      0.006      0.004
-``clk`` pin capacitance (pF)                               0.0724     0.0678     0.0635
-``ring_clk`` pin capacitance (pF)                          0.1351     0.1314     0.1196
+``clk`` pin capacitance (pF, run r36)                      0.0724     0.0678     0.0635
+``ring_clk`` pin capacitance (pF, run r36)                 0.1351     0.1314     0.1196
 ========================================================== ========== ========== ==========
 
-Release 1.6 (run r32) had ``clk`` at 6.265, 3.446 and 2.213 ns and
-``ring_clk`` at 5.807, 3.207 and 2.083 ns. The tree of release 1.7 has
-1,837 buffers on ``clk`` where release 1.6 had 2,331, and arrives 0.58 ns
-earlier at ss.
+Release 1.7 (run r36) had ``clk`` at 5.689, 3.139 and 2.037 ns and
+``ring_clk`` at 5.622, 3.098 and 2.001 ns. The tree of release 1.8 has
+1,839 buffers on ``clk``, two more than release 1.7's, both from the ECO
+stage's leaf copies.
 
 The arrivals and the port register figures come from the sign-off command's
 clock check, the pin capacitances from the hand-off timing models. The
 spread of the port registers and the 5% derate on the tree are charged to
 the block's share of each port path, so the chip does not count them.
 
-Inside the block the ``clk`` registers arrive 0.972 ns apart at ss (0.553 ns
-at tt, 0.344 ns at ff), which the block's own timing covers. That spread is
+Inside the block the ``clk`` registers arrive 1.111 ns apart at ss (0.590 ns
+at tt, 0.346 ns at ff, run r41), which the block's own timing covers. That spread is
 over the specification's target of 0.6 ns at ss and is open (Tideway-HOG
 specification, section Clock distribution); it does not reach the ports,
-whose registers lie within 0.34 ns of the mean.
+whose registers lie within 0.33 ns of the mean.
 
-The 24 SRAM clock pins arrive within -0.299 to +0.272 ns of the registers'
-mean at ss (-0.182 to +0.128 ns at tt, -0.118 to +0.070 ns at ff), each
+The 24 SRAM clock pins arrive within -0.333 to +0.226 ns of the registers'
+mean at ss (-0.203 to +0.102 ns at tt, -0.130 to +0.056 ns at ff), each
 driven by its own clock gate (the project's clock check on run
-r36's layout). No port path passes through a
+r41's layout). No port path passes through a
 macro, so these figures concern only the block's own timing.
 
 Port budgets
@@ -236,9 +267,9 @@ The far side is thus taken to be a register clocked at the block's mean
 arrival. A chip register placed there has T - B for its clock-to-output and
 wire up to an input pin, or for its wire and setup from an output pin. For
 example the pixel inputs at ss take a maximum input delay of
-5.689 + 10.0 - 4.0 = 11.689 ns. The minimum delays leave no margin beyond the
+5.707 + 10.0 - 4.0 = 11.707 ns (run r41). The minimum delays leave no margin beyond the
 mean, so hold at the ports rests on the chip's clock-to-output and wire
-delays. Run r36 met hold at ff by 0.071 ns on its worst path, so a
+delays. Run r41 met hold at ff by 0.032 ns on its worst path, so a
 chip register that launches these inputs must not see its edge earlier than
 the mean arrival by more than its shortest clock-to-output and wire delay.
 
@@ -505,14 +536,14 @@ edge, so a chip strap that feeds one from its end must reach into the
 outline to meet it.
 
 =========================================== ============ ============ ============
-Figure (run r36, commit 33122bc)            ss 100 C     tt 25 C      ff -40 C
+Figure (run r41, commit 8896aad)            ss 100 C     tt 25 C      ff -40 C
 =========================================== ============ ============ ============
 supply (V)                                  1.60         1.80         1.95
 power over the workload (mW)                not measured 218.3        not measured
 of which SRAM macros (mW)                   not measured 100.9        not measured
 of which clock network (mW)                 not measured 30.5         not measured
 of which leakage (mW)                       not measured 0.13         not measured
-of which the spares' leakage (nW)           not measured 7.3          not measured
+of which the spares' leakage (nW, run r36)  not measured 7.3          not measured
 supply current (mA)                         not measured 121.3        not measured
 =========================================== ============ ============ ============
 
@@ -537,7 +568,7 @@ Rail       Block drop (mV)  Block drop (%)   Worst place (um)                   
                                              (2331.6, 1014.2)
 ========== ================ ================ ==================================== ================
 
-These are run r36's figures, static, at tt and the workload's power. The
+These are run r41's figures, equal to run r36's, static, at tt and the workload's power. The
 analysis held the met5 straps ideal over their whole length, so the block's
 drop runs from the met5 straps down to the cells and macros, and the drop
 along the straps belongs to the chip's share. That drop has not been

@@ -379,3 +379,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router)
      - 0.8074 ns of slew at rebuffer16195/A against 0.75; 277 diodes, antenna, DRC and LVS passing
+   * - r41 release 1.8 candidate on a clean checkout: SIGNOFF PASS, every project check and the hand-off checks passing
+     - 8896aad
+     - sign-off, PASS, 29 checks, lock checked; CI dry run on 8896aad 41 of 41 in 39 min 6 s
+     - +0.179
+     - 0
+     - +0.032
+     - none
+     - 0 (router, KLayout deck)
+     - 52,447 cells; 60.82% utilization; 277 diodes, worst antenna pin 0.987 of its limit; power 218.29 mW; skew 1.111 ns (open)

@@ -9,88 +9,93 @@ on its own 25 MHz clock sets the frame geometry and the enable and reads the
 status. The block is one flat level in sky130A's sky130_fd_sc_hd, restricted
 to the approved cell list, with twelve OpenRAM macros.
 
-![Routed layout of release 1.7 with its 138 spare islands marked: slot A banks and the line buffers in the north row, slot B banks in the south row, lanes, crossbar and readout in the band and the south gap](runs/layout_spares.png)
+![Routed layout of release 1.8 with its 138 spare islands marked: slot A banks and the line buffers in the north row, slot B banks in the south row, lanes, crossbar and readout in the band and the south gap](runs/layout_spares.png)
 
-The picture is the routed design of run r36 (commit 33122bc), the layout
-of release 1.7, without the power grid, with every spare island
+The picture is the routed design of run r41 (commit 8896aad), the layout
+of release 1.8, without the power grid, with every spare island
 marked. runs/spare_distance.png maps the distance from each point of the
 standard-cell rows to the nearest island.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is a new layout, from synthesis to GDS, of release 1.6's
-function with one mend: busy (status bit 0) reads 1 throughout an abandoned
-frame. Release 1.6 read 0 for one `clk` cycle after an abandonment started
-and for two before the new frame was active, so a status read could show an
-idle engine in the middle of an abandonment. The testbench's run
-`malformed` reads status in every `ring_clk` cycle through 60 abandonments
-and fails on release 1.6's RTL (`make bench-busy-fault`). The RTL now
-carries ring node revision 2, the geometry lock, which release 1.6 made in
-metal alone on release 1.5's layout. The pins and outline are the pin
-contract's, and every other view is new (doc/integration.rst).
+Release 1.8 is a new layout, from global routing on, of release 1.7's
+design, made to meet the antenna rules on the GDS. Release 1.7's GDS had a
+clock net over the met4 limit (3,813 against 3,410 at
+`clkbuf_10_11_0_clk/A`, measured with the gates that the cells draw),
+which the antenna checks of the flow and of sign-off had passed, because
+the kit's LEF gives the diode cell a gate area equal to its diffusion. The
+cell list's LEF drops that line, so every check reads a diode as diffusion
+alone, and the ECO stage checks antennas in OpenROAD on its final wires and
+adds diodes to keep 5% below every limit (doc/specification.rst, section
+Antennas). Release 1.8 holds 277 antenna diodes; release 1.7 held 79. The
+RTL, constraints, pins, placement and clock trees are release 1.7's.
 
-Release 1.6 (commit 6c131e7) is the previous release. Its ECO stage,
-patches, sign-off configuration and checks (eco/, signoff/tideway_hog_eco2.toml,
-scripts/gds_layers.py, tools/eco2.mk) stay in the tree but are outside the
-build and CI, and `make eco2-gds` and `make signoff` run them from that
-commit. The release notes (doc/releases.rst) give every release with its
-changes, commit, runs, figures and build.
+Release 1.7 (commit f0f629d) is the previous release. Release 1.6's ECO
+stage, patches, sign-off configuration and checks (eco/,
+signoff/tideway_hog_eco2.toml, scripts/gds_layers.py, tools/eco2.mk) stay
+in the tree but are outside the build and CI, and `make eco2-gds` and
+`make signoff` run them from commit 6c131e7. The release notes
+(doc/releases.rst) give every release with its changes, commit, runs,
+figures and build.
 
 ## Status
 
-Release 1.7 is **signed off** by run r37: `make signoff` on a clean
-checkout of the candidate 33122bc ended in SIGNOFF PASS (every check, both
-modes, all three corners), with every project check, the hand-off views,
-their checks and the pin contract's check passing. Its sign-off figures
-equal to the last digit those that run r36 recorded on the same layout (in
-a copy of run r34's build folder, final DEF byte for byte r37's), which the
-release commit f0f629d holds in runs/signoff.csv. Run r38, `make signoff`
-on a clean checkout of the release commit, rebuilt the same final DEF and ended in SIGNOFF PASS with the records compared and the lock checked, every project check, the hand-off views and their checks passing.
-The figures below come from run r36.
+Release 1.8 is **signed off** by run r41: `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of the candidate 8896aad ended
+in SIGNOFF PASS (29 checks, both modes, all three corners, the lock
+checked), with every project check, the hand-off views, their checks and
+the pin contract's check passing. The release commit a7478f6 holds its
+figures in runs/signoff.csv. No release run on the release commit was made.
+The figures below come from run r41.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS in both runs, 28 checks passed (lock not applicable outside the project's folder); every project check passing in r37 | r36 and r37, 33122bc | met |
-| core clock 100 MHz at ss, setup uncertainty 0.3 ns | setup WNS +0.216 ns at ss, +1.974 tt, +2.611 ff | r36, 33122bc | met |
-| hold at every corner with 0.05 ns uncertainty | hold WNS +0.196 ns ss, +0.120 tt, +0.071 ff | r36, 33122bc | met |
-| modes func and shift | both timed at all three corners; shift setup +7.417 ns | r36, 33122bc | met |
-| busy 1 through an abandonment, 0 while idle and through dropped frames | run `malformed` passes on the RTL and both netlists (bench, gatesim); `make bench-busy-fault` sees it fail with release 1.6's busy term and with the take term that ignores Enable | r36, 33122bc; CI dry run on f0f629d | met |
-| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and chain 7 of 123 ring_clk flops; a pattern shifted through every chain | r37, 33122bc | met |
-| clock insertion delay within its distance bound (6.8, 3.7, 2.4 ns) | clk 5.689 ns at ss, 3.139 tt, 2.037 ff; ring_clk 5.622, 3.098, 2.001 | r36, 33122bc | met |
-| SRAM clock pins within +-0.4, +-0.25 and +-0.15 ns of the registers' mean | -0.299 to +0.272, -0.182 to +0.128 and -0.118 to +0.070 ns | r36, 33122bc | met (clock check) |
-| sink slew at most 0.21, 0.13 and 0.10 ns; at most 2,400 clock buffers | 0.198, 0.125 and 0.093 ns; 1,837 buffers on clk | r36, 33122bc | met (clock check) |
-| the aim of 2,000 clock buffers on clk (no check holds it) | 1,837 | r36, 33122bc | met |
-| skew among the clk registers at most 0.6 ns at ss, 0.33 tt, 0.21 ff | 0.972, 0.553 and 0.344 ns | r36, 33122bc | **open** |
-| clock power at most 30 mW at tt | 30.48 mW | r36, 33122bc | **open** |
-| power at tt | 218.31 mW over the workload (release 1.6: 220.31), of which macros 100.9 | r36, 33122bc | met (aim 225) |
-| spare cells: 1% to 2% of the standard-cell area, each type within 200 um of any logic cell | 1.65%; every type within 188.6 um | r37, 33122bc | met |
-| pins and outline | the abstract against the pin contract: the same outline, 288 pins and 378 shapes (`make check-pins`) | r37, 33122bc | met |
-| slew, capacitance and fanout limits; IR drop 3% per rail | none over at any corner or mode; static IR drop 0.041% VDD, 0.044% VSS | r36, 33122bc | met |
-| routing, antennas, DRC, LVS | 0 router violations, no antenna violation and no diode added, DRC clean, LVS clean | r36, 33122bc | met |
-| no instance outside the approved cell list | none in the synthesis, at placement and in the final DEF (`make check-cells`) | r37, 33122bc | met |
-| throughput 1,000 beats per 1,000 cycles; coverage 90% | 1,000; 99.8% of lines, 99.1% of branches | r36, 33122bc | met |
-| mutants 85% of 30 and 70% of 20 in control | 30 of 30 and 20 of 20 (the default draw) | r36, 33122bc | met |
-| cells within 106,000 at LANES = 4 | 52,447 synthesized (sign-off's count) | r36, 33122bc | met |
-| LANES = 2 accepted | not implemented, the top stops at elaboration for any value but 4 | RTL of 33122bc | **open** |
-| hand-off views | `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault` pass | r36 and r37, 33122bc | met |
-| CI within 30 minutes in a dry run with an empty HOME on a clean checkout of the release commit | 41 of 41 steps passed in 50 min 36 s on a clean checkout of cbaca50, beside the release run r38's sign-off; 41 of 41 in 41 min 35 s on f0f629d beside runs r37 and r38; no dry run on an idle machine | f0f629d | **open** (not shown) |
+| sign-off | SIGNOFF PASS, 29 checks passed, lock checked; every project check passing | r41, 8896aad | met |
+| core clock 100 MHz at ss, setup uncertainty 0.3 ns | setup WNS +0.179 ns at ss, +2.028 tt, +2.639 ff | r41, 8896aad | met |
+| hold at every corner with 0.05 ns uncertainty | hold WNS +0.188 ns ss, +0.066 tt, +0.032 ff | r41, 8896aad | met |
+| modes func and shift | both timed at all three corners; shift setup +7.437 ns | r41, 8896aad | met |
+| antennas on the GDS: no pin over the technology LEF's limits, with the diode read as diffusion | none over by OpenROAD's check on the final wires (sign-off's antenna check reads the same views); worst pin 0.987 of its limit; 277 diodes | r41, 8896aad | met |
+| antenna margin of 5% below every limit (the ECO stage's aim) | 15 nets still within 5% after 174 diodes in two rounds | r41, 8896aad | **open** |
+| busy 1 through an abandonment, 0 while idle and through dropped frames | run `malformed` passes on the RTL and both netlists; `make bench-busy-fault` in CI | r41, 8896aad | met |
+| eight full-scan chains, ring_clk flops alone in chain 7 | 7 chains of 2,605 or 2,606 clk flops and chain 7 of 123 ring_clk flops; a pattern shifted through every chain | r41, 8896aad | met |
+| clock insertion delay within its distance bound (6.8, 3.7, 2.4 ns) | clk 5.707 ns at ss, 3.149 tt, 2.042 ff; ring_clk 5.655, 3.114, 2.012 | r41, 8896aad | met |
+| SRAM clock pins within +-0.4, +-0.25 and +-0.15 ns of the registers' mean | -0.333 to +0.226, -0.203 to +0.102 and -0.130 to +0.056 ns | r41, 8896aad | met (clock check) |
+| sink slew at most 0.21, 0.13 and 0.10 ns; at most 2,400 clock buffers | 0.199, 0.124 and 0.092 ns; 1,839 buffers on clk | r41, 8896aad | met (clock check) |
+| skew among the clk registers at most 0.6 ns at ss, 0.33 tt, 0.21 ff | 1.111, 0.590 and 0.346 ns (release 1.7: 0.972, 0.553, 0.344) | r41, 8896aad | **open** |
+| clock power at most 30 mW at tt | 30.50 mW | r41, 8896aad | **open** |
+| power at tt | 218.29 mW over the workload, of which macros 100.9 | r41, 8896aad | met (aim 225) |
+| spare cells: 1% to 2% of the standard-cell area, each type within 200 um of any logic cell | 1.65%; every type within 200 um (`make spare-report`) | r41, 8896aad | met |
+| pins and outline | the abstract against the pin contract: the same outline, 288 pins and 378 shapes (`make check-pins`) | r41, 8896aad | met |
+| slew, capacitance and fanout limits; IR drop 3% per rail | none over at any corner or mode; static IR drop 0.041% VDD, 0.044% VSS | r41, 8896aad | met |
+| routing, DRC, LVS | 0 router violations, DRC clean, LVS clean | r41, 8896aad | met |
+| no instance outside the approved cell list | none in the synthesis, at placement and in the final DEF (`make check-cells`) | r41, 8896aad | met |
+| throughput 1,000 beats per 1,000 cycles; coverage 90% | 1,000; 99.8% of lines, 99.1% of branches | r41, 8896aad | met |
+| mutants 85% of 30 and 70% of 20 in control | 100% and 100% (the default draw) | r41, 8896aad | met |
+| cells within 106,000 at LANES = 4 | 52,447 synthesized (sign-off's count) | r41, 8896aad | met |
+| LANES = 2 accepted | not implemented, the top stops at elaboration for any value but 4 | RTL of 8896aad | **open** |
+| hand-off views | `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault` pass | r41, 8896aad | met |
+| CI within 30 minutes in a dry run with an empty HOME | 41 of 41 steps passed in 39 min 6 s on a clean checkout of 8896aad, beside run r41; no dry run on an idle machine | 8896aad | **open** (not shown) |
 
 These items are open:
 
-* Skew among the clk registers: 0.972 ns at ss against 0.6. The tree
-  stage's estimate spread the registers over 0.662 ns, and routing adds
-  about 0.3 ns to that. Three attempts in releases 1.2 and 1.3 did not
-  close it.
-* Clock power: 30.48 mW at tt against the aim of 30. The readout's gated
+* Skew among the clk registers: 1.111 ns at ss against 0.6 (release 1.7:
+  0.972). The latest register sits behind a leaf whose input reads 0.563 ns
+  of slew after the new routes. The tree stage's estimate spread the
+  registers over 0.662 ns, and routing adds 0.3 to 0.45 ns to that. Three
+  attempts in releases 1.2 and 1.3 did not close it.
+* Clock power: 30.50 mW at tt against the aim of 30. The readout's gated
   leaves switch in 0.18% of cycles, so the always-clocked tree sets the
-  power (run r22); the smaller tree of release 1.7 took 1.5 mW off.
+  power (run r22).
+* The ECO stage's antenna margin of 5%: 15 nets stay within it, and the
+  slew pass after it routed one net to 0.987 of its limit. The GDS
+  measurement with the cells' drawn gates was not run on release 1.8's
+  layout, so its standing there rests on OpenROAD's check and the margin.
 * LANES = 2 is not implemented, because the top stops at elaboration for
   any value but 4.
 * Sign-off's mutant draws of release 1.6 left survivors in older logic
   that no test has been added for (runs/r32_mutants.txt).
-* CI's 30-minute aim was not shown for release 1.7: two dry runs passed
-  every step in 41 min 35 s and 50 min 36 s, each beside sign-off runs, and
-  none ran on an idle machine.
+* CI's 30-minute aim was not shown for release 1.8: the dry run passed
+  every step in 39 min 6 s beside run r41, and none ran on an idle machine.
 
 The skew and the clock power stand in tb/pending with their figures and
 causes, and the clock check and `make check-power` hold them open.
@@ -101,11 +106,11 @@ causes, and the clock check and `make check-power` hold them open.
 |---|---|
 | doc/specification.rst | the specification: data path, arithmetic, schedule, slots, ring, floorplan, power, clock distribution, budgets |
 | doc/interface.rst | ports, registers and the outcome wherever requests meet |
-| doc/integration.rst | integration notes: what release 1.7 changes in each view, outline and pins, the hand-off views, clocks, resets, scan, power, the spare islands, the cell-list script |
+| doc/integration.rst | integration notes: what release 1.8 changes in each view, outline and pins, the hand-off views, clocks, resets, scan, power, the spare islands, the cell-list script |
 | doc/units.rst | the contract between the units |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
 | doc/releases.rst | the release notes: each release's changes, commit, runs, figures and build |
-| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r36) and the layout, spare, clock and ring node pictures |
+| runs/ | the table of runs, a record of each run that decided something, the sign-off excerpts and worst paths, runs/signoff.csv (recorded by run r41) and the layout, spare, clock and ring node pictures |
 | constraints/pins.def | the pin contract: outline, rows and pins agreed with chip integration, generated from release 1.4's final DEF |
 | tools/README.rst | the tools, their versions and the step each runs |
 
@@ -118,7 +123,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, 50 min 36 s in a dry run on a clean checkout of cbaca50 with an empty HOME, beside the release run): the function checks, coverage and mutants, the busy and held-row fault cases of the testbench, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proofs and their fault cases, the clock check, the spare report and the pin contract's check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
+| `make ci` | the test command (CI runs it through `.ci/run`, 39 min 6 s in a dry run on a clean checkout of 8896aad with an empty HOME, beside the candidate run r41): the function checks, coverage and mutants, the busy and held-row fault cases of the testbench, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proofs and their fault cases, the clock check, the spare report and the pin contract's check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
 | `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list, floorplan, clock check, scan shift, four-state simulation, equivalence and its fault cases, spare report and its fault case), `signoff run` with every check, both modes and all three corners on signoff/tideway_hog.toml, then the power checks and the power breakdown, `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run, which includes a chip-level timing of each model with its boundary constraints against the block's own timing of every port |
 | `make power`, `make power POWER_STAGE=final` | the flow's power estimate of the global-route or final database, with the workload's activity simulated on that netlist |
