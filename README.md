@@ -26,7 +26,7 @@ which the antenna checks of the flow and of sign-off had passed, because
 the kit's LEF gives the diode cell a gate area equal to its diffusion. The
 cell list's LEF drops that line, so every check reads a diode as diffusion
 alone, and the ECO stage checks antennas in OpenROAD on its final wires and
-adds diodes to keep 5% below every limit (doc/specification.rst, section
+adds diodes to keep 5% below every limit (Tideway-HOG specification, section
 Antennas). Release 1.8 holds 277 antenna diodes; release 1.7 held 79. The
 RTL, constraints, pins, placement and clock trees are release 1.7's.
 
