@@ -388,3 +388,12 @@ that were not reached are marked with a dash.
      - none
      - 0 (router, KLayout deck)
      - 52,447 cells; 60.82% utilization; 277 diodes, worst antenna pin 0.987 of its limit; power 218.29 mW; skew 1.111 ns (open)
+   * - r42 release 1.8 on a clean checkout of the release commit: SIGNOFF PASS, record 17 of 17
+     - a7478f6
+     - sign-off, PASS, 30 checks, lock checked, record compared
+     - +0.179
+     - 0
+     - +0.032
+     - none
+     - 0 (router, KLayout deck)
+     - final DEF identical to r41's; every project check and the hand-off checks passing

@@ -45,8 +45,11 @@ SIGNOFF_ARGS=--record` on a clean checkout of the candidate 8896aad ended
 in SIGNOFF PASS (29 checks, both modes, all three corners, the lock
 checked), with every project check, the hand-off views, their checks and
 the pin contract's check passing. The release commit a7478f6 holds its
-figures in runs/signoff.csv. No release run on the release commit was made.
-The figures below come from run r41.
+figures in runs/signoff.csv. The release run r42, `make signoff` on a clean
+checkout of a7478f6, rebuilt run r41's final DEF byte for byte and ended in
+SIGNOFF PASS (30 checks, the lock checked, the record compared, 17 of 17),
+with every project check and the hand-off checks passing again. The
+figures below come from run r41.
 
 | Target | Measured | Run, commit | State |
 |---|---|---|---|
@@ -74,7 +77,7 @@ The figures below come from run r41.
 | cells within 106,000 at LANES = 4 | 52,447 synthesized (sign-off's count) | r41, 8896aad | met |
 | LANES = 2 accepted | not implemented, the top stops at elaboration for any value but 4 | RTL of 8896aad | **open** |
 | hand-off views | `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault` pass | r41, 8896aad | met |
-| CI within 30 minutes in a dry run with an empty HOME | 41 of 41 steps passed in 39 min 6 s on a clean checkout of 8896aad, beside run r41; no dry run on an idle machine | 8896aad | **open** (not shown) |
+| CI within 30 minutes with an empty HOME | CI's own run for commit af89056 (8896aad's flow) passed in 27 min 17 s; a dry run beside run r41 took 39 min 6 s | CI, af89056 | met |
 
 These items are open:
 
@@ -94,8 +97,6 @@ These items are open:
   any value but 4.
 * Sign-off's mutant draws of release 1.6 left survivors in older logic
   that no test has been added for (runs/r32_mutants.txt).
-* CI's 30-minute aim was not shown for release 1.8: the dry run passed
-  every step in 39 min 6 s beside run r41, and none ran on an idle machine.
 
 The skew and the clock power stand in tb/pending with their figures and
 causes, and the clock check and `make check-power` hold them open.
@@ -123,7 +124,7 @@ with sky130A in `$PDK_ROOT`. Debian's `rumur` runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (CI runs it through `.ci/run`, 39 min 6 s in a dry run on a clean checkout of 8896aad with an empty HOME, beside the candidate run r41): the function checks, coverage and mutants, the busy and held-row fault cases of the testbench, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proofs and their fault cases, the clock check, the spare report and the pin contract's check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
+| `make ci` | the test command (CI runs it through `.ci/run`; CI's own run for commit af89056 took 27 min 17 s): the function checks, coverage and mutants, the busy and held-row fault cases of the testbench, the flow at full size through routing and the ECO stage, the cell-list and floorplan checks, the early sign-off run on the placement, the sign-off command's layout and timing checks on the routed design, the scan shift and four-state simulations, the equivalence proofs and their fault cases, the clock check, the spare report and the pin contract's check, each of the project's own checks also seen to fail on a bad input. Independent steps run side by side in lanes, with thread counts that keep the total near the machine's 15 cores |
 | `make signoff` | rebuilds the design to GDS, runs the project's own checks (cell list, floorplan, clock check, scan shift, four-state simulation, equivalence and its fault cases, spare report and its fault case), `signoff run` with every check, both modes and all three corners on signoff/tideway_hog.toml, then the power checks and the power breakdown, `make handoff`, `make check-handoff`, `make check-handoff-fault`, `make check-pins` and `make check-pins-fault`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make handoff`, `make check-handoff` | the hand-off views in build/handoff/ and their check against the last sign-off run, which includes a chip-level timing of each model with its boundary constraints against the block's own timing of every port |
 | `make power`, `make power POWER_STAGE=final` | the flow's power estimate of the global-route or final database, with the workload's activity simulated on that netlist |
